@@ -1,0 +1,422 @@
+vantaa-sse interface
+====================
+
+This document gives everything that is seen at the block's ports: the signals, the APB register map
+and table windows, the report word, the TAP, and what each reset does. The function behind them is
+specified in the implementation plan (vantaa-sse implementation plan).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - west
+     - data-path clock, 137.5 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - ``clk`` domain reset, active low
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - sample offered
+   * - ``smp_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - sample accepted when high with ``smp_valid``
+   * - ``smp_start``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - first sample of a front-end block
+   * - ``smp_data``
+     - in
+     - 24
+     - ``clk``
+     - west
+     - I in bits 23:12, Q in bits 11:0, two's complement
+   * - ``cap_in_valid``, ``cap_in_data``
+     - in
+     - 1, 128
+     - ``clk``
+     - west
+     - capture bus from the front end
+   * - ``cap_out_valid``, ``cap_out_data``
+     - out
+     - 1, 128
+     - ``clk``
+     - east
+     - capture bus to the host interface, two cycles after ``cap_in_*``
+   * - ``rpt_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - report word offered
+   * - ``rpt_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - report word taken when high with ``rpt_valid``
+   * - ``rpt_data``
+     - out
+     - 32
+     - ``clk``
+     - east
+     - report word
+   * - ``pclk``
+     - in
+     - 1
+     - 
+     - north
+     - APB clock, 50 MHz
+   * - ``preset_n``
+     - in
+     - 1
+     - async
+     - north
+     - ``pclk`` domain reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - north
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - north
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - north
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - north
+     - read data, valid with ``apb_pready``
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - ``pclk``
+     - north
+     - transfer end and error
+   * - ``tck``
+     - in
+     - 1
+     - 
+     - south
+     - TAP clock, up to 20 MHz
+   * - ``trst_n``
+     - in
+     - 1
+     - async
+     - south
+     - TAP reset, active low
+   * - ``tap_tms``, ``tap_tdi``
+     - in
+     - 1 each
+     - ``tck``
+     - south
+     - TAP mode select and data in
+   * - ``tap_tdo``
+     - out
+     - 1
+     - ``tck``
+     - south
+     - TAP data out, changes on the falling edge of ``tck``
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - south
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - 
+     - south
+     - scan test mode; bypasses the reset synchronizers
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - ``clk`` (shift)
+     - south
+     - scan chain ends; ``scan_out`` is 0 until the chains are stitched
+
+Sample stream
+-------------
+
+A sample is transferred in each ``clk`` cycle in which ``smp_valid`` and ``smp_ready`` are both high.
+``smp_ready`` does not depend on ``smp_valid``. It is low while the ``clk`` domain is in reset, while the
+engine is disabled or in MBIST, and while no input bank is free. Block alignment follows ``smp_start``
+as the implementation plan's Sample intake section states: after a reset, an enable or MBIST the
+engine discards samples until one with ``smp_start``, and a ``smp_start`` in mid-block restarts the
+block. Gaps in the stream are allowed anywhere.
+
+Report stream
+-------------
+
+A report word is transferred in each ``clk`` cycle in which ``rpt_valid`` and ``rpt_ready`` are both high.
+Once ``rpt_valid`` is high, it and ``rpt_data`` hold until the word is taken, even when the engine is
+disabled or MBIST starts. ``rpt_valid`` is low while the ``clk`` domain is in reset. ``rpt_ready`` may stay
+low for any time; the engine stalls and drops nothing.
+
+.. list-table:: Report word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 31
+     - ``DET``
+     - the averaged bin exceeds its threshold times the noise floor
+   * - 30
+     - ``LINE``
+     - the F-test flagged a line in some block of the average
+   * - 29:24
+     - ``SEQ``
+     - averaged-spectrum number since the engine was enabled, modulo 64 (the first is 0)
+   * - 23:16
+     - ``BIN``
+     - bin index f, 0 to 255 (f from 128 up are the negative frequencies)
+   * - 15
+     - 
+     - 0
+   * - 14:10
+     - ``EXP``
+     - exponent E of the averaged power
+   * - 9:0
+     - ``MANT``
+     - mantissa M of the averaged power; value M x 2^(E-9), zero when all zero
+
+Reports of one spectrum leave in bin order.
+
+Capture bus
+-----------
+
+``cap_out_valid`` and ``cap_out_data`` equal ``cap_in_valid`` and ``cap_in_data`` exactly two ``clk``
+cycles earlier. The bus has no back-pressure. ``cap_out_valid`` is 0 while ``rst_n`` is low; the data
+bits are not reset.
+
+APB
+---
+
+The slave follows AMBA APB with wait states and errors. Every access crosses into the ``clk`` domain, so
+``apb_pready`` stays low for about three ``pclk`` and three ``clk`` cycles. An access completes with
+``apb_pslverr`` high, no effect and read data 0 when:
+
+* the ``pclk`` copy of ``rst_n`` is low (the ``clk`` domain is in reset), at once;
+* the address is not in the map below;
+* it is a write to a read-only register;
+* it is a table access while ``CTRL.ENABLE`` is 1, the engine has not yet stopped, or MBIST runs;
+* it is a write of ``CTRL.ENABLE`` = 1 while ``STATUS.TABLES_INVALID`` is 1 (the rest of ``CTRL`` is
+  still written).
+
+Registers
+~~~~~~~~~
+
+Internal floats are packed as the implementation plan's Internal floating point section states:
+exponent in bits 18:11, mantissa in bits 10:0. Bits not listed read 0 and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5353_0100
+     - block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``ENABLE``, bit 1 ``REPORT_ALL``, bits 6:4 ``AVG_LOG2``
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x2
+     - bit 0 ``RUNNING``, bit 1 ``TABLES_INVALID``, bit 2 ``MBIST_BUSY``, bit 3 ``STOPPED``
+   * - 0x00C
+     - ``NF_INIT``
+     - RW
+     - 0
+     - noise floor at enable (internal float)
+   * - 0x010 to 0x01C
+     - ``LAMBDA0`` to ``LAMBDA3``
+     - RW
+     - 0
+     - lambda_k (internal float)
+   * - 0x020 to 0x02C
+     - ``SQRT_LAMBDA0`` to ``SQRT_LAMBDA3``
+     - RW
+     - 0
+     - sqrt(lambda_k) (internal float)
+   * - 0x030 to 0x03C
+     - ``BETA0`` to ``BETA3``
+     - RW
+     - 0
+     - beta_k = (1 - lambda_k) E_h (internal float)
+   * - 0x040 to 0x04C
+     - ``FT_U0`` to ``FT_U3``
+     - RW
+     - 0
+     - taper DC value U_k, bits 15:0, two's complement
+   * - 0x050
+     - ``FT_LEFT``
+     - RW
+     - 0
+     - f_left of the F-test (internal float)
+   * - 0x054
+     - ``FT_RIGHT``
+     - RW
+     - 0
+     - f_right of the F-test (internal float)
+   * - 0x058
+     - ``NOISE_FLOOR``
+     - RO
+     - 0
+     - current noise floor NF (internal float)
+   * - 0x05C
+     - ``SPECTRA``
+     - RO
+     - 0
+     - averaged spectra judged since the engine was enabled, 16 bits
+   * - 0x400 to 0x7FC
+     - ``THR[0..255]``
+     - RW
+     - 
+     - threshold table, word f = ``u_thr_ram`` entry f, bits 15:0
+   * - 0x800 to 0xFFC
+     - ``TAPER[0..255]``
+     - RW
+     - 
+     - taper table, two words an entry: address 0x800 + 8 n holds bits 31:0 of entry n and
+       0x804 + 8 n bits 63:32
+
+``RUNNING`` is 1 while ``ENABLE`` is 1 and no MBIST runs. ``STOPPED`` is 1 when the data path holds no
+work (after a flush it rises within 8 cycles). ``TABLES_INVALID`` is set by ``rst_n`` and by an MBIST
+start, and cleared once both entry 255 of ``THR`` and entry 255 of ``TAPER`` (its high word) have been
+written after the last set. Tables are therefore loaded in order, ending at entry 255.
+
+A write to the low word of a ``TAPER`` entry is held in a staging register, and the write of the high
+word writes the whole 64-bit entry. Reads of either word read the RAM.
+
+Changing ``NF_INIT``, ``LAMBDA``, ``SQRT_LAMBDA``, ``BETA``, ``FT_*`` or ``AVG_LOG2`` while ``ENABLE`` is
+1 takes effect at once and may give one spectrum of mixed settings; program them while the engine is
+disabled. Setting ``ENABLE`` restarts the block count, the sequence number and the noise floor.
+
+Shared resources
+~~~~~~~~~~~~~~~~
+
+* APB table access and the data path never meet on ``u_taper_ram`` or ``u_thr_ram``: a table access is
+  refused with ``apb_pslverr`` unless the engine is disabled and stopped and MBIST is idle.
+* An MBIST start while the engine runs flushes the data path, as a disable does; samples are not
+  accepted from the next cycle on, and a report word already offered stays until taken.
+* An APB access in progress when MBIST starts completes; a table access then fails with
+  ``apb_pslverr``. Register accesses are unaffected.
+* Back-pressure on the report stream stalls the loop at a group boundary; samples keep being accepted
+  until both input banks are full.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0101.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - ``IDCODE``
+     - 0001
+     - 32 bits, 0x15E5_0001 (selected after reset)
+   * - ``MBIST_CTRL``
+     - 1000
+     - 1 bit, ``START``; captures the current value
+   * - ``MBIST_STATUS``
+     - 1001
+     - 17 bits, read only: bit 0 ``DONE``, bits 15:1 ``FAIL`` (one a macro), bit 16 ``BUSY``
+   * - ``BYPASS``
+     - 1111 and every other code
+     - 1 bit
+
+Data registers shift toward ``tap_tdo``: ``tap_tdi`` enters at the most significant bit, and bit 0 leaves first.
+
+MBIST starts when ``START`` is updated from 0 to 1 while the ``clk`` domain is out of reset. ``START`` is
+cleared by ``trst_n``. A new run needs ``START`` written 0 and then 1 again. ``DONE`` and ``FAIL`` hold
+their last result until the next start or ``rst_n``. The ``FAIL`` bits are ordered by the macro index:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FAIL`` bit
+     - Macro
+   * - 1, 2
+     - ``u_in_ram0``, ``u_in_ram1``
+   * - 3
+     - ``u_taper_ram``
+   * - 4, 5
+     - ``u_fft_dl0``, ``u_fft_dl1``
+   * - 6 to 13
+     - ``u_eig_ram_B_T`` at bit 6 + 4 B + T
+   * - 14
+     - ``u_avg_ram``
+   * - 15
+     - ``u_thr_ram``
+
+A run takes at most 2,600 ``clk`` cycles from the synchronized start.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - What it leaves
+   * - ``rst_n``
+     - the data path, register file (``CTRL.ENABLE`` = 0, ``TABLES_INVALID`` = 1), MBIST sequencer and
+       results, capture-bus valid, report stream (``rpt_valid`` = 0), the ``clk`` side of every handshake
+     - the APB interface, the TAP, SRAM contents
+   * - ``preset_n``
+     - the APB interface; an access in progress ends without ``apb_pready``
+     - every ``clk`` register; a table or register write already passed to ``clk`` either completes whole
+       or never starts
+   * - ``trst_n``
+     - the TAP controller, instruction (``IDCODE``) and ``START``
+     - MBIST in progress runs to its end; its result stays readable
+
+An access in the first cycle after a reset ends is served normally, except that the ``pclk`` side
+answers ``apb_pslverr`` until its copy of ``rst_n`` is high, two ``pclk`` cycles after ``rst_n`` rises.

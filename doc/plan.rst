@@ -1,0 +1,398 @@
+vantaa-sse implementation plan
+==============================
+
+The vantaa-sse block is the multitaper spectrum sensing engine of the spectrum-access monitor chip.
+It takes 12-bit I/Q samples from the digital front end in blocks of 256, windows each block with four
+Slepian tapers, transforms each windowed block with one 256-point pipelined FFT, combines the four
+eigenspectra with Thomson's adaptive weights, runs a harmonic F-test on each bin, averages the combined
+spectrum over a programmed number of blocks, and compares each bin against its own threshold times a
+running noise floor. Reports leave on a 32-bit stream. The block also carries the chip's 128-bit
+raw-IQ capture bus through two register stages.
+
+The block is built in IHP SG13G2 at 137.5 MHz (7.2727 ns) and implemented flat, as one level ``sse``
+with top module ``sse``. Ports, registers, reports and the TAP are specified in the interface document
+(vantaa-sse interface); this document specifies the function bit by bit, and the floorplan, clocking,
+power grid and test structures.
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Memories
+     - Rate
+   * - Sample intake, ping-pong buffer
+     - ``sse_input``
+     - ``u_in_ram0``, ``u_in_ram1`` (256x32)
+     - one sample a cycle when offered
+   * - Taper multiply, block power
+     - ``sse_window``
+     - ``u_taper_ram`` (256x64, four 16-bit tapers a word)
+     - one sample a cycle
+   * - 256-point radix-2\ :sup:`2` SDF FFT
+     - ``sse_fft``
+     - ``u_fft_dl0``, ``u_fft_dl1`` (two-port 256x32, the 128 and 64 delay lines)
+     - 256 cycles a taper, 1,024 a block
+   * - Eigencoefficient store
+     - ``sse_eigen_store``
+     - ``u_eig_ram_B_T`` (256x32, bank B = 0, 1, taper T = 0 to 3)
+     - the FFT fills one bank while the loop reads the other
+   * - Adaptive weighting
+     - ``sse_weight_loop`` with ``LANES`` x ``sse_weight_lane``
+     - none
+     - ``LANES`` taper terms a cycle
+   * - Harmonic F-test
+     - ``sse_ftest``
+     - none
+     - one bin a cycle
+   * - Block averaging
+     - ``sse_average``
+     - ``u_avg_ram`` (256x32)
+     - read-modify-write a bin
+   * - Detection and reports
+     - ``sse_detect``
+     - ``u_thr_ram`` (256x16)
+     - 32-bit report stream
+
+A block moves through the engine as follows. ``sse_input`` writes 256 samples into a free input bank.
+Once the bank is full and a bank of the eigencoefficient store is free, ``sse_window`` reads the input
+bank four times, once a taper, and feeds the FFT one windowed sample a cycle. During the first pass it
+also sums the block power P. The FFT output is written at the bit-reversed address, so each taper RAM
+holds its bin values in natural order. When all four tapers are written, the bank is handed to the
+weighting loop together with its P. The loop reads each bin's four eigencoefficients once a group,
+iterates three times, and hands each bin's estimate to ``sse_average``, which accumulates it in
+``u_avg_ram``. On the last block of an average, ``sse_detect`` compares each averaged bin with its
+threshold and queues a report.
+
+Throughput
+~~~~~~~~~~
+
+At ``LANES`` = 2 the loop takes 256 bins x 4 tapers x 3 iterations / 2 = 1,536 cycles a block and sets
+the rate, because the four FFT passes take 1,024 cycles. The engine then sustains 137.5 MHz / 1,536 x 256
+= 22.9 MS/s against the front end's 20 MS/s. At ``LANES`` = 4 the loop takes 768 cycles and the FFT sets
+the rate at 34 MS/s. The RTL supports ``LANES`` = 2 and 4. ``LANES`` = 3 would split the four taper terms
+of a bin unevenly over cycles, and the RTL refuses it at elaboration.
+
+Number formats
+--------------
+
+Samples and fixed-point values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Samples are 12-bit two's complement, I in ``smp_data[23:12]`` and Q in ``smp_data[11:0]``. Tapers are
+16-bit two's complement with 15 fraction bits. The FFT carries 16-bit two's complement I and Q.
+In what follows, ``>>>`` is an arithmetic right shift (rounding toward minus infinity), ``>>`` a
+logical one, and ``sat16(v)`` limits v to the range -32,768 to 32,767.
+
+Internal floating point
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The weighting loop, F-test, averager and detector use one internal format with an 11-bit mantissa
+m and an 8-bit two's complement exponent e. Its value is m x 2^(e-10). A non-zero value has m in
+[1024, 2047], so it lies in [2^e, 2^(e+1)). Zero has m = 0, and is always written with e = 0. Packed in 19
+bits, e is in bits 18:11 and m in bits 10:0. The register file, ``u_avg_ram`` and the programmed
+constants use this packing.
+
+The format keeps the 10-bit mantissa of the reference design (Wideband spectrum sensing processor for
+cognitive radios, section IV-B) and adds one guard bit, so every multiply is 11 bits by 11 bits. The
+exponent is wider than that design's 5 bits, because weights, products and sums inside the loop span
+far more than 32 octaves (see `Exponent range`_).
+
+Every result passes through ``fix``: an exponent above 127 saturates to m = 2047, e = 127, and an
+exponent below -128 gives zero.
+
+Report format
+~~~~~~~~~~~~~
+
+Reports carry a 15-bit value with a 10-bit mantissa M and a 5-bit unsigned exponent E, as in the
+reference design: value M x 2^(E-9), M in [512, 1023], zero all zero. An internal value x converts as
+``store(x)``: zero, or e below 0, gives 0; e above 31 gives E = 31, M = 1,023; otherwise E = e and
+M = m >> 1.
+
+Operations
+~~~~~~~~~~
+
+All operations truncate, and all operands of sums are non-negative.
+
+``to_float(u)``, u an unsigned integer
+  Zero gives zero. Otherwise p = floor(log2 u), m = u >> (p-10) when p >= 10 and u << (10-p) when p < 10,
+  and e = p.
+
+``scale(x, k)``
+  Zero stays zero. Otherwise e + k, through ``fix``.
+
+``mul(x, y)``
+  Zero if either is zero. Otherwise q = m_x m_y. If q >= 2^21, m = q >> 11 and e = e_x + e_y + 1; else
+  m = q >> 10 and e = e_x + e_y. Then ``fix``.
+
+``sum(x_1 .. x_n)``, n = 2 or 4
+  Zero terms are dropped, and a sum of no terms is zero. e_max is the largest exponent left. Each
+  mantissa is shifted right by e_max - e_i (an 11-bit value shifted by 11 or more is 0), and the
+  shifted mantissas are added exactly. With p = floor(log2 s) (10 to 12), m = s >> (p-10) and
+  e = e_max + p - 10. Then ``fix``. A two-input add is ``sum`` with n = 2.
+
+``recip(x)``, x non-zero
+  A 32-entry seed table is indexed by i = m[9:5]: Y0(i) = floor(2^21 / (1,040 + 32 i)), which lies
+  between 1,032 and 2,016. One Newton-Raphson step follows (Wideband spectrum sensing processor for
+  cognitive radios, section IV-C): T = m Y0 (22 bits), V = (2^22 - T) >> 10 (12 bits), and
+  Y1 = (Y0 V) >> 11. Then m_r = min(Y1, 2047) and e_r = -e - 1 when Y1 >= 1024, or m_r = 2 Y1 and
+  e_r = -e - 2 when Y1 < 1024. Then ``fix``. The relative error is below 2^-10.
+
+``gt(x, y)``
+  True when x is non-zero and either y is zero, e_x > e_y, or e_x = e_y and m_x > m_y.
+
+Window and block power
+----------------------
+
+For taper k (0 to 3) and sample n, with s = I or Q of sample n and h = h_k(n), the FFT input is
+``sat16((s h) >>> 11)``, for I and Q alike. ``u_taper_ram`` word n holds h_3(n), h_2(n), h_1(n),
+h_0(n) from bit 63 down, 16 bits each. A taper normalised to unit energy and held with 15 fraction
+bits therefore enters the FFT with a gain of 16.
+
+The block power is P = sum over n of (I_n^2 + Q_n^2), the raw samples' energy, as a 32-bit unsigned
+integer (at most 256 x 2^23 = 2^31). It is taken during the first taper pass.
+
+FFT
+---
+
+The FFT is a decimation-in-frequency radix-2\ :sup:`2` single-path delay feedback pipeline with eight
+radix-2 stages s = 0 to 7. Stage s works on pairs L_s = 2^(7-s) apart (128, 64, ..., 1), so its delay
+line holds L_s words. The two longest delay lines are the two-port macros, and the other six (63
+words of 32 bits, 2,016 flip-flops) are registers.
+
+The arithmetic is defined on the array x(0..255) of one taper pass, in input order. Stage s takes
+each n whose bit 7-s is 0, with a = x(n) and b = x(n + L_s), and forms
+
+* u = (a + b) >>> 1 and v = (a - b) >>> 1, for I and Q separately;
+* for even s with L_s >= 2, where n mod L_s >= L_s / 2, v becomes -j v, that is (v_Q, sat16(-v_I));
+* x(n) = u and x(n + L_s) = v.
+
+After stages 1, 3 and 5, every x(n) is multiplied by a twiddle factor. With the block size
+B = 4 L_s, p = n mod B, quadrant q = p div L_s and r = p mod L_s, the exponent is t = r beta(q), where
+beta(0..3) = 0, 2, 1, 3. For t = 0 the value is kept as it is. Otherwise, with
+W = (round(16,384 cos(2 pi t / B)), round(-16,384 sin(2 pi t / B))),
+
+* re = sat16((x_I W_I - x_Q W_Q) >>> 14);
+* im = sat16((x_I W_Q + x_Q W_I) >>> 14).
+
+After stage 7, x(n) is the transform's bin bitrev8(n), where bitrev8 reverses the eight address bits.
+Each butterfly halves its result, so the transform is scaled by 1/256 in total and cannot overflow:
+Y_k(f) is about (1/256) sum_n x_k(n) e^(-2 pi j f n / 256).
+
+Eigencoefficients and sigma^2
+-----------------------------
+
+Bank word f of taper k holds Y_k(f), Q in bits 15:0 and I in bits 31:16. The loop forms the eigenspectrum
+S_k(f) = to_float(Y_I^2 + Y_Q^2), at most 2^31.
+
+sigma^2 is the block's variance in the units of S_k. With unit-energy tapers held with 15 fraction
+bits, the window's gain of 16 and the FFT's 1/256 give S_k = (1/256) |sum_n s_n H_k(n)|^2, whose mean
+for white noise is (1/256) P / 256. So sigma^2 = P x 2^-16 x E_h, where E_h is the taper energy (1.0
+for unit-energy tapers). The exponent offset -16 is fixed, and the constant is folded into the
+programmed value beta_k = (1 - lambda_k) E_h, so that
+
+  B_k = mul(scale(to_float(P), -16), beta_k)
+
+is formed once a block, and held in one of two registers selected by the bank bit (the loop of block n
+still runs when pass 1 of block n+1 ends).
+
+Adaptive weighting
+------------------
+
+The loop carries each bin's estimate as a numerator N and a denominator D (Percival and Walden's
+adaptive multitaper estimate). lambda_k, sqrt(lambda_k) and beta_k are programmed constants (register
+file). For each bin:
+
+1. Start: N = sum(S_0, S_1) and D = 2 (m = 1024, e = 1).
+2. Three iterations. For each taper k:
+
+   * a_k = mul(lambda_k, N), b_k = mul(B_k, D), c_k = mul(sqrt(lambda_k), N);
+   * t_k = sum(a_k, b_k);
+   * where N or t_k is zero, w_k = 0; otherwise g_k = mul(c_k, recip(t_k)) and w_k = mul(g_k, g_k);
+   * p_k = mul(w_k, S_k).
+
+   Then N' = sum(p_0, p_1, p_2, p_3) and D' = sum(w_0, w_1, w_2, w_3). Where D' is zero, the bin
+   continues with N = 0 and D = 1 (m = 1024, e = 0). Otherwise N = scale(N', -e_D') and D = D' with
+   e = 0, so that D lies in [1, 2) and N in the range of S.
+3. Estimate: S_hat = mul(N, recip(D)).
+
+So w_k = lambda_k N^2 / (lambda_k N + B_k D)^2, and the weight is unchanged by scaling N and D together.
+An all-zero block gives an all-zero spectrum, and a bin whose S_k are all equal returns that value
+within the reciprocal's error, whatever the weights.
+
+Exponent range
+~~~~~~~~~~~~~~
+
+S_k spans 2^0 to 2^31. B_k reaches 2^15 x beta_k. The smallest weight worth keeping arises for a weak bin
+beside a strong block: with sigma^2 = 2^23, lambda = 0.9999 and S_k = 16, w is about 2^-11.5 and
+p_k about 2^-7.5, and in the worst case of a one-LSB bin in a full-scale block w falls to about 2^-62.
+The 8-bit exponent covers 2^-128 to 2^127 inside the loop, and only ``store`` returns to 5 bits.
+
+Loop timing
+~~~~~~~~~~~
+
+The loop keeps 4 x ``LANES`` bins in flight, so each bin returns to the loop's entry every 16 cycles.
+Bins are taken in groups of 4 x ``LANES`` consecutive bins. A group passes three times round the
+16-cycle ring (48 cycles), and the next group follows at once, so 256 bins take 256 / (4 x ``LANES``)
+x 48 cycles. The stage table is given under `Loop stage table`_.
+
+Loop stage table
+~~~~~~~~~~~~~~~~
+
+(to be written with the loop's RTL: the register stage of every step at each ``LANES`` value, the
+return latency, and the slack against 16 cycles)
+
+Harmonic F-test
+---------------
+
+The F-test tests each bin for a line component (Thomson's harmonic F-test). With the programmed taper
+DC values U_k (16-bit two's complement, the sums of h_k(n), which are zero for the odd tapers), the
+regression on a line component is
+
+  A_I = sum_k U_k Y_{k,I}, A_Q = sum_k U_k Y_{k,Q}  (exact integers),
+
+and F = (K-1) |A|^2 / (sum_k U_k^2 x sum_k |Y_k|^2 - |A|^2) with K = 4. A bin is flagged as a line when F
+exceeds a threshold F_0. Rearranged so that no division is needed, the bin is flagged when
+
+  gt(mul(fa, f_left), mul(SY, f_right))
+
+with fa = sum(mul(to_float(abs A_I), to_float(abs A_I)), mul(to_float(abs A_Q), to_float(abs A_Q))),
+SY = sum(S_0, S_1, S_2, S_3), f_left = K - 1 + F_0 and f_right = F_0 sum_k U_k^2 (both programmed).
+The F-test takes a bin's four eigencoefficients when the loop first reads the bin.
+
+Averaging
+---------
+
+An average covers 2^A blocks, where A is ``CTRL.AVG_LOG2`` (0 to 7). ``u_avg_ram`` word f holds the
+running sum in bits 18:0 and the OR of the bin's line flags in bit 31. On block j of an average,
+j = 0 writes acc = S_hat and line = flag, and later blocks write acc = sum(acc, S_hat) and
+line = line OR flag. On the last block, j = 2^A - 1, the averaged value is a(f) = scale(acc, -A),
+and it goes to detection with its line flag.
+
+Noise floor and detection
+-------------------------
+
+The noise floor NF is an internal float, set to ``NF_INIT`` when the engine is enabled. Averaged
+spectrum t is judged against NF_t bin by bin:
+
+* the threshold T(f) is 16 bits unsigned with 8 fraction bits (``u_thr_ram``), so
+  thr(f) = scale(to_float(T(f)), -8);
+* the bin is detected when gt(a(f), mul(thr(f), NF_t));
+* M = sum(M, d(f)) in bin order from M = 0, with d(f) = NF_t for a detected bin and a(f) otherwise.
+
+After bin 255, NF_(t+1) = sum(mul(NF_t, 15/16), scale(M, -12)), where 15/16 is m = 1920, e = -1, and
+-12 divides by 256 bins and by 16. Detected bins thus count at the old floor, so a strong carrier does
+not raise it. ``NOISE_FLOOR`` reads NF.
+
+Reports
+-------
+
+For each bin of an averaged spectrum, the detector queues a report word (vantaa-sse interface,
+Report stream): every bin when ``CTRL.REPORT_ALL`` is 1, otherwise only bins that are detected or
+flagged as lines. The report queue holds 16 words behind the output register. The loop starts a group
+of bins only when the queue has room for every report that the groups already started can still
+produce, so back-pressure on the report stream stalls the engine at a group boundary and never drops
+a report.
+
+Sample intake
+-------------
+
+``smp_ready`` is high while the engine runs and an input bank is free. After ``rst_n``, after the engine
+is enabled, and after MBIST, samples are accepted and discarded until one arrives with ``smp_start``
+high; that sample is written at address 0. An accepted sample with ``smp_start`` high in mid-block
+discards the partial block and restarts the fill at address 0 of the same bank. After sample 255 the
+bank is full; the next accepted sample goes to the other bank at address 0 whether or not
+``smp_start`` is high, and a sample with ``smp_start`` high is expected there.
+
+Halting, MBIST and tables
+-------------------------
+
+Clearing ``CTRL.ENABLE`` and an MBIST start both flush the data path: ``smp_ready`` drops in the next
+cycle, and all work in flight is discarded, the partial average included. A report word already
+offered on ``rpt_data`` stays there until it is taken. An MBIST start takes the macros 4 cycles after the
+flush. The table windows are open only while the engine is disabled and not in MBIST.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 7.2727 ns (40 ns in shift)
+     - data path, capture bus, MBIST, register file
+   * - ``pclk``
+     - 20 ns (40 ns in shift)
+     - APB interface
+   * - ``tck``
+     - 50 ns
+     - TAP
+
+The three clocks are asynchronous to one another in every mode but shift, where the tester drives
+``clk`` and ``pclk`` from one 25 MHz source. Each domain has its own active-low reset, asserted
+asynchronously and released through a two-stage reset synchronizer in its own domain, except
+``trst_n``, which acts on the TAP asynchronously when asserted and when released (IEEE 1149.1 holds TMS
+high while it rises, so the controller leaves Test-Logic-Reset on the first rising ``tck`` edge). In the
+scan modes ``scan_mode`` bypasses the synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - all three at speed
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` and ``pclk`` one 40 ns clock with two trees, lockup latches timed
+   * - ``capture``
+     - 1
+     - 0
+     - ``clk`` 7.2727 ns, ``pclk`` 20 ns
+   * - ``mbist``
+     - 0
+     - 0
+     - the macros' BIST enable held at 1 by case analysis
+   * - ``tap``
+     - 0
+     - 0
+     - ``tck`` 50 ns with the data path running
+
+Crossings
+~~~~~~~~~
+
+Every APB access crosses into the ``clk`` domain through a four-phase request and acknowledge
+handshake over two-stage synchronizers. Address, data and command are held in flip-flops without
+reset, loaded only while both sides are idle, and stable while the request is up. The ``clk`` side
+clears its handshake state synchronously while its copy of ``preset_n`` is low, so a write either
+completes whole or never starts. The ``pclk`` side answers ``apb_pslverr`` at once while its copy of
+``rst_n`` is low. The TAP's MBIST request crosses the same way into ``clk``, and MBIST starts only on a
+request that rises while both domains are out of reset. Status returns to ``tck`` as held data qualified
+by a synchronized done flag. Every crossing is bounded with ``set_max_delay -ignore_clock_latency`` of
+the destination period and ``set_false_path -hold``.
+
+Test
+----
+
+Scan is eight chains over every flop outside the TAP, the capture-bus stages included, balanced to
+within 1% and stitched in placement order after the first global placement. A lockup latch
+(``sg13g2_dllrq_1``) sits wherever a chain passes between the ``clk`` and ``pclk`` trees. Clock gates
+take ``scan_en`` on their test enable.
+
+MBIST runs March C- (10N) on all 15 macros at once through their BIST ports, with one solid data
+background: up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); down(r0). The sequencer
+broadcasts the element, address and background, and each macro's collar drives its macro and
+compares its own read data. The two-port macros run the march on port A and read back on port B in the
+same elements. ``MEN`` and ``BIST_MEN`` are low for one cycle on each side of each ``BIST_EN`` change.
+256 words at 10 operations take 2,560 cycles.

@@ -139,7 +139,9 @@ All operations truncate, and all operands of sums are non-negative.
   between 1,032 and 2,016. One Newton-Raphson step follows (Wideband spectrum sensing processor for
   cognitive radios, section IV-C): T = m Y0 (22 bits), V = (2^22 - T) >> 10 (12 bits), and
   Y1 = (Y0 V) >> 11. Then m_r = min(Y1, 2047) and e_r = -e - 1 when Y1 >= 1024, or m_r = 2 Y1 and
-  e_r = -e - 2 when Y1 < 1024. Then ``fix``. The relative error is below 2^-10.
+  e_r = -e - 2 when Y1 < 1024 (for every mantissa Y1 lies in [1024, 2047], so neither limit is
+  reached). Then ``fix``. The result is never above 1/x, and its relative error is below
+  1.5 x 2^-10 (largest 1.41 x 2^-10, at m = 2,006).
 
 ``gt(x, y)``
   True when x is non-zero and either y is zero, e_x > e_y, or e_x = e_y and m_x > m_y.
@@ -167,7 +169,7 @@ The arithmetic is defined on the array x(0..255) of one taper pass, in input ord
 each n whose bit 7-s is 0, with a = x(n) and b = x(n + L_s), and forms
 
 * u = (a + b) >>> 1 and v = (a - b) >>> 1, for I and Q separately;
-* for even s with L_s >= 2, where n mod L_s >= L_s / 2, v becomes -j v, that is (v_Q, sat16(-v_I));
+* for even s, where n mod L_s >= L_s / 2, v becomes -j v, that is (v_Q, sat16(-v_I));
 * x(n) = u and x(n + L_s) = v.
 
 After stages 1, 3 and 5, every x(n) is multiplied by a twiddle factor. With the block size
@@ -179,7 +181,8 @@ W = (round(16,384 cos(2 pi t / B)), round(-16,384 sin(2 pi t / B))),
 * im = sat16((x_I W_Q + x_Q W_I) >>> 14).
 
 After stage 7, x(n) is the transform's bin bitrev8(n), where bitrev8 reverses the eight address bits.
-Each butterfly halves its result, so the transform is scaled by 1/256 in total and cannot overflow:
+Each butterfly halves its result, so the transform is scaled by 1/256 in total and cannot overflow
+while every input's magnitude stays below 2^15, which the window guarantees:
 Y_k(f) is about (1/256) sum_n x_k(n) e^(-2 pi j f n / 256).
 
 Eigencoefficients and sigma^2
@@ -220,16 +223,19 @@ file). For each bin:
 3. Estimate: S_hat = mul(N, recip(D)).
 
 So w_k = lambda_k N^2 / (lambda_k N + B_k D)^2, and the weight is unchanged by scaling N and D together.
-An all-zero block gives an all-zero spectrum, and a bin whose S_k are all equal returns that value
-within the reciprocal's error, whatever the weights.
+An all-zero block gives an all-zero spectrum, and a bin whose S_0 and S_1 are both zero returns zero.
+A bin whose S_k are all equal returns that value to within 7.5 x 2^-10, whatever the weights, and to
+within 1.5 x 2^-10 when the value is a power of two.
 
 Exponent range
 ~~~~~~~~~~~~~~
 
-S_k spans 2^0 to 2^31. B_k reaches 2^15 x beta_k. The smallest weight worth keeping arises for a weak bin
-beside a strong block: with sigma^2 = 2^23, lambda = 0.9999 and S_k = 16, w is about 2^-11.5 and
-p_k about 2^-7.5, and in the worst case of a one-LSB bin in a full-scale block w falls to about 2^-62.
-The 8-bit exponent covers 2^-128 to 2^127 inside the loop, and only ``store`` returns to 5 bits.
+S_k spans 2^0 to 2^31, and sigma^2 reaches 2^15 in a full-scale block, so B_k reaches 2^15 x beta_k.
+The smallest weights belong to taper 3 in quiet bins beside a strong block: with sigma^2 = 2^14.8 and
+S_k = 16, w_3 is about 2^-13, and bins whose estimate falls well below one LSB take it to about 2^-44.
+With a full-scale carrier and quiet bins in one block (model case ``range``), every exponent formed in
+the loop lies between -44 and 22. A 5-bit exponent would flush such weights and products to zero
+before the renormalisation, so the loop keeps 8 bits, and only ``store`` returns to 5 bits.
 
 Loop timing
 ~~~~~~~~~~~
@@ -249,7 +255,8 @@ Harmonic F-test
 ---------------
 
 The F-test tests each bin for a line component (Thomson's harmonic F-test). With the programmed taper
-DC values U_k (16-bit two's complement, the sums of h_k(n), which are zero for the odd tapers), the
+DC values U_k (16-bit two's complement, the sums of h_k(n) divided by one common power of two so that
+they fit, which leaves the test unchanged, and zero for the odd tapers), the
 regression on a line component is
 
   A_I = sum_k U_k Y_{k,I}, A_Q = sum_k U_k Y_{k,Q}  (exact integers),
@@ -275,7 +282,8 @@ and it goes to detection with its line flag.
 Noise floor and detection
 -------------------------
 
-The noise floor NF is an internal float, set to ``NF_INIT`` when the engine is enabled. Averaged
+The noise floor NF is an internal float, set to ``NF_INIT`` when the engine is enabled. ``NF_INIT``
+must be non-zero: from NF = 0 every non-zero bin is detected and counts at 0, so the floor stays at 0. Averaged
 spectrum t is judged against NF_t bin by bin:
 
 * the threshold T(f) is 16 bits unsigned with 8 fraction bits (``u_thr_ram``), so

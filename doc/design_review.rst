@@ -1,0 +1,134 @@
+vantaa-sse design review
+========================
+
+The plan was reviewed before any design work, against the requirements alone, by reviewers who had no
+part in it. They worked concrete cases through the plan step by step and reported only faults that
+they could show. A second review of the plan, made later in the same way, added cases C1 to C5. Each
+finding is fixed in the implementation plan and the interface document, and each has a bench run, a
+model case or a flow run that covers it. Bench runs are named by their plusargs (``test=NAME``), model
+cases by their file names in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A full-scale carrier (N up to 2^31) and quiet bins at one LSB in one block need about 46 octaves,
+       more than a 5-bit exponent holds. Quiet bins flush to N = D = 0 and the next pass takes 1/0.
+       An all-zero block takes 1/0 in the first pass.
+     - high
+     - D's exponent is subtracted from both exponents at write-back. Zero rules: weight 0 and no
+       reciprocal where N or the reciprocal's argument is 0, and N = 0, D = 1 where D' is 0.
+       Saturation at the top. The loop's exponent is 8 bits wide (see C3).
+     - Model case ``range`` (full-scale carrier with one-LSB bins, then an all-zero block) and the
+       model's range assertions; bench run ``test=range``.
+   * - R2
+     - sigma^2 in one register: pass 1 of the next block ends while the loop still works on the
+       current one, so later bins are weighted with the next block's variance. A 20 dB step between
+       blocks doubles the false-alarm rate and the RTL disagrees with a per-block model.
+     - high
+     - B_k is held in two registers selected by the eigencoefficient bank bit.
+     - Model case ``step``; bench run ``test=step`` at the sustained rate, bin by bin against the model.
+   * - R3
+     - sigma^2 defined as the block sum of \|x\|^2 makes every B_k 256 times too large in white noise,
+       so the weights come out near (1.00, 0.92, 0.26, 0.01) instead of near lambda_k.
+     - medium
+     - sigma^2 is defined in S_k units: P x 2^-16 times the taper energy, applied as an exponent
+       offset and the programmed beta_k.
+     - Model case ``white``, whose generator asserts that every weight lies near lambda_k; bench run
+       ``test=white``.
+   * - R4
+     - The recurrence counted as 12 cycles is 15 to 17 with the second pair's offset, a four-term sum
+       of two-input adds and the missing sqrt(lambda_k) N multiply. With eight bins in flight, 17
+       cycles give 1,568 cycles an estimate.
+     - high
+     - 4 x ``LANES`` bins in flight on a 16-cycle ring; sqrt(lambda_k) N formed beside lambda_k N; one
+       four-input add; start values formed when a bin is first read.
+     - Bench run ``test=workload`` (``FIGURE estimate_cycles`` at most 1,536); the loop's return-latency
+       assertion; synthesis and placed timing of the loop (runs/).
+   * - R5
+     - Toggle-request crossings with a separate reset on each side create, replay or lose transfers:
+       a TAP reset after MBIST starts MBIST again in mid-traffic, and ``rst_n`` alone replays an APB
+       access or drops a write that still completes without error.
+     - high
+     - Four-phase handshakes whose flops are cleared while either domain is in reset. A synchronized
+       copy of ``rst_n`` in ``pclk`` answers ``apb_pslverr``. MBIST starts only on a request that rises
+       while both domains are out of reset.
+     - Bench run ``test=resets`` (each reset alone in mid-traffic, and an access in the first cycle
+       after each reset ends).
+   * - R6
+     - MBIST started through the TAP while the data path runs breaks the macros' idle-cycle rule around
+       ``BIST_EN``, accepts and drops samples, sends reports built from BIST data and leaves the tables
+       overwritten.
+     - high
+     - An MBIST start is a halt request that flushes the data path (see C1). ``MEN`` and ``BIST_MEN``
+       are low one cycle on each side of each ``BIST_EN`` change. Afterwards the engine stays halted
+       with ``TABLES_INVALID`` set until the tables are reloaded and the engine is enabled again.
+     - Bench run ``test=mbist`` under the sustained workload; the MBIST run on the routed netlist.
+   * - R7
+     - ``trst_n`` released through a two-stage synchronizer holds the TAP in reset for two more ``tck``
+       edges, so a tester that shifts right away lands in the wrong state.
+     - medium
+     - ``trst_n`` acts on the TAP asynchronously, asserted and released, and is listed as a crossing
+       with that reason. Only what the TAP sends into ``clk`` is synchronized.
+     - Bench run ``test=resets``, which reads ``IDCODE`` with a shift that starts on the first ``tck``
+       edge after ``trst_n`` rises.
+   * - R8
+     - The cell estimate of 32,100 was low. Sixteen 11 x 11 multipliers at about 400 cells each and the
+       FFT's twiddle multipliers and delay-line flops bring about 45,000 cells, 64% utilization on the
+       planned core.
+     - high
+     - The estimate is raised, and the outline is derived from the first full synthesis.
+     - The first synthesis's cell count and area in runs/, and the outline derived from it in the
+       implementation plan.
+   * - R9
+     - Input RAMs rotated by 90 degrees run their Metal4 supply bars parallel to the Metal5 straps, so
+       the macro grid never reaches them.
+     - high
+     - No macro is rotated by 90 degrees.
+     - The CI floorplan check (orientation, unconnected supply) and the sign-off macro and grid checks.
+   * - C1
+     - MBIST start waiting for a block boundary hangs when the front end stops in mid-block or
+       ``rpt_ready`` stays low, and even without the wait a drain takes about 5,400 cycles against the
+       5,000 allowed.
+     - high
+     - A start drops ``smp_ready`` at once and discards all work in flight, the partial average
+       included. Only a report word already offered stays, in its output register. The macros are
+       taken 4 cycles later.
+     - Bench run ``test=mbist``, which starts MBIST with the front end stopped in mid-block and with
+       ``rpt_ready`` low, and checks the 5,000-cycle limit.
+   * - C2
+     - A ``pclk`` reset during an APB table write clears the request's address and data while the
+       ``clk`` side still sees a valid request, so it writes 0 to entry 0 or a mixture.
+     - high
+     - Address, data and command of the crossing are held in flops without reset, loaded only while
+       both sides are idle. The ``clk`` side clears its handshake synchronously, so a write completes
+       whole or never starts.
+     - Bench run ``test=resets``, which resets ``pclk`` during table writes and reads every entry back.
+   * - C3
+     - With a 5-bit exponent, N' of a weak bin beside a strong block underflows before the
+       renormalisation by D's exponent, and the zero rule keeps the bin at 0 where the correct
+       estimate is 16.
+     - high
+     - The loop works in an internal format with an 8-bit signed exponent. Only the report returns to
+       5 bits.
+     - Model case ``weak``, whose generator asserts the equal-S_k bin's estimate; bench run ``test=weak``.
+   * - C4
+     - An APB table access while the engine runs meets the window or detector on a single-port RAM, and
+       no outcome is specified. Tests that load tables before enabling pass with any choice.
+     - medium
+     - Table accesses are served only while the engine is disabled and stopped and MBIST is idle.
+       Otherwise they complete with ``apb_pslverr`` and no effect.
+     - Bench run ``test=apb``.
+   * - C5
+     - After ``rst_n`` alone in mid-block, the engine and the front end can disagree on block
+       alignment for good, because the effect of ``smp_start`` is not specified.
+     - medium
+     - After reset, enable or MBIST, samples are discarded until ``smp_start``. A ``smp_start`` in
+       mid-block restarts the fill at address 0 of the same bank.
+     - Bench run ``test=resets``, with misaligned samples after ``rst_n`` and a restart in mid-block.

@@ -264,7 +264,7 @@ exponent in bits 18:11, mantissa in bits 10:0. Bits not listed read 0 and are ig
    * - 0x008
      - ``STATUS``
      - RO
-     - 0x2
+     - 0xA
      - bit 0 ``RUNNING``, bit 1 ``TABLES_INVALID``, bit 2 ``MBIST_BUSY``, bit 3 ``STOPPED``
    * - 0x00C
      - ``NF_INIT``
@@ -323,8 +323,9 @@ exponent in bits 18:11, mantissa in bits 10:0. Bits not listed read 0 and are ig
      - taper table, two words an entry: address 0x800 + 8 n holds bits 31:0 of entry n and
        0x804 + 8 n bits 63:32
 
-``RUNNING`` is 1 while ``ENABLE`` is 1 and no MBIST runs. ``STOPPED`` is 1 when the data path holds no
-work (after a flush it rises within 8 cycles). ``TABLES_INVALID`` is set by ``rst_n`` and by an MBIST
+``RUNNING`` equals ``ENABLE``, because an MBIST start clears ``ENABLE``. ``STOPPED`` is 1 when the data
+path holds no work and the engine is disabled; it rises 8 ``clk`` cycles after a flush or after
+``rst_n``, so ``STATUS`` reads 0x2 for those cycles and 0xA after them. ``TABLES_INVALID`` is set by ``rst_n`` and by an MBIST
 start, and cleared once both entry 255 of ``THR`` and entry 255 of ``TAPER`` (its high word) have been
 written after the last set. Tables are therefore loaded in order, ending at entry 255.
 
@@ -373,7 +374,10 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 01
 
 Data registers shift toward ``tap_tdo``: ``tap_tdi`` enters at the most significant bit, and bit 0 leaves first.
 
-MBIST starts when ``START`` is updated from 0 to 1 while the ``clk`` domain is out of reset. ``START`` is
+``tap_tdo`` is 0 outside the Shift-IR and Shift-DR states, because the block has no output enable.
+
+MBIST starts when ``START`` is updated from 0 to 1 while the ``clk`` domain is out of reset. A start
+request that arrives while MBIST runs is acknowledged and ignored. A start clears ``CTRL.ENABLE``. ``START`` is
 cleared by ``trst_n``. A new run needs ``START`` written 0 and then 1 again. ``DONE`` and ``FAIL`` hold
 their last result until the next start or ``rst_n``. The ``FAIL`` bits are ordered by the macro index:
 

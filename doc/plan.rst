@@ -199,8 +199,10 @@ programmed value beta_k = (1 - lambda_k) E_h, so that
 
   B_k = mul(scale(to_float(P), -16), beta_k)
 
-is formed once a block, and held in one of two registers selected by the bank bit (the loop of block n
-still runs when pass 1 of block n+1 ends).
+is formed once a block. The FFT's first pass of block n+1 ends while the loop still works on block n,
+so P is held per bank in the eigencoefficient store, and the loop keeps two sets of B_k: the set in
+use and the set being formed from the next bank's P, which takes over when that bank's bin 0 enters
+the loop.
 
 Adaptive weighting
 ------------------
@@ -248,8 +250,141 @@ x 48 cycles. The stage table is given under `Loop stage table`_.
 Loop stage table
 ~~~~~~~~~~~~~~~~
 
-(to be written with the loop's RTL: the register stage of every step at each ``LANES`` value, the
-return latency, and the slack against 16 cycles)
+Cycles in the first table are counted from the cycle in which a bin's first half is held in the
+entry registers, which hold N, D, the lanes' S_k and the lanes' lambda_k and sqrt(lambda_k). At
+``LANES`` = 2 a bin enters in two halves on consecutive cycles, tapers 0 and 1 first and tapers 2 and
+3 second, so a lane stage gives one cycle for each half. At ``LANES`` = 4 a bin enters whole. No
+register stage holds more than one 11 x 11 multiply or one floating-point add with its
+normalisation.
+
+.. list-table:: Recurrence
+   :header-rows: 1
+
+   * - Step
+     - Registers
+     - ``LANES`` = 2
+     - ``LANES`` = 4
+   * - Entry of N, D, S_k and the taper constants
+     - ``entry_num``, ``entry_den``, ``entry_spectrum``, ``lane_lambda``, ``lane_sqrt_lambda``
+     - 0, 1
+     - 0
+   * - a_k = mul(lambda_k, N), b_k = mul(B_k, D), c_k = mul(sqrt(lambda_k), N)
+     - ``prod_a``, ``prod_b``, ``prod_c``
+     - 1, 2
+     - 1
+   * - t_k = sum(a_k, b_k)
+     - ``total``
+     - 2, 3
+     - 2
+   * - Seed Y0 and V = (2^22 - m Y0) >> 10
+     - ``seed``, ``step``
+     - 3, 4
+     - 3
+   * - recip(t_k) from Y1 = (Y0 V) >> 11
+     - ``inverse``
+     - 4, 5
+     - 4
+   * - g_k = mul(c_k, recip(t_k)), or 0 where t_k is 0
+     - ``gain``
+     - 5, 6
+     - 5
+   * - w_k = mul(g_k, g_k)
+     - ``square``
+     - 6, 7
+     - 6
+   * - p_k = mul(w_k, S_k)
+     - ``term``, ``weight``
+     - 7, 8
+     - 7
+   * - First half's p_k and w_k held
+     - ``term_hold``, ``weight_hold``
+     - 8
+     - none
+   * - Largest exponents of N' and D'
+     - ``top_term_exp``, ``top_weight_exp``
+     - 9
+     - 8
+   * - N' and D' aligned, added and normalised
+     - ``norm_num``, ``norm_den``
+     - 10
+     - 9
+   * - N = scale(N', -e_D'), D in [1, 2), or N = 0 and D = 1
+     - ``pair_num[0]``, ``pair_den[0]``
+     - 11
+     - 10
+   * - Pair waiting for its bin
+     - ``pair_num[1..]``, ``pair_den[1..]``
+     - 12 to 15
+     - 11 to 15
+   * - Pair back in the entry registers
+     - ``entry_num``, ``entry_den``
+     - 16
+     - 16
+
+The return latency is 16 cycles at both ``LANES`` values, exactly one turn of the ring. The new pair
+is ready in cycle 11 at ``LANES`` = 2 and in cycle 10 at ``LANES`` = 4, and must be offered to the
+entry in cycle 15, so the recurrence has 4 and 5 cycles of slack. You can therefore add up to that many
+register stages to the recurrence by shortening the pair's delay line, and the ring length does not
+change. The S_k of each half leave the lane with p_k and return to the entry through 8 registers.
+The assertion ``a_round_trip`` in ``sse_weight_loop`` checks in simulation that every pair reaches the
+entry in the cycle in which its bin comes round again.
+
+The read side and the outputs are timed from the cycle r in which ``rd_en`` is high for the bin. The
+macros read at the end of cycle r, and the eigencoefficient store registers their outputs, so the
+bin's four words are on ``rd_data_re`` and ``rd_data_im`` in cycle r + 2. The loop registers them at
+the end of that cycle, with no logic in front but the load enable.
+
+.. list-table:: Read side and outputs
+   :header-rows: 1
+
+   * - Step
+     - ``LANES`` = 2
+     - ``LANES`` = 4
+   * - ``rd_en``, ``rd_addr``
+     - r
+     - r
+   * - ``rd_data_re``, ``rd_data_im`` from the store
+     - r + 2
+     - r + 2
+   * - Data register
+     - r + 3
+     - r + 3
+   * - Squares of I and Q
+     - r + 4, r + 5
+     - r + 4
+   * - S_k = to_float(Y_I^2 + Y_Q^2)
+     - r + 5, r + 6
+     - r + 5
+   * - Entry, N = sum(S_0, S_1) and D = 2 (cycle 0 above)
+     - r + 6, r + 7
+     - r + 6
+   * - Largest exponent of the F-test sum
+     - r + 7
+     - r + 6
+   * - ``ft_valid`` with the coefficients and ``ft_sum_s``
+     - r + 8
+     - r + 7
+   * - Final pair out of the ring (cycle 48 above)
+     - r + 54
+     - r + 54
+   * - Seed and V of recip(D)
+     - r + 55
+     - r + 55
+   * - recip(D)
+     - r + 56
+     - r + 56
+   * - ``est_valid`` with S_hat = mul(N, recip(D))
+     - r + 57
+     - r + 57
+   * - ``rd_release`` after bin 255
+     - r + 3
+     - r + 3
+
+A group of 4 x ``LANES`` bins is read one bin every 4 / ``LANES`` cycles, and groups start 48 cycles
+apart. The first group of a bank starts only once ``rd_bank_valid`` has been high for three cycles
+since the last ``rd_release``, because B_k is formed from ``rd_power`` one taper a cycle in the
+meantime. In steady state the next bank is valid long before its first group is due, so the groups
+of consecutive blocks follow each other without a gap.
 
 Harmonic F-test
 ---------------
@@ -401,6 +536,9 @@ take ``scan_en`` on their test enable.
 MBIST runs March C- (10N) on all 15 macros at once through their BIST ports, with one solid data
 background: up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); down(r0). The sequencer
 broadcasts the element, address and background, and each macro's collar drives its macro and
-compares its own read data. The two-port macros run the march on port A and read back on port B in the
-same elements. ``MEN`` and ``BIST_MEN`` are low for one cycle on each side of each ``BIST_EN`` change.
-256 words at 10 operations take 2,560 cycles.
+compares its own read data. The two-port macros run the march on port A, and port B reads the same
+word in every read cycle, so a fault on either read path is seen. Port B's write path is not used by
+the engine and is not tested. ``MEN`` and ``BIST_MEN`` are low for one cycle on each side of each
+``BIST_EN`` change. 256 words at 10 operations take 2,560 cycles, and a run takes 2,571 ``clk`` cycles
+from the synchronized start to ``DONE``. The sequencer waits for an APB table access in flight before
+it takes the macros, which normally leaves exactly 4 cycles after the flush.

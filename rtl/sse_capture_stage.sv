@@ -1,0 +1,24 @@
+// Capture bus register stage
+
+module sse_capture_stage (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         in_valid,
+  input  logic [127:0] in_data,
+  output logic         out_valid,
+  output logic [127:0] out_data
+);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_data <= in_data;
+  end
+
+endmodule

@@ -1,0 +1,27 @@
+# Memory BIST mode
+
+set sdc_mode mbist
+set clk_period 7.2727
+set pclk_period 20.0
+set tck_period 50.0
+set sdc_dir [file dirname [info script]]
+
+source [file join $sdc_dir clocks.sdc]
+
+# Hold the test inputs
+# Test mode and scan enable are tied low at the chip top outside test
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+# Scan inputs are tied low at the chip top outside test, and only shift samples them
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+# Hold the macros on their BIST ports
+# The march runs with BIST_EN high at every macro, so the collars' paths are timed at speed here
+set_case_analysis 1 [get_pins {u_*.u_macro/A_BIST_EN u_*.u_macro/B_BIST_EN}]
+
+source [file join $sdc_dir ports.sdc]
+
+# Scan outputs carry the last flop of each chain, which the tester strobes in shift alone
+set_false_path -to [get_ports {scan_out[*]}]
+
+source [file join $sdc_dir crossings.sdc]

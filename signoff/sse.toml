@@ -1,0 +1,153 @@
+# vantaa-sse sign-off configuration
+
+include = "signoff/sse.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/sse/synth/sse.v"
+def = "build/sse/final/sse.def"
+gds = "build/sse/final/sse.gds"
+
+# Modes, main mode first
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/tap.sdc"]
+
+# Scan outputs take the last flop of each chain, of either tree, and are timed against clk
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+reason = "the tester strobes scan_out only in shift, where clk and pclk come from one source and the SDC times the two trees together, and the other modes cut scan_out by a false path"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "preset_n"]
+modes = ["func", "mbist", "tap"]
+reason = "each reset is released through the two-stage reset synchronizer of its own domain and through the sse_sync copy in the other domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "preset_n"]
+modes = ["shift", "capture"]
+reason = "scan_mode bypasses the reset synchronizers, and the tester changes the resets only while the clocks are stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n acts on the TAP without a synchronizer so that it leaves Test-Logic-Reset on the first rising tck, and IEEE 1149.1 holds TMS high while it rises, so no TAP flop changes on that edge"
+
+# APB handshake between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request"]
+reason = "four-phase request into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_addr", "u_apb.hold_wdata", "u_apb.hold_write"]
+reason = "loaded while both sides are idle and held while the request is up, and read in clk only after the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ack"]
+reason = "four-phase acknowledge into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.rdata_hold", "u_apb.error_hold"]
+reason = "held from before the acknowledge until the request falls, and read in pclk only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_sync_pclk.sync"]
+modes = ["func", "mbist", "tap"]
+reason = "the pclk reset clears the clk copy of it at once, and its release is synchronized there"
+
+# MBIST handshake between tck and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_req"]
+reason = "four-phase MBIST request into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.ack", "u_mbist.busy", "u_mbist.done"]
+reason = "acknowledge and status into tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail"]
+reason = "loaded a cycle before done rises and held until the next start, and captured by the TAP only while its synchronized done is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_sync_clk.sync"]
+modes = ["func", "mbist", "tap"]
+reason = "the clk reset clears the TAP copy of it at once, and its release is synchronized there"
+
+# Kit memories
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched in placement order after the first global placement, and the RTL ties scan_out low"
+
+[[allow]]
+what = "constant_output"
+names = ["rpt_data[15]"]
+reason = "bit 15 of the report word is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "the byte address bits 1:0 are ignored, and the slave answers on PSEL alone, so it needs no phase from PENABLE"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch sits wherever a chain passes between the clk and pclk trees"
+
+[power]
+workload = "test=workload"
+mode = "func"
+# Feed points are the six TopMetal2 pins a rail that the power grid script places on the outermost
+# straps, at 1/6, 1/2 and 5/6 of the core width; they move with the floorplan.
+sources.VDD = [["TopMetal2", 408.0, 13.34], ["TopMetal2", 1196.0, 13.34], ["TopMetal2", 1988.0, 13.34],
+               ["TopMetal2", 408.0, 1513.34], ["TopMetal2", 1196.0, 1513.34], ["TopMetal2", 1988.0, 1513.34]]
+sources.VSS = [["TopMetal2", 408.0, 63.34], ["TopMetal2", 1196.0, 63.34], ["TopMetal2", 1988.0, 63.34],
+               ["TopMetal2", 408.0, 1563.34], ["TopMetal2", 1196.0, 1563.34], ["TopMetal2", 1988.0, 1563.34]]
+
+# Leave out the kit's extra rules on this block of over 10,000 cells, as a release does
+[decks]
+extra_rules = false

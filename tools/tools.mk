@@ -1,0 +1,20 @@
+# Tool commands of the flow
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL   := laypnr
+EQUIV_TOOL := eqcheck
+
+# Synthesis, run from the repository's root
+RUN_SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+
+# Layout, one Tcl script a stage
+RUN_PNR = $(PNR_TOOL) -exit
+
+# Equivalence of a netlist with the RTL
+RUN_EQUIV = tools/equiv.sh
+
+# Scan a layout log for constraints that matched nothing
+CHECK_PNR_LOG = tools/check_log.sh
+
+# Versions, for the run records
+TOOL_VERSIONS = $(SYNTH_TOOL) --version && $(PNR_TOOL) --version && $(EQUIV_TOOL) --version

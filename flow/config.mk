@@ -1,0 +1,69 @@
+# Flow settings for sse
+
+# Design and kit
+export DESIGN_NAME   = sse
+export PLATFORM      = ihp-sg13g2
+export PLATFORM_DIR  = $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_DIR      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export NUM_CORES     = 4
+
+export MACRO_NAMES = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+                     RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export TECH_LEF       = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF         = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/lef/$(m).lef)
+
+# Macros' Liberty goes last, because the first file sets the units
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# Synthesis
+# Scan flops are kept for the swap after the floorplan, and delay cells for hold repair.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+                        sg13g2_sdf* sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_* \
+                        sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+export TIEHI_CELL_AND_PORT = sg13g2_tiehi L_HI
+export TIELO_CELL_AND_PORT = sg13g2_tielo L_LO
+
+# Floorplan
+export CORE_UTILIZATION  = 53
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN       = 10
+export MACRO_CHANNEL     = 40
+export MACRO_HALO        = 5
+export MIN_EDGE_ROW      = 14
+export NORTH_BAND        = 0.35
+export CENTRE_CHANNEL    = 0.35
+export CENTRE_EAST_BAND  = 0.05
+export CAPTURE_DENSITY   = 0.5
+export IO_PLACER_H       = Metal3
+export IO_PLACER_V       = Metal2
+export PIN_PITCH_TRACKS  = 4
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Power grid
+export PDN_TM1_WIDTH  = 4.0
+export PDN_TM1_PITCH  = 100.0
+export PDN_TM2_WIDTH  = 4.0
+export PDN_TM2_PITCH  = 100.0
+export PDN_M5_WIDTH   = 2.0
+export PDN_M5_PITCH   = 20.0
+export PDN_PIN_LENGTH = 20.0
+
+# Scan
+export SCAN_CHAINS       = 8
+export SCAN_EXCLUDE      = u_tap.*
+export SCAN_CELL_MAP     = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+                           sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+export SCAN_LOCKUP_CELL  = sg13g2_dllrq_1
+export SCAN_TIE_CELL     = sg13g2_tiehi
+export SYNC_FIRST_STAGE  = *.meta*
+
+# Placement
+export PLACE_DENSITY          = 0.62
+export TIMING_DERATE          = 0.05
+export MAX_PLACED_UTILIZATION = 70

@@ -160,7 +160,8 @@ Ports
      - 1
      - 
      - south
-     - scan test mode; bypasses the reset synchronizers
+     - scan test mode; bypasses the reset synchronizers, so that the ``clk`` and ``pclk`` domains
+       leave reset at once when ``rst_n`` and ``preset_n`` rise
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8, 8
@@ -399,7 +400,9 @@ their last result until the next start or ``rst_n``. The ``FAIL`` bits are order
    * - 15
      - ``u_thr_ram``
 
-A run takes at most 2,600 ``clk`` cycles from the synchronized start.
+A run takes at most 2,600 ``clk`` cycles from the synchronized start. The march ends with a read of
+zeros, so afterwards every word of every macro holds 0, and the tables read 0 until they are
+reloaded.
 
 Resets
 ------

@@ -110,17 +110,18 @@ module sse_eigen_store (
   always_ff @(posedge clk or negedge rst_n_clk) begin
     if (!rst_n_clk) begin
       write_men <= '0;
+      write_addr <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         for (int t = 0; t < 4; t++) begin
           write_men[b][t] <= !flush && fft_out_valid && fill_bank == 1'(b) && fft_out_taper == 2'(t);
         end
       end
+      write_addr <= {<<{fft_out_index}};
     end
   end
 
   always_ff @(posedge clk) begin
-    write_addr <= {<<{fft_out_index}};
     write_data <= {fft_out_re, fft_out_im};
   end
 
@@ -138,12 +139,34 @@ module sse_eigen_store (
   end
 
   // Read data 2 cycles after rd_en: macro, then bank select into the data register
+  always_ff @(posedge clk or negedge rst_n_clk) begin
+    if (!rst_n_clk) begin
+      data_bank <= 1'b0;
+    end else begin
+      data_bank <= read_bank;
+    end
+  end
+
+  // The bank select sits between the macros and the data register. It adds one mux to the
+  // 5.3 ns access time, which leaves about 1.4 ns at the slow corner.
   always_ff @(posedge clk) begin
-    data_bank <= read_bank;
     for (int t = 0; t < 4; t++) begin
       rd_data_re[t] <= data_bank ? eig_dout[1][t][31:16] : eig_dout[0][t][31:16];
       rd_data_im[t] <= data_bank ? eig_dout[1][t][15:0] : eig_dout[0][t][15:0];
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rd_release) begin
+      assert (full[read_bank])
+        else $error("sse_eigen_store: release of a bank that is not full");
+    end
+    if (rd_en) begin
+      assert (full[read_bank])
+        else $error("sse_eigen_store: read while no bank is full");
+    end
+  end
+`endif
 
 endmodule

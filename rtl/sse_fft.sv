@@ -47,7 +47,7 @@ module sse_fft (
   input  logic [31:0] dl1_b_dout
 );
 
-  // A twiddle stage is followed by its operand, product and sum registers.
+  // Operand, product and result registers of a twiddle multiply
   localparam int TWIDDLE_REGISTERS = 3;
 
   // Cycles by which the sample in stage register s trails the input counter
@@ -61,6 +61,7 @@ module sse_fft (
     return cycles;
   endfunction
 
+  // 270 cycles from a sample at fft_in to its value at fft_out
   localparam int LATENCY = trail(8);
 
   function automatic logic [14:0] cosine(input logic [6:0] index);
@@ -170,9 +171,9 @@ module sse_fft (
   logic signed [15:0] stage_im [9];
 
   logic [31:0] line_write_data [2];
-  logic [7:0]  line_write_addr [2];
+  logic [7:0]  line_write_addr;
   logic [7:0]  line_read_addr [2];
-  logic        line_enable [2];
+  logic        line_enable;
   logic [31:0] line_read_data [2];
 
   // Run while a taper is entering or any of it is still inside
@@ -230,6 +231,17 @@ module sse_fft (
         out_live <= frame_live[1];
         out_taper <= frame_taper[1];
       end
+    end
+  end
+
+  // Delay-line macros, written at a free-running address
+  always_ff @(posedge clk or negedge rst_n_clk) begin
+    if (!rst_n_clk) begin
+      line_write_addr <= '0;
+      line_enable <= 1'b0;
+    end else begin
+      line_write_addr <= line_write_addr + 8'd1;
+      line_enable <= running;
     end
   end
 
@@ -311,13 +323,9 @@ module sse_fft (
 
       always_ff @(posedge clk or negedge rst_n_clk) begin
         if (!rst_n_clk) begin
-          line_write_addr[s] <= '0;
           line_read_addr[s] <= 8'(3 - SPAN);
-          line_enable[s] <= 1'b0;
         end else begin
-          line_write_addr[s] <= line_write_addr[s] + 8'd1;
           line_read_addr[s] <= line_read_addr[s] + 8'd1;
-          line_enable[s] <= running;
         end
       end
 
@@ -360,7 +368,7 @@ module sse_fft (
       logic signed [32:0] total_re;
       logic signed [32:0] total_im;
 
-      // Count one cycle ahead of the stage output so the angle can be registered
+      // Count two cycles ahead of the stage output, so that angle and weight are registered
       always_ff @(posedge clk or negedge rst_n_clk) begin
         if (!rst_n_clk) begin
           position <= POSITION_IDLE;
@@ -432,23 +440,23 @@ module sse_fft (
   assign line_read_data[0] = dl0_b_dout;
   assign line_read_data[1] = dl1_b_dout;
 
-  assign dl0_a_men = line_enable[0];
+  assign dl0_a_men = line_enable;
   assign dl0_a_wen = 1'b1;
   assign dl0_a_ren = 1'b0;
-  assign dl0_a_addr = line_write_addr[0];
+  assign dl0_a_addr = line_write_addr;
   assign dl0_a_din = line_write_data[0];
-  assign dl0_b_men = line_enable[0];
+  assign dl0_b_men = line_enable;
   assign dl0_b_wen = 1'b0;
   assign dl0_b_ren = 1'b1;
   assign dl0_b_addr = line_read_addr[0];
   assign dl0_b_din = '0;
 
-  assign dl1_a_men = line_enable[1];
+  assign dl1_a_men = line_enable;
   assign dl1_a_wen = 1'b1;
   assign dl1_a_ren = 1'b0;
-  assign dl1_a_addr = line_write_addr[1];
+  assign dl1_a_addr = line_write_addr;
   assign dl1_a_din = line_write_data[1];
-  assign dl1_b_men = line_enable[1];
+  assign dl1_b_men = line_enable;
   assign dl1_b_wen = 1'b0;
   assign dl1_b_ren = 1'b1;
   assign dl1_b_addr = line_read_addr[1];

@@ -5,24 +5,24 @@ module sse_ftest
 #(
   parameter int LANES = 2
 ) (
-  input  logic            clk,
-  input  logic            rst_n_clk,
-  input  logic            flush,
-  input  logic            ft_valid,
-  input  logic [7:0]      ft_bin,
+  input  logic             clk,
+  input  logic             rst_n_clk,
+  input  logic             flush,
+  input  logic             ft_valid,
+  input  logic [7:0]       ft_bin,
   input  logic [3:0][15:0] ft_re,
   input  logic [3:0][15:0] ft_im,
-  input  logic [18:0]     ft_sum_s,
+  input  logic [18:0]      ft_sum_s,
   input  logic [3:0][15:0] ft_u,
-  input  logic [18:0]     ft_left,
-  input  logic [18:0]     ft_right,
-  input  logic [2:0]      avg_log2,
-  input  logic            est_valid,
-  output logic            line_flag,
-  output logic            block_first,
-  output logic            block_last,
-  output logic            report_claim,
-  output logic            idle
+  input  logic [18:0]      ft_left,
+  input  logic [18:0]      ft_right,
+  input  logic [2:0]       avg_log2,
+  input  logic             est_valid,
+  output logic             line_flag,
+  output logic             block_first,
+  output logic             block_last,
+  output logic             report_claim,
+  output logic             idle
 );
 
   // Flags wait here for their estimates, which leave the loop about 50 cycles after the
@@ -66,6 +66,7 @@ module sse_ftest
   logic                 fifo_empty;
   logic [2:0]           fifo_head;
 
+  // Sum of U_k Y_k over the tapers, exact
   function automatic logic signed [34:0] regression(input logic [3:0][15:0] u, input logic [3:0][15:0] y);
     return 35'(signed'(u[0]) * signed'(y[0]))
          + 35'(signed'(u[1]) * signed'(y[1]))
@@ -160,6 +161,7 @@ module sse_ftest
     s5_bin_last <= s4_bin_last;
   end
 
+  // Stage valid bits
   always_ff @(posedge clk or negedge rst_n_clk) begin
     if (!rst_n_clk) begin
       s1_valid <= 1'b0;
@@ -232,7 +234,7 @@ module sse_ftest
     end
   end
 
-  assign idle = !(s1_valid || s2_valid || s3_valid || s4_valid || s5_valid) && fifo_empty;
+  assign idle = !(s1_enter || s1_valid || s2_valid || s3_valid || s4_valid || s5_valid) && fifo_empty;
 
   if (LANES != 2 && LANES != 4) begin : g_lanes_check
     $error("sse_ftest: LANES must be 2 or 4");

@@ -126,14 +126,15 @@ module sse_input (
       if (!rst_n_clk) begin
         men_q[b] <= 1'b0;
         wen_q[b] <= 1'b0;
+        addr_q[b] <= '0;
       end else begin
         men_q[b] <= !flush && (write_req[b] || read_req[b]);
         wen_q[b] <= write_req[b];
+        addr_q[b] <= write_req[b] ? store_addr : rd_addr;
       end
     end
 
     always_ff @(posedge clk) begin
-      addr_q[b] <= write_req[b] ? store_addr : rd_addr;
       din_q[b] <= {8'd0, smp_data};
     end
   end
@@ -151,10 +152,17 @@ module sse_input (
   assign ram1_din = din_q[1];
 
   // Read data, 4 cycles after rd_en: port register, macro, data register, bank select
+  always_ff @(posedge clk or negedge rst_n_clk) begin
+    if (!rst_n_clk) begin
+      data_bank <= '0;
+    end else begin
+      data_bank <= {data_bank[1:0], read_bank};
+    end
+  end
+
   always_ff @(posedge clk) begin
     bank_data[0] <= ram0_dout[23:0];
     bank_data[1] <= ram1_dout[23:0];
-    data_bank <= {data_bank[1:0], read_bank};
     rd_data <= data_bank[2] ? bank_data[1] : bank_data[0];
   end
 

@@ -34,7 +34,7 @@ module sse_window (
   output logic [63:0] taper_din,
   input  logic [63:0] taper_dout,
 
-  // table access while idle
+  // table access while idle, a one-cycle request answered by ack 3 cycles later
   input  logic        tbl_taper_req,
   input  logic        tbl_taper_we,
   input  logic [7:0]  tbl_taper_addr,
@@ -43,7 +43,7 @@ module sse_window (
   output logic        tbl_taper_ack
 );
 
-  // Registers from the read of a sample to the FFT input
+  // fft_in follows rd_en by 6 cycles: 4 in the input banks, then multiply and scaling
   localparam int DEPTH = 6;
 
   function automatic logic signed [15:0] clip(input logic signed [16:0] value);
@@ -64,11 +64,11 @@ module sse_window (
   logic        start;
   logic        active_next;
 
-  logic        table_read;
+  logic        table_issued;
   logic        table_done;
 
   logic [DEPTH-1:1] valid;
-  logic [1:0]       pass_delay [DEPTH];
+  logic [1:0]       pass_delay [1:DEPTH-1];
   logic [DEPTH-1:1] first;
   logic [DEPTH-1:1] last;
 
@@ -80,13 +80,12 @@ module sse_window (
   logic signed [11:0] sample_q;
   logic signed [27:0] product_i;
   logic signed [27:0] product_q;
-  logic [22:0]        square_i;
-  logic [22:0]        square_q;
+  logic [23:0]        energy;
   logic [31:0]        power;
 
   // Block sequencer, four passes over one input bank
   assign at_end = active && pass == 2'd3 && index == 8'd255;
-  assign table_busy = tbl_taper_req || table_read || table_done;
+  assign table_busy = tbl_taper_req || table_issued || table_done;
 
   // A block starts right behind the previous one, or once the FFT has drained,
   // because the FFT takes a taper only at the start of its frame.
@@ -127,15 +126,15 @@ module sse_window (
       taper_men <= 1'b0;
       taper_wen <= 1'b0;
       taper_ren <= 1'b0;
-      table_read <= 1'b0;
+      table_issued <= 1'b0;
       table_done <= 1'b0;
       tbl_taper_ack <= 1'b0;
     end else begin
       taper_men <= (active_next && !flush) || tbl_taper_req;
       taper_wen <= tbl_taper_req && tbl_taper_we;
       taper_ren <= (active_next && !flush) || (tbl_taper_req && !tbl_taper_we);
-      table_read <= tbl_taper_req;
-      table_done <= table_read;
+      table_issued <= tbl_taper_req;
+      table_done <= table_issued;
       tbl_taper_ack <= table_done;
     end
   end
@@ -153,19 +152,19 @@ module sse_window (
   always_ff @(posedge clk or negedge rst_n_clk) begin
     if (!rst_n_clk) begin
       valid <= '0;
-    end else if (flush) begin
-      valid <= '0;
+      first <= '0;
+      last <= '0;
+      for (int i = 1; i < DEPTH; i++) begin
+        pass_delay[i] <= '0;
+      end
     end else begin
-      valid <= {valid[DEPTH-2:1], active};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pass_delay[1] <= pass;
-    first <= {first[DEPTH-2:1], index == 8'd0};
-    last <= {last[DEPTH-2:1], index == 8'd255};
-    for (int i = 2; i < DEPTH; i++) begin
-      pass_delay[i] <= pass_delay[i-1];
+      valid <= flush ? '0 : {valid[DEPTH-2:1], active};
+      first <= {first[DEPTH-2:1], index == 8'd0};
+      last <= {last[DEPTH-2:1], index == 8'd255};
+      pass_delay[1] <= pass;
+      for (int i = 2; i < DEPTH; i++) begin
+        pass_delay[i] <= pass_delay[i-1];
+      end
     end
   end
 
@@ -185,36 +184,37 @@ module sse_window (
     tap <= tap_early;
   end
 
-  // Taper multiply and squares, registered before the scaling and the sum
+  // Taper multiply and sample energy, registered before the scaling and the sum
   assign sample_i = rd_data[23:12];
   assign sample_q = rd_data[11:0];
 
   always_ff @(posedge clk) begin
     product_i <= sample_i * tap;
     product_q <= sample_q * tap;
-    square_i <= 23'(sample_i * sample_i);
-    square_q <= 23'(sample_q * sample_q);
+    energy <= 24'(sample_i * sample_i) + 24'(sample_q * sample_q);
   end
 
   always_ff @(posedge clk) begin
     fft_in_re <= clip(17'(product_i >>> 11));
     fft_in_im <= clip(17'(product_q >>> 11));
-    fft_in_taper <= pass_delay[DEPTH-1];
-    fft_in_last <= last[DEPTH-1];
   end
 
   always_ff @(posedge clk or negedge rst_n_clk) begin
     if (!rst_n_clk) begin
       fft_in_valid <= 1'b0;
+      fft_in_taper <= '0;
+      fft_in_last <= 1'b0;
     end else begin
       fft_in_valid <= valid[DEPTH-1] && !flush;
+      fft_in_taper <= pass_delay[DEPTH-1];
+      fft_in_last <= last[DEPTH-1];
     end
   end
 
   // Block power over pass 0
   always_ff @(posedge clk) begin
     if (valid[DEPTH-1] && pass_delay[DEPTH-1] == 2'd0) begin
-      power <= (first[DEPTH-1] ? 32'd0 : power) + 32'(square_i) + 32'(square_q);
+      power <= (first[DEPTH-1] ? 32'd0 : power) + 32'(energy);
     end
   end
 
@@ -228,13 +228,12 @@ module sse_window (
 
   assign blk_power = power;
 
-`ifndef SYNTHESIS
+  // Check table access only while idle
   always_ff @(posedge clk) begin
-    if (tbl_taper_req) begin
+    if (rst_n_clk && tbl_taper_req) begin
       assert (!active)
         else $error("sse_window: taper table access while a block is read");
     end
   end
-`endif
 
 endmodule

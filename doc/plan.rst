@@ -542,3 +542,139 @@ the engine and is not tested. ``MEN`` and ``BIST_MEN`` are low for one cycle on 
 ``BIST_EN`` change. 256 words at 10 operations take 2,560 cycles, and a run takes 2,571 ``clk`` cycles
 from the synchronized start to ``DONE``. The sequencer waits for an APB table access in flight before
 it takes the macros, which normally leaves exactly 4 cycles after the flush.
+
+Size
+----
+
+The first synthesis of the whole block at ``LANES`` = 2 (runs/, synthesis record) gave 70,039 cells,
+10,807 of them registers, and 1,085,800 um\ :sup:`2` of standard cells beside the macros' 858,214
+um\ :sup:`2`. The requirements planned about 33,000 placed cells as an estimate until trial synthesis.
+``LANES`` = 2 is the smallest value in the accepted range and so the nearest to that estimate, and at
+``LANES`` = 4 the loop alone grows from about 24,700 to 39,300 cells. The planned size is therefore
+corrected to about 70,000 synthesized cells, and the design is neither padded nor cut to reach a
+figure.
+
+.. list-table:: Cells by unit, in a synthesis with the units' hierarchy kept
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um\ :sup:`2`)
+   * - ``sse_weight_loop`` with two lanes
+     - 22,417
+     - 329,746
+   * - ``sse_fft``
+     - 21,407
+     - 334,069
+   * - ``sse_ftest``
+     - 12,213
+     - 131,214
+   * - ``sse_detect``
+     - 4,870
+     - 78,670
+   * - ``sse_window``
+     - 2,826
+     - 40,708
+   * - ``sse_apb``
+     - 2,626
+     - 47,548
+   * - ``sse_average``
+     - 1,669
+     - 29,762
+   * - MBIST sequencer and 15 collars
+     - 1,927
+     - 53,626
+   * - the rest (input, eigencoefficient store, TAP, capture bus, synchronizers)
+     - 2,078
+     - 45,623
+   * - Total (the flat synthesis merges across units, 70,039)
+     - 72,033
+     - 1,090,965
+
+The cell count is about 1.6 times the estimate of the plan's review, while the area is close to its
+1.0 mm\ :sup:`2`, because the kit has no full adder and its multipliers and normalisers are built
+from many small cells. Registers are about 45% of the loop's and half of the FFT's area. The F-test's
+exact four-term regression sums are most of its size.
+
+Floorplan
+---------
+
+The core is a 3:2 rectangle, long side west-east, sized for 53% starting utilization, macros
+included: (1,085,800 + 858,214) um\ :sup:`2` / 0.53 = 3.67 mm\ :sup:`2`, which gives a core of
+2,345 x 1,561 um inside a 10 um margin. The floorplan script computes every position from the
+synthesized area, so the outline follows the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Macros, west to east
+     - Orientation, pin edge
+   * - North row, along the north edge
+     - ``u_in_ram0``, ``u_taper_ram``, APB pin gap, ``u_avg_ram``, ``u_thr_ram``
+     - R0, pins south
+   * - South row, along the south edge
+     - ``u_in_ram1``, ``u_fft_dl0``, ``u_fft_dl1``, TAP and scan pin gap
+     - MX, pins north
+   * - Centre, upper row
+     - ``u_eig_ram_0_0`` to ``u_eig_ram_0_3``
+     - R0, pins south
+   * - Centre, lower row
+     - ``u_eig_ram_1_0`` to ``u_eig_ram_1_3``
+     - MX, pins north
+
+No macro is rotated by 90 degrees, because the macros' Metal4 supply bars must cross the horizontal
+Metal5 straps. Channels between macros are at least 40 um, and soft placement blockages keep logic out
+of them. The weighting lanes and the F-test sit in the channel between the two centre rows, so the
+eight read buses stay short. The window and the FFT sit in the west part of the core between the
+input RAMs, the taper RAM and the delay-line macros, and the averager and detector at the east end.
+
+Samples enter at the middle of the west edge and reports leave at the middle of the east edge. The
+capture bus enters the west edge at the height of the north logic band, crosses it, and leaves the east
+edge at the same height. Its two stages are held in placement regions centred at one third and two
+thirds of the core width, so each of the three segments has a third of the width (about 780 um) and a
+whole cycle for wire and buffers. APB pins are on the north edge in the gap of the north row, and the
+TAP and scan pins on the south edge in the gap of the south row. Signals use Metal1 to Metal5.
+
+Power grid
+----------
+
+The grid uses TopMetal1 for vertical straps and TopMetal2 for horizontal ones, Metal1 followpins,
+and Metal5 straps over every SRAM across its Metal4 supply bars (``VDD!``, ``VDDARRAY!`` and ``VSS!``,
+with ``VDDARRAY!`` on ``VDD``). Each rail has six TopMetal2 pins, three on the north edge and three on
+the south edge, at one sixth, one half and five sixths of the width. These are the only feed points.
+
+The load is estimated from the placed netlist at the typical corner with an activity of 0.15 on every
+net and the macros' own power tables: about 160 mW, of which the macros take 64 mW and the register
+clock pins most of the rest. MBIST on all 15 macros at once takes about 15 x 5.2 mW for the macros
+(37.7 uW/MHz each at 137.5 MHz) and the idle clock load of the registers, about 140 mW, so the
+sustained workload is the heavier load. At 1.25 times 160 mW and 1.2 V, each rail carries about
+170 mA, and the allowed drop is 2% (24 mV), or 1.6% (19.2 mV) at the load itself.
+
+Current enters at the north and south edges and flows toward the middle of the core on the TopMetal1
+straps. A strap loaded evenly over its length l from one end drops I R / 2, so with straps of width w
+at pitch p the drop to the middle is I rho l p / (4 W w), with rho = 0.021 ohm for TopMetal1, l = 780
+um and W = 2,345 um. Along the edges, each feed pin serves about 390 um of TopMetal2 on either side
+(rho = 0.0145 ohm), and the drop there is (I / 12) rho 390 / (2 w) for each of the two directions.
+
+.. list-table:: Estimated static drop at 170 mA a rail
+   :header-rows: 1
+
+   * - Straps (width at 100 um pitch)
+     - TopMetal1 to the middle
+     - TopMetal2 along the edge
+     - Total
+   * - 4 um
+     - 7.3 mV
+     - 8.4 mV
+     - 15.7 mV
+   * - 8 um
+     - 3.6 mV
+     - 4.2 mV
+     - 7.8 mV
+
+The 8 um straps leave more than half of the 19.2 mV for the via stacks and the Metal1 rails, and they
+are above every signal layer, so they cost no routing tracks but the via stacks at their crossings with
+the followpins. The grid therefore uses 8 um straps at a 100 um pitch on both top layers. The
+sign-off drop at the workload and the project's own MBIST drop at 1.25 times its load are measured on
+the routed layout.

@@ -1,0 +1,30 @@
+Bench, coverage and mutants on the RTL
+======================================
+
+Run B1 is ``signoff run signoff/sse.toml --only lock,design,bench`` on commit de671b3. All eleven
+bench runs pass in Verilator, and the runs together take 3.1 s of simulation.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 38 s
+   figures: bench_estimate_cycles=1536 bench_mbist_cycles=2619
+
+Run M1 is ``--only mutants,coverage`` on commit abe33a2. Coverage passes with 98.9% of lines and
+98.3% of branches. The mutant check fails its first draw:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 633 s
+         fail all: 66.667 % (at least 85), 20 of 30 caught (4 others proved equivalent)
+         control: 80 % (at least 70), 16 of 20 caught
+
+The ten survivors of the first draw are: a zero test on a normalised product inside the detector's
+threshold product, the F-test's block counter kept over a flush, the march data inverted everywhere,
+the APB slave answering twice while ``clk`` is in reset, the ``scan_mode`` bypass of the reset
+synchronizers, the averager's idle flag, one address bit of one eigencoefficient RAM inverted on both
+write and read, a synchronizer lane of the MBIST request, the intake's alignment flag after a flush,
+and a march element's write flag. Each of them that the ports can show gets a bench check; the
+interface now states what MBIST leaves in the macros and what ``scan_mode`` does to the reset
+synchronizers, so that two of them can be seen.

@@ -1,0 +1,74 @@
+Runs
+====
+
+Every run that decided something, newest last. Figures are at the slow corner (1.08 V, 125 C) with
+5% OCV and 0.22 ns setup uncertainty unless a column says otherwise. A dash means the run did not
+measure that figure. The commit is the one whose sources the run read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um\ :sup:`2`)
+     - Record
+   * - B1
+     - de671b3
+     - RTL bench, 11 runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `bench_mutants.rst`_
+   * - M1
+     - abe33a2
+     - mutants and coverage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `bench_mutants.rst`_
+   * - H1
+     - 85fe0f8
+     - synthesis, units kept apart
+     - -1.48 (ideal clocks)
+     - 
+     - 
+     - 
+     - 
+     - 1,090,965
+     - `synthesis.rst`_
+   * - S1
+     - 9e7e1a2
+     - synthesis, flat
+     - -1.48 (ideal clocks, wires by fan-out)
+     - -850.5
+     - 
+     - 
+     - 
+     - 1,085,824
+     - `synthesis.rst`_
+   * - P1
+     - 9e7e1a2
+     - floorplan, scan, grid, global and detailed placement
+     - -0.20 (clk)
+     - -2.1
+     - 
+     - 0.099
+     - 
+     - 1,294,770
+     - `placement.rst`_
+
+.. _bench_mutants.rst: bench_mutants.rst
+.. _synthesis.rst: synthesis.rst
+.. _placement.rst: placement.rst

@@ -46,9 +46,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Power grid
-export PDN_TM1_WIDTH  = 4.0
+export PDN_TM1_WIDTH  = 8.0
 export PDN_TM1_PITCH  = 100.0
-export PDN_TM2_WIDTH  = 4.0
+export PDN_TM2_WIDTH  = 8.0
 export PDN_TM2_PITCH  = 100.0
 export PDN_M5_WIDTH   = 2.0
 export PDN_M5_PITCH   = 20.0
@@ -67,3 +67,32 @@ export SYNC_FIRST_STAGE  = *.meta*
 export PLACE_DENSITY          = 0.62
 export TIMING_DERATE          = 0.05
 export MAX_PLACED_UTILIZATION = 70
+
+# Clock trees
+# Liberty's fanout limit of 8 binds the tree's leaves too. The skew bound keeps the builder from
+# spending skew on timing, and lies near 2% of the clk period.
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW     = 0.15
+export CTS_ROOT_BUFFER  = sg13g2_buf_8
+export SRAM_CLOCK_PINS  = A_CLK A_BIST_CLK B_CLK B_BIST_CLK
+
+# Timing repair
+# Setup reads worse on global routes than on the placement, so the tree's repair keeps a margin.
+# The memories' clock pins get 0.10 ns of hold uncertainty for the SDC's 0.05, so that their inputs
+# keep about 0.1 ns of hold slack where other ends keep HOLD_SLACK_MARGIN.
+export CTS_SETUP_MARGIN      = 0.15
+export GRT_SETUP_MARGIN      = 0.05
+export HOLD_SLACK_MARGIN     = 0.05
+export SRAM_HOLD_UNCERTAINTY = 0.10
+
+# Global route
+# Metal2 and Metal3 lose most capacity to pin access and the rails' vias.
+export GRT_ADJUST_METAL2 = 0.65
+export GRT_ADJUST_METAL3 = 0.5
+export GRT_ADJUST_UPPER  = 0.15
+export ANTENNA_CELL      = sg13g2_antennanp
+export ANTENNA_MARGIN    = 10
+
+# Detailed route and fill
+# Fill cells only: the kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

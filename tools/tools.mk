@@ -7,8 +7,9 @@ EQUIV_TOOL := eqcheck
 # Synthesis, run from the repository's root
 RUN_SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 
-# Layout, one Tcl script a stage
+# Layout, one Tcl script a stage, with the tool's own options and hooks
 RUN_PNR = $(PNR_TOOL) -exit
+export PNR_HOOKS := tools/pnr_hooks.tcl
 
 # Equivalence of a netlist with the RTL
 RUN_EQUIV = tools/equiv.sh
@@ -18,3 +19,6 @@ CHECK_PNR_LOG = tools/check_log.sh
 
 # Versions, for the run records
 TOOL_VERSIONS = $(SYNTH_TOOL) --version && $(PNR_TOOL) --version && $(EQUIV_TOOL) --version
+
+# Synthesis with the units kept apart, for the count by unit
+RUN_SYNTH_UNITS = $(SYNTH_TOOL) tools/synth_units.tcl

@@ -131,7 +131,7 @@ early: $(PLACE_DB)
 
 # Landing checks
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)
 	$(MAKE) place
 	$(MAKE) eqcheck
 	$(MAKE) early
@@ -144,3 +144,12 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Cells by unit, from a synthesis that keeps the units apart
+UNITS_DIR := $(BUILD)/units
+.PHONY: synth-units
+synth-units:
+	@echo "== synthesis of $(DESIGN_NAME) by unit"
+	mkdir -p $(UNITS_DIR)
+	SYNTH_DIR=$(UNITS_DIR) $(RUN_SYNTH_UNITS) 2>&1 | tee $(UNITS_DIR)/synth.log
+	@grep -B1 -A2 "cells$$" $(UNITS_DIR)/units.txt | head -80

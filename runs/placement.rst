@@ -1,7 +1,7 @@
 First placement
 ===============
 
-Run P1 is ``make place`` on commit 9e7e1a2: floorplan from the synthesized area, scan flops swapped
+Run P1 is ``make place`` on the RTL of commit 9e7e1a2 with the 8 um straps of the next commit: floorplan from the synthesized area, scan flops swapped
 in, power grid, timing-driven global placement, scan chains stitched in placement order, repair and
 detailed placement.
 

@@ -59,7 +59,7 @@ measure that figure. The commit is the one whose sources the run read.
      - 1,085,824
      - `synthesis.rst`_
    * - P1
-     - 9e7e1a2
+     - d93693b
      - floorplan, scan, grid, global and detailed placement
      - -0.20 (clk)
      - -2.1

@@ -546,7 +546,7 @@ it takes the macros, which normally leaves exactly 4 cycles after the flush.
 Size
 ----
 
-The first synthesis of the whole block at ``LANES`` = 2 (runs/, synthesis record) gave 70,039 cells,
+The first synthesis of the whole block at ``LANES`` = 2 (run S1) gave 70,039 cells,
 10,807 of them registers, and 1,085,800 um\ :sup:`2` of standard cells beside the macros' 858,214
 um\ :sup:`2`. The requirements planned about 33,000 placed cells as an estimate until trial synthesis.
 ``LANES`` = 2 is the smallest value in the accepted range and so the nearest to that estimate, and at
@@ -554,45 +554,45 @@ um\ :sup:`2`. The requirements planned about 33,000 placed cells as an estimate 
 corrected to about 70,000 synthesized cells, and the design is neither padded nor cut to reach a
 figure.
 
-.. list-table:: Cells by unit, in a synthesis with the units' hierarchy kept
+.. list-table:: Cells by unit, synthesis with the units kept apart (run H1)
    :header-rows: 1
 
    * - Unit
      - Cells
      - Area (um\ :sup:`2`)
    * - ``sse_weight_loop`` with two lanes
-     - 22,417
-     - 329,746
+     - 23,493
+     - 349,153
    * - ``sse_fft``
-     - 21,407
-     - 334,069
+     - 21,359
+     - 335,688
    * - ``sse_ftest``
-     - 12,213
-     - 131,214
+     - 8,877
+     - 101,247
    * - ``sse_detect``
-     - 4,870
-     - 78,670
+     - 4,978
+     - 80,231
    * - ``sse_window``
-     - 2,826
-     - 40,708
+     - 2,807
+     - 39,798
    * - ``sse_apb``
-     - 2,626
-     - 47,548
+     - 2,864
+     - 51,229
    * - ``sse_average``
-     - 1,669
-     - 29,762
+     - 1,771
+     - 31,432
    * - MBIST sequencer and 15 collars
-     - 1,927
-     - 53,626
+     - 1,947
+     - 53,888
    * - the rest (input, eigencoefficient store, TAP, capture bus, synchronizers)
-     - 2,078
-     - 45,623
-   * - Total (the flat synthesis merges across units, 70,039)
-     - 72,033
-     - 1,090,965
+     - 1,930
+     - 46,471
+   * - Total
+     - 70,026
+     - 1,089,137
 
-The cell count is about 1.6 times the estimate of the plan's review, while the area is close to its
-1.0 mm\ :sup:`2`, because the kit has no full adder and its multipliers and normalisers are built
+The cell count is about 1.6 times the 45,000 cells that the design review estimated, while the area is
+close to its 1.0 mm\ :sup:`2`, because the kit has no full adder and its multipliers and normalisers are built
 from many small cells. Registers are about 45% of the loop's and half of the FFT's area. The F-test's
 exact four-term regression sums are most of its size.
 

@@ -39,14 +39,14 @@ measure that figure. The commit is the one whose sources the run read.
      - 
      - `bench_mutants.rst`_
    * - H1
-     - 85fe0f8
+     - 47d8302
      - synthesis, units kept apart
-     - -1.48 (ideal clocks)
+     - -1.67 (ideal clocks)
+     - -1,323.6
      - 
      - 
      - 
-     - 
-     - 1,090,965
+     - 1,089,137
      - `synthesis.rst`_
    * - S1
      - 9e7e1a2

@@ -3,8 +3,9 @@ First synthesis of the whole block
 
 Runs H1 and S1 synthesized the full block at ``LANES`` = 2, all 15 macros instantiated, at the slow
 corner with the technology LEF for wire estimates, registers kept as written and the clock gates kept.
-S1 is ``make synth`` on commit 9e7e1a2 (flat, the netlist the flow uses). H1 is the same RTL with the
-units kept apart, to see where the cells are.
+S1 is ``make synth`` on commit 9e7e1a2 (flat, the netlist the flow uses). H1 is ``make synth-units``
+on commit 47d8302, the same RTL with the units kept apart, to see where the cells are (70,041 cells,
+worst slack -1.67 ns by ideal clocks).
 
 .. code-block:: text
 
@@ -25,32 +26,32 @@ meets 7.27 ns by 0.11 ns.
      - Cells
      - Area (um\ :sup:`2`)
    * - ``sse_weight_loop``
-     - 22,417
-     - 329,746
+     - 23,493
+     - 349,153
    * - ``sse_fft``
-     - 21,407
-     - 334,069
+     - 21,359
+     - 335,688
    * - ``sse_ftest``
-     - 12,213
-     - 131,214
+     - 8,877
+     - 101,247
    * - ``sse_detect``
-     - 4,870
-     - 78,670
+     - 4,978
+     - 80,231
    * - ``sse_window``
-     - 2,826
-     - 40,708
+     - 2,807
+     - 39,798
    * - ``sse_apb``
-     - 2,626
-     - 47,548
+     - 2,864
+     - 51,229
    * - ``sse_average``
-     - 1,669
-     - 29,762
+     - 1,771
+     - 31,432
    * - MBIST sequencer and collars
-     - 1,927
-     - 53,626
+     - 1,947
+     - 53,888
    * - the rest
-     - 2,078
-     - 45,623
+     - 1,930
+     - 46,471
 
 What it decided
 ---------------
@@ -68,5 +69,5 @@ their long paths were moved into their own register stages in the RTL: the lanes
 selected lambda and sqrt(lambda) and pick beta a cycle ahead, and the FFT's twiddle multiply uses
 three products with a products register and a sums register.
 
-Not checked here: the units' hierarchical figures are from a separate run whose totals differ from
-the flat run by 3%, because the flat run optimizes across unit borders.
+The unit figures come from H1, whose total is within 0.1% of the flat run's; the kept borders stop some
+optimization across units.

@@ -22,3 +22,6 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version && $(PNR_TOOL) --version && $(EQUIV_TOOL
 
 # Synthesis with the units kept apart, for the count by unit
 RUN_SYNTH_UNITS = $(SYNTH_TOOL) tools/synth_units.tcl
+
+# Netlist simulations of scan, reset and MBIST
+RUN_NETLIST_SIM = tools/netlist_sim.sh

@@ -28,3 +28,28 @@ write and read, a synchronizer lane of the MBIST request, the intake's alignment
 and a march element's write flag. Each of them that the ports can show gets a bench check; the
 interface now states what MBIST leaves in the macros and what ``scan_mode`` does to the reset
 synchronizers, so that two of them can be seen.
+
+Run M2 is the same mutant check (``--out build/signoff/tb2_mut``) on the bench of commit 93d4b6f,
+after a port-level check was added for each survivor that the ports can show:
+
+.. code-block:: text
+
+   all      86.667 % (at least 85), 26 of 30 caught (4 others proved equivalent)
+   control  80 % (at least 70), 16 of 20 caught (0 others proved equivalent, 1 set aside)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - M1
+     - M2
+   * - all
+     - 20 of 30
+     - 26 of 30
+   * - control
+     - 16 of 20
+     - 16 of 20
+
+The eight mutants left in the two draws are listed with their reasons in tb/README.rst. Not rerun
+after M2: three bench lines that could never fire were removed afterwards, and the bench and the six
+mutants newly caught were rerun, not the whole draw.

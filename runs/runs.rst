@@ -38,6 +38,16 @@ measure that figure. The commit is the one whose sources the run read.
      - 
      - 
      - `bench_mutants.rst`_
+   * - M2
+     - 93d4b6f
+     - mutants, after better tests
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `bench_mutants.rst`_
    * - H1
      - 47d8302
      - synthesis, units kept apart

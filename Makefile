@@ -11,8 +11,9 @@ SDC_FILE    ?= constraints/func.sdc
 include flow/config.mk
 include tools/tools.mk
 
-BUILD   := build/$(DESIGN_NAME)
+BUILD   ?= build/$(DESIGN_NAME)
 SIGNOFF := signoff/$(DESIGN_NAME).toml
+PYTHON_EXE ?= python3
 STAMP   := scripts/stamp.sh
 
 SDC_FILES := $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc))
@@ -25,6 +26,10 @@ settings = $(foreach name,$(1),$(name)=$($(name)))
 SYNTH_DIR     := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR     := $(BUILD)/place
+CTS_DIR       := $(BUILD)/cts
+GRT_DIR       := $(BUILD)/grt
+ROUTE_DIR     := $(BUILD)/route
+FINAL_DIR     := $(BUILD)/final
 EQUIV_DIR     := $(BUILD)/eqcheck
 CHECK_DIR     := $(BUILD)/check
 
@@ -34,9 +39,15 @@ PLACE_DB       := $(PLACE_DIR)/$(DESIGN_NAME).odb
 PLACE_DEF      := $(PLACE_DIR)/$(DESIGN_NAME).def
 PLACE_NETLIST  := $(PLACE_DIR)/$(DESIGN_NAME).v
 PLACE_SCANDEF  := $(PLACE_DIR)/$(DESIGN_NAME).scandef
-export SYNTH_DIR FLOORPLAN_DIR PLACE_DIR NETLIST FLOORPLAN_DB PLACE_DB
+CTS_DB         := $(CTS_DIR)/$(DESIGN_NAME).odb
+GRT_DB         := $(GRT_DIR)/$(DESIGN_NAME).odb
+ROUTE_DB       := $(ROUTE_DIR)/$(DESIGN_NAME).odb
+FINAL_GDS      := $(FINAL_DIR)/$(DESIGN_NAME).gds
+export SYNTH_DIR FLOORPLAN_DIR PLACE_DIR CTS_DIR GRT_DIR ROUTE_DIR NETLIST FLOORPLAN_DB PLACE_DB \
+       CTS_DB GRT_DB
 
-.PHONY: all synth floorplan place eqcheck check picture early ci versions clean FORCE
+.PHONY: all synth floorplan place cts grt route final signoff eqcheck check picture early ci \
+        versions clean FORCE
 all: place
 
 # Synthesis
@@ -81,12 +92,12 @@ $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
 # Placement and scan chains
 PLACE_SETTINGS := NUM_CORES PLATFORM_DIR SLOW_LIB_FILES DONT_USE_CELLS PLACE_DENSITY TIMING_DERATE \
                   SCAN_CHAINS SCAN_CELL_MAP SCAN_LOCKUP_CELL SCAN_TIE_CELL SYNC_FIRST_STAGE \
-                  MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+                  MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_BUFFER
 place: $(PLACE_DB)
 
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
-	@$(STAMP) $@ $(FLOORPLAN_DB) $(SDC_FILES) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl \
-	  -- $(call settings,$(PLACE_SETTINGS))
+	@$(STAMP) $@ $(FLOORPLAN_DB) $(SDC_FILES) flow/setup.tcl flow/report.tcl flow/place.tcl \
+	  flow/scan_stitch.tcl $(PNR_HOOKS) -- $(call settings,$(PLACE_SETTINGS))
 
 $(PLACE_DB): $(PLACE_DIR)/inputs.sha256
 	@echo "== placement of $(DESIGN_NAME)"
@@ -94,6 +105,81 @@ $(PLACE_DB): $(PLACE_DIR)/inputs.sha256
 	$(RUN_PNR) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
 	$(CHECK_PNR_LOG) $(PLACE_DIR)/place.log
 	@cat $(PLACE_DIR)/summary.txt
+
+# Later stages time both corners
+TIMING_SETTINGS := NUM_CORES PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS TIMING_DERATE \
+                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER TIMING_MODES SRAM_CLOCK_PINS \
+                   HOLD_SLACK_MARGIN SRAM_HOLD_UNCERTAINTY
+TIMING_SCRIPTS  := $(SDC_FILES) flow/setup.tcl flow/report.tcl $(PNR_HOOKS)
+
+# Clock trees and timing repair
+CTS_SETTINGS := $(TIMING_SETTINGS) CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_ROOT_BUFFER CTS_ALIGN_CLOCKS \
+                CTS_ALIGN_TO CTS_ALIGN_TOLERANCE CTS_DELAY_BUFFER CTS_SETUP_MARGIN
+cts: $(CTS_DB)
+
+$(CTS_DIR)/inputs.sha256: $(PLACE_DB) FORCE
+	@$(STAMP) $@ $(PLACE_DB) $(TIMING_SCRIPTS) flow/cts.tcl -- $(call settings,$(CTS_SETTINGS))
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha256
+	@echo "== clock trees of $(DESIGN_NAME)"
+	rm -f $@
+	$(RUN_PNR) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log
+	$(CHECK_PNR_LOG) $(CTS_DIR)/cts.log
+	@cat $(CTS_DIR)/summary.txt
+
+# Global route, repair and antennas
+GRT_SETTINGS := $(TIMING_SETTINGS) GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER \
+                GRT_SETUP_MARGIN ANTENNA_CELL ANTENNA_MARGIN
+grt: $(GRT_DB)
+
+$(GRT_DIR)/inputs.sha256: $(CTS_DB) FORCE
+	@$(STAMP) $@ $(CTS_DB) $(TIMING_SCRIPTS) flow/grt.tcl -- $(call settings,$(GRT_SETTINGS))
+
+$(GRT_DB): $(GRT_DIR)/inputs.sha256
+	@echo "== global route of $(DESIGN_NAME)"
+	rm -f $@
+	$(RUN_PNR) flow/grt.tcl 2>&1 | tee $(GRT_DIR)/grt.log
+	$(CHECK_PNR_LOG) $(GRT_DIR)/grt.log
+	@cat $(GRT_DIR)/summary.txt
+
+# Detailed route and fill
+ROUTE_SETTINGS := $(TIMING_SETTINGS) FILL_CELLS RCX_RULES
+route: $(ROUTE_DB)
+
+$(ROUTE_DIR)/inputs.sha256: $(GRT_DB) FORCE
+	@$(STAMP) $@ $(GRT_DB) $(TIMING_SCRIPTS) flow/route.tcl -- $(call settings,$(ROUTE_SETTINGS))
+
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
+	@echo "== detailed route of $(DESIGN_NAME)"
+	rm -f $@
+	$(RUN_PNR) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log
+	$(CHECK_PNR_LOG) $(ROUTE_DIR)/route.log
+	@cat $(ROUTE_DIR)/summary.txt
+
+# Final layout: database, DEF and the stream with the cells' and memories' layouts
+final: $(FINAL_GDS)
+
+$(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
+	@$(STAMP) $@ $(ROUTE_DB) $(ROUTE_DIR)/$(DESIGN_NAME).def scripts/stream.py \
+	  -- $(call settings,TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES GDS_LAYER_MAP)
+
+$(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
+	@echo "== layout stream of $(DESIGN_NAME)"
+	rm -f $@
+	cp $(ROUTE_DB) $(ROUTE_DIR)/$(DESIGN_NAME).def $(ROUTE_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/
+	$(PYTHON_EXE) scripts/stream.py $(FINAL_DIR)/$(DESIGN_NAME).def $@ 2>&1 | tee $(FINAL_DIR)/stream.log
+
+# Whole sign-off from the sources
+# Every check runs, and the target fails at the end if any of them failed
+SIGNOFF_FLAGS ?=
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_NAME) || status=1; \
+	$(MAKE) --no-print-directory netlist-sim SIM_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v \
+	  SIM_SCANDEF=$(PLACE_SCANDEF) || status=1; \
+	$(MAKE) --no-print-directory layout-checks DEF=$(FINAL_DIR)/$(DESIGN_NAME).def || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: some checks failed"; fi; \
+	exit $$status
 
 # Equivalence of the placed netlist with the RTL
 eqcheck: $(EQUIV_DIR)/passed
@@ -114,7 +200,7 @@ check: $(PLACE_DB)
 	@echo "== floorplan and scan check"
 	mkdir -p $(CHECK_DIR)
 	python3 scripts/check_floorplan.py $(CHECK_DEF) --netlist $(NETLIST) --scandef $(PLACE_SCANDEF) \
-	  2>&1 | tee $(CHECK_DIR)/check.log
+	  --signoff $(SIGNOFF) 2>&1 | tee $(CHECK_DIR)/check.log
 
 # Picture of the placed design
 picture: $(PLACE_DIR)/$(DESIGN_NAME).png
@@ -153,3 +239,30 @@ synth-units:
 	mkdir -p $(UNITS_DIR)
 	SYNTH_DIR=$(UNITS_DIR) $(RUN_SYNTH_UNITS) 2>&1 | tee $(UNITS_DIR)/synth.log
 	@grep -B1 -A2 "cells$$" $(UNITS_DIR)/units.txt | head -80
+
+# Netlist simulations, on the placed netlist unless SIM_NETLIST and SIM_SCANDEF name others
+SIM_NETLIST ?= $(PLACE_NETLIST)
+SIM_SCANDEF ?= $(PLACE_SCANDEF)
+SIM_DIR     ?= $(BUILD)/netlist_sim/$(notdir $(patsubst %/,%,$(dir $(SIM_NETLIST))))
+.PHONY: scan-sim xcheck mbist-sim netlist-sim
+scan-sim: $(PLACE_DB)
+	@echo "== scan shift simulation of $(SIM_NETLIST)"
+	NETLIST_SIM_TESTS=scan $(RUN_NETLIST_SIM) $(SIM_NETLIST) $(SIM_SCANDEF) $(SIM_DIR)
+xcheck: $(PLACE_DB)
+	@echo "== four-state reset simulation of $(SIM_NETLIST)"
+	NETLIST_SIM_TESTS=xcheck $(RUN_NETLIST_SIM) $(SIM_NETLIST) $(SIM_SCANDEF) $(SIM_DIR)
+mbist-sim: $(PLACE_DB)
+	@echo "== MBIST simulation of $(SIM_NETLIST)"
+	NETLIST_SIM_TESTS=mbist $(RUN_NETLIST_SIM) $(SIM_NETLIST) $(SIM_SCANDEF) $(SIM_DIR)
+netlist-sim: $(PLACE_DB)
+	@echo "== netlist simulations of $(SIM_NETLIST)"
+	$(RUN_NETLIST_SIM) $(SIM_NETLIST) $(SIM_SCANDEF) $(SIM_DIR)
+
+# Layout checks of the targets that sign-off does not measure
+DEF ?= $(FINAL_DIR)/$(DESIGN_NAME).def
+LAYOUT_CHECKS := ir-mbist hold-share clock-report capture-bus
+.PHONY: layout-checks $(LAYOUT_CHECKS)
+layout-checks:
+	scripts/checks/run.sh all $(DEF) $(CHECK_DIR)
+$(LAYOUT_CHECKS):
+	scripts/checks/run.sh $(subst -,_,$@) $(DEF) $(CHECK_DIR)

@@ -67,6 +67,7 @@ export SYNC_FIRST_STAGE  = *.meta*
 export PLACE_DENSITY          = 0.62
 export TIMING_DERATE          = 0.05
 export MAX_PLACED_UTILIZATION = 70
+export PORT_BUFFER            = sg13g2_buf_4
 
 # Clock trees
 # Liberty's fanout limit of 8 binds the tree's leaves too. The skew bound keeps the builder from
@@ -76,14 +77,24 @@ export CTS_MAX_SKEW     = 0.15
 export CTS_ROOT_BUFFER  = sg13g2_buf_8
 export SRAM_CLOCK_PINS  = A_CLK A_BIST_CLK B_CLK B_BIST_CLK
 
+# Trees that are delayed at their root to end with another, and the buffer that delays them
+export CTS_ALIGN_CLOCKS    = pclk
+export CTS_ALIGN_TO        = clk
+export CTS_ALIGN_TOLERANCE = 0.05
+export CTS_DELAY_BUFFER    = sg13g2_buf_2
+
+# Timing modes from the clock tree on
+# Shift times the clk and pclk trees against each other, which no other mode does.
+export TIMING_MODES = func shift
+
 # Timing repair
 # Setup reads worse on global routes than on the placement, so the tree's repair keeps a margin.
-# The memories' clock pins get 0.10 ns of hold uncertainty for the SDC's 0.05, so that their inputs
-# keep about 0.1 ns of hold slack where other ends keep HOLD_SLACK_MARGIN.
+# The memories' clock pins get 0.20 ns of hold uncertainty for the SDC's 0.05, so that their inputs
+# are repaired to 0.2 ns of hold slack. Extraction and sign-off take about 0.1 ns of it.
 export CTS_SETUP_MARGIN      = 0.15
 export GRT_SETUP_MARGIN      = 0.05
 export HOLD_SLACK_MARGIN     = 0.05
-export SRAM_HOLD_UNCERTAINTY = 0.10
+export SRAM_HOLD_UNCERTAINTY = 0.20
 
 # Global route
 # Metal2 and Metal3 lose most capacity to pin access and the rails' vias.
@@ -96,3 +107,8 @@ export ANTENNA_MARGIN    = 10
 # Detailed route and fill
 # Fill cells only: the kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Layout stream
+export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/gds/$(m).gds)
+export GDS_LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map

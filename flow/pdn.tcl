@@ -33,6 +33,49 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Drop the memories' TopMetal1 vias that collide with a rail's via stack
+# Where a TopMetal1 strap grazes a memory's edge, the memory's Metal5 strap is carried out to it,
+# and its vias overlap the stack of the next rail in the channel. The rail keeps its stack, because
+# it has no other way up, and the Metal5 strap has others.
+set stripe_height [microns $::env(PDN_M5_WIDTH)]
+set reach [microns 1.0]
+foreach net_name {VDD VSS} {
+  set stripe_vias {}
+  set rail_vias {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+      }
+      if {[[$via getTopLayer] getName] ne "TopMetal1"} {
+        continue
+      }
+      if {[$sbox getDY] == $stripe_height} {
+        lappend stripe_vias $sbox
+      } else {
+        lappend rail_vias $sbox
+      }
+    }
+  }
+  set dropped 0
+  foreach stripe_via $stripe_vias {
+    foreach rail_via $rail_vias {
+      if {[$stripe_via xMin] < [$rail_via xMax] + $reach && [$rail_via xMin] < [$stripe_via xMax] + $reach
+          && [$stripe_via yMin] < [$rail_via yMax] + $reach
+          && [$rail_via yMin] < [$stripe_via yMax] + $reach} {
+        odb::dbSBox_destroy $stripe_via
+        incr dropped
+        break
+      }
+    }
+  }
+  puts "$net_name: dropped $dropped memory strap vias beside rail stacks"
+}
+
 # Add three feed pins a rail on the northmost and southmost TopMetal2 straps
 set pin_length [microns $::env(PDN_PIN_LENGTH)]
 set pin_grid [microns 4.0]

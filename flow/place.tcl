@@ -2,6 +2,7 @@
 
 set design_input $::env(FLOORPLAN_DB)
 source flow/setup.tcl
+source flow/report.tcl
 set out $::env(PLACE_DIR)
 set core [$block getCoreArea]
 
@@ -9,8 +10,31 @@ set core [$block getCoreArea]
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # Stitch the scan chains
+# The constraints are read again, because their lockup-latch bounds need the new latches.
 source flow/scan_stitch.tcl
 global_connect
+read_constraints
+
+# Buffer the ports
+# Inputs held by case analysis in this mode are skipped by buffer_ports, so they get theirs here.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+foreach port {scan_en scan_mode scan_in*} {
+  foreach bterm [$block getBTerms] {
+    if {![string match $port [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    set first [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [$first getName]]} {
+      continue
+    }
+    set name [string map {[ _ ] ""} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name input_$name \
+      -net_name ${name}_buffered
+  }
+}
 
 # Repair and legalize
 estimate_parasitics -placement
@@ -91,34 +115,7 @@ if {[file size $out/unconstrained.txt] > 0} {
 
 # Report area and timing
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-  > $out/setup_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.txt
-set cell_area 0.0
-set cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
-    incr cells
-  }
-}
-set macro_area 0.0
-foreach inst $macros {
-  set master [$inst getMaster]
-  set macro_area [expr {$macro_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
-}
-set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
-set summary [open $out/summary.txt w]
-puts $summary [format "core_um %.2f x %.2f" [expr {[$core dx] / double($dbu)}] \
-  [expr {[$core dy] / double($dbu)}]]
-puts $summary [format "cells %d" $cells]
-puts $summary [format "cell_area_um2 %.0f" $cell_area]
-puts $summary [format "macro_area_um2 %.0f" $macro_area]
-puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
-puts $summary [format "worst_setup_slack_ns %.3f" [sta::worst_slack -max]]
-puts $summary [format "setup_tns_ns %.3f" [sta::total_negative_slack -max]]
-close $summary
+write_reports $out
 
 # Write results
 write_db $out/$design.odb

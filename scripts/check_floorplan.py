@@ -6,6 +6,7 @@ import fnmatch
 import os
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -99,6 +100,7 @@ class Layout:
         self.rows = []
         self.components = {}
         self.pins = defaultdict(list)
+        self.pin_boxes = defaultdict(list)
         self.pin_nets = {}
         self.nets = {}
         self.routed_layers = defaultdict(set)
@@ -155,12 +157,16 @@ class Layout:
         name = words[1]
         self.pin_nets[name] = words[words.index("NET") + 1] if "NET" in words else name
         layer = None
+        rect = None
         for index, word in enumerate(words):
             if word == "LAYER":
                 layer = words[index + 1]
+                rect = [int(words[index + k]) / self.units for k in (3, 4, 7, 8)]
             elif word in ("PLACED", "FIXED", "COVER"):
-                self.pins[name].append((layer, int(words[index + 2]) / self.units,
-                                        int(words[index + 3]) / self.units))
+                x, y = int(words[index + 2]) / self.units, int(words[index + 3]) / self.units
+                self.pins[name].append((layer, x, y))
+                self.pin_boxes[name].append((layer, words[index + 5], x + rect[0], y + rect[1],
+                                             x + rect[2], y + rect[3]))
 
     def net(self, words):
         name = words[1]
@@ -402,6 +408,29 @@ def check_pins(report, layout, boxes):
                      f"{supply}: {len(shapes)} TopMetal2 feed pins, {len(north)} north and {len(south)} south")
 
 
+def check_sources(report, layout, signoff):
+    print("Power sources")
+    with open(signoff, "rb") as handle:
+        sources = tomllib.load(handle).get("power", {}).get("sources", {})
+    for supply in ("VDD", "VSS"):
+        boxes = layout.pin_boxes.get(supply, [])
+        points = sources.get(supply, [])
+        upright = all(box[1] == "N" for box in boxes)
+        fed = [0] * len(boxes)
+        stray = []
+        for layer, x, y in points:
+            inside = [i for i, box in enumerate(boxes)
+                      if box[0] == layer and box[2] <= x <= box[4] and box[3] <= y <= box[5]]
+            for i in inside:
+                fed[i] += 1
+            if not inside:
+                stray.append(f"({x}, {y})")
+        report.check(boxes and upright and not stray and all(count == 1 for count in fed),
+                     f"{supply}: {len(points)} sources in {signoff} on its {len(boxes)} pins, one a pin"
+                     + (f"; off every pin: {' '.join(stray)}" if stray else "")
+                     + (f"; pins without one: {fed.count(0)}" if 0 in fed else ""))
+
+
 def check_regions(report, layout, lef):
     print("Capture-bus regions")
     core = layout.core()
@@ -596,6 +625,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--scandef", help="scan-chain definition; the chains are checked when given")
+    parser.add_argument("--signoff", help="sign-off configuration; its power sources are checked when given")
     args = parser.parse_args()
 
     lef = read_lef([os.environ["TECH_LEF"], os.environ["SC_LEF"]] + env_list("ADDITIONAL_LEFS"))
@@ -608,6 +638,8 @@ def main():
     if boxes:
         check_keepouts(report, layout, lef, boxes)
     check_pins(report, layout, boxes)
+    if args.signoff:
+        check_sources(report, layout, args.signoff)
     check_regions(report, layout, lef)
     check_routing(report, layout)
     if args.scandef:

@@ -141,13 +141,19 @@ reason = "a lockup latch sits wherever a chain passes between the clk and pclk t
 [power]
 workload = "test=workload"
 mode = "func"
-# Feed points are the six TopMetal2 pins a rail that the power grid script places on the outermost
-# straps, at 1/6, 1/2 and 5/6 of the core width; they move with the floorplan.
-sources.VDD = [["TopMetal2", 408.0, 13.34], ["TopMetal2", 1196.0, 13.34], ["TopMetal2", 1988.0, 13.34],
-               ["TopMetal2", 408.0, 1513.34], ["TopMetal2", 1196.0, 1513.34], ["TopMetal2", 1988.0, 1513.34]]
-sources.VSS = [["TopMetal2", 408.0, 63.34], ["TopMetal2", 1196.0, 63.34], ["TopMetal2", 1988.0, 63.34],
-               ["TopMetal2", 408.0, 1563.34], ["TopMetal2", 1196.0, 1563.34], ["TopMetal2", 1988.0, 1563.34]]
+# Feed points are the centres of the six TopMetal2 pins a rail that the power grid script places on
+# the outermost straps, at 1/6, 1/2 and 5/6 of the core width. They move with the floorplan, and
+# make check holds them to the layout's pins.
+sources.VDD = [["TopMetal2", 400.0, 15.34], ["TopMetal2", 1184.0, 15.34], ["TopMetal2", 1964.0, 15.34],
+               ["TopMetal2", 400.0, 1515.34], ["TopMetal2", 1184.0, 1515.34], ["TopMetal2", 1964.0, 1515.34]]
+sources.VSS = [["TopMetal2", 400.0, 65.34], ["TopMetal2", 1184.0, 65.34], ["TopMetal2", 1964.0, 65.34],
+               ["TopMetal2", 400.0, 1565.34], ["TopMetal2", 1184.0, 1565.34], ["TopMetal2", 1964.0, 1565.34]]
 
 # Leave out the kit's extra rules on this block of over 10,000 cells, as a release does
 [decks]
 extra_rules = false
+
+# Registers that synthesis joined
+[[retimed]]
+registers = ["u_loop.*"]
+reason = "synthesis joins the F-test hand-off registers (ft_terms) with the equal spectrum registers they copy, so the loop's registers lose their one-to-one partners; the equivalence check proves the placed and routed netlists equal to the RTL"

@@ -192,7 +192,7 @@ Bank word f of taper k holds Y_k(f), Q in bits 15:0 and I in bits 31:16. The loo
 S_k(f) = to_float(Y_I^2 + Y_Q^2), at most 2^31.
 
 sigma^2 is the block's variance in the units of S_k. With unit-energy tapers held with 15 fraction
-bits, the window's gain of 16 and the FFT's 1/256 give S_k = (1/256) |sum_n s_n H_k(n)|^2, whose mean
+bits, the window's gain of 16 and the FFT's 1/256 give S_k = (1/256) \|sum_n s_n H_k(n)\|^2, whose mean
 for white noise is (1/256) P / 256. So sigma^2 = P x 2^-16 x E_h, where E_h is the taper energy (1.0
 for unit-energy tapers). The exponent offset -16 is fixed, and the constant is folded into the
 programmed value beta_k = (1 - lambda_k) E_h, so that
@@ -396,7 +396,7 @@ regression on a line component is
 
   A_I = sum_k U_k Y_{k,I}, A_Q = sum_k U_k Y_{k,Q}  (exact integers),
 
-and F = (K-1) |A|^2 / (sum_k U_k^2 x sum_k |Y_k|^2 - |A|^2) with K = 4. A bin is flagged as a line when F
+and F = (K-1) \|A\|^2 / (sum_k U_k^2 x sum_k \|Y_k\|^2 - \|A\|^2) with K = 4. A bin is flagged as a line when F
 exceeds a threshold F_0. Rearranged so that no division is needed, the bin is flagged when
 
   gt(mul(fa, f_left), mul(SY, f_right))
@@ -678,3 +678,14 @@ are above every signal layer, so they cost no routing tracks but the via stacks 
 the followpins. The grid therefore uses 8 um straps at a 100 um pitch on both top layers. The
 sign-off drop at the workload and the project's own MBIST drop at 1.25 times its load are measured on
 the routed layout.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9e7e1a2, the last commit that changed ``rtl/``. At the freeze the block
+has ``LANES`` = 2, 70,024 synthesized cells besides the 15 macros (68,255 without buffers and ties),
+10,807 registers and 1,085,824 um\ :sup:`2` of synthesized standard cells. The 3:2 outline at 53%
+starting utilization gives a core of 2,345.28 x 1,561.14 um and a die of 2,365.44 x 1,583.82 um.
+After routing the block holds 81,287 cells on 1,345,421 um\ :sup:`2` (60.2% of the core with the
+macros). Later RTL changes need a reason from a report, a review finding or a failing test, and each
+names it in its commit.

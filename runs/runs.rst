@@ -78,7 +78,39 @@ measure that figure. The commit is the one whose sources the run read.
      - 
      - 1,294,770
      - `placement.rst`_
-
+   * - R1
+     - d1f10b4
+     - clock trees, routing, fill, GDS
+     - +0.422 (flow's extraction)
+     - 0
+     - +0.021
+     - 0
+     - 0 (router)
+     - 1,345,421
+     - `routing.rst`_
+   * - F0
+     - d1f10b4
+     - whole sign-off run on R1
+     - +0.251 (all modes)
+     - 0
+     - +0.058
+     - 0
+     - 0 (KLayout deck)
+     - 1,345,421
+     - `signoff.rst`_
+   * - N1
+     - 3bf3ed6
+     - netlist simulations and own layout checks on R1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,345,421
+     - `layout_checks.rst`_
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst
 .. _placement.rst: placement.rst
+.. _routing.rst: routing.rst
+.. _signoff.rst: signoff.rst
+.. _layout_checks.rst: layout_checks.rst

@@ -98,6 +98,16 @@ measure that figure. The commit is the one whose sources the run read.
      - 0 (KLayout deck)
      - 1,345,421
      - `signoff.rst`_
+   * - F1
+     - 468a54a
+     - whole sign-off run with --record on R1
+     - +0.251 (all modes)
+     - 0
+     - +0.058
+     - 0
+     - 0 (KLayout deck)
+     - 1,345,421
+     - `signoff.rst`_
    * - N1
      - 3bf3ed6
      - netlist simulations and own layout checks on R1

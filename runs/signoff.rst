@@ -32,3 +32,49 @@ The three failures and what followed:
   final netlist equal to the synthesized one, so the configuration lists ``u_loop.*`` under
   ``[[retimed]]``, whose next states then rest on the check's random runs.
 * record: ``runs/signoff.csv`` had no row yet. Run F1 records it.
+
+Run F1 is the same whole run with ``--record``, on the same layout (commit 468a54a, whose flow rebuilds
+R1 byte for byte) and with ``u_loop.*`` under ``[[retimed]]``. It took 61 minutes and wrote
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        99 of 99 items passed
+   PASS  drc, lvs, ir, routing, antenna, clocks, electrical, gatesim, mutants, coverage, ...
+   ERROR rtl          0 of 1 items passed
+         error run: nothing behind [[retimed]] changed in the random cycles (u_average.queue[0][10],
+         u_average.queue[0][11], u_average.queue[0][12] and 149 more)
+   SIGNOFF FAIL sse (not signed off): 28 passed; failed: rtl
+
+The random cycles of the rtl check drive the ports at random, and the engine produces no data until
+it is programmed over APB, its tables are loaded and it is enabled, so the loop's registers never
+move and the check cannot decide them. The ``[[retimed]]`` entry was therefore taken out again, and
+the rtl item stands in ``signoff/pending`` with F0's figure (24 unmatched registers). The cause is in
+synthesis, which joins ``u_loop.ft_terms[33]`` and ``[71]`` with the equal spectrum registers they
+copy, and the next step is to keep them apart there so that every register keeps its partner. Until
+then the equivalence check (``make eqcheck`` and the same script on the routed netlist) is the proof
+that the netlist equals the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - F0
+     - F1
+   * - slack
+     - fail (stale pending row)
+     - pass, 99 of 99
+   * - rtl
+     - fail, 24 registers unmatched
+     - error, loop registers not reached by the random runs
+   * - record
+     - fail, no runs/signoff.csv
+     - 15 figures written
+   * - every other check
+     - pass or not applicable
+     - pass or not applicable
+
+Not checked in either run: the kit's extra DRC rules (``decks.extra_rules = false``, as for a block of
+over 10,000 cells), the inside of the kit's SRAMs, which DRC and LVS take as black boxes, and the
+stricter antenna deck. No ``[[fault]]`` is listed, so the faults check had nothing to plant.
+``runs/signoff.csv`` is written by the sign-off command's ``--record``.

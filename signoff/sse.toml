@@ -152,8 +152,3 @@ sources.VSS = [["TopMetal2", 400.0, 65.34], ["TopMetal2", 1184.0, 65.34], ["TopM
 # Leave out the kit's extra rules on this block of over 10,000 cells, as a release does
 [decks]
 extra_rules = false
-
-# Registers that synthesis joined
-[[retimed]]
-registers = ["u_loop.*"]
-reason = "synthesis joins the F-test hand-off registers (ft_terms) with the equal spectrum registers they copy, so the loop's registers lose their one-to-one partners; the equivalence check proves the placed and routed netlists equal to the RTL"

@@ -30,7 +30,7 @@ CTS_DIR       := $(BUILD)/cts
 GRT_DIR       := $(BUILD)/grt
 ROUTE_DIR     := $(BUILD)/route
 FINAL_DIR     := $(BUILD)/final
-EQUIV_DIR     := $(BUILD)/eqcheck
+EQUIV_DIR     := $(BUILD)/equiv
 CHECK_DIR     := $(BUILD)/check
 
 NETLIST        := $(SYNTH_DIR)/$(DESIGN_NAME).v
@@ -46,7 +46,7 @@ FINAL_GDS      := $(FINAL_DIR)/$(DESIGN_NAME).gds
 export SYNTH_DIR FLOORPLAN_DIR PLACE_DIR CTS_DIR GRT_DIR ROUTE_DIR NETLIST FLOORPLAN_DB PLACE_DB \
        CTS_DB GRT_DB
 
-.PHONY: all synth floorplan place cts grt route final signoff eqcheck check picture early ci \
+.PHONY: all synth floorplan place cts grt route final signoff equiv check picture early ci \
         versions clean FORCE
 all: place
 
@@ -72,7 +72,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 # Floorplan, scan flops and power grid
 FLOORPLAN_SETTINGS := NUM_CORES PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES \
-                      MACRO_NAMES DONT_USE_CELLS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN \
+                      MACRO_NAMES DONT_USE_CELLS DIE_AREA CORE_AREA MAX_START_UTILIZATION \
                       MACRO_CHANNEL MACRO_HALO MIN_EDGE_ROW NORTH_BAND CENTRE_CHANNEL \
                       CENTRE_EAST_BAND CAPTURE_DENSITY IO_PLACER_H IO_PLACER_V PIN_PITCH_TRACKS \
                       MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_TM1_WIDTH PDN_TM1_PITCH PDN_TM2_WIDTH \
@@ -156,17 +156,36 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 	$(CHECK_PNR_LOG) $(ROUTE_DIR)/route.log
 	@cat $(ROUTE_DIR)/summary.txt
 
+# Repair on the routed layout, with the changes listed
+ECO_DIR      := $(BUILD)/eco
+ECO_DB       := $(ECO_DIR)/$(DESIGN_NAME).odb
+ECO_SETTINGS := $(TIMING_SETTINGS) ECO_SETUP_MARGIN ECO_ANTENNA_ROUNDS ANTENNA_CELL ANTENNA_MARGIN \
+                FILL_CELLS RCX_RULES
+export ROUTE_DB ECO_DIR
+.PHONY: eco
+eco: $(ECO_DB)
+
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
+	@$(STAMP) $@ $(ROUTE_DB) $(TIMING_SCRIPTS) flow/eco.tcl -- $(call settings,$(ECO_SETTINGS))
+
+$(ECO_DB): $(ECO_DIR)/inputs.sha256
+	@echo "== post-route repair of $(DESIGN_NAME)"
+	rm -f $@
+	$(RUN_PNR) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
+	$(CHECK_PNR_LOG) $(ECO_DIR)/eco.log
+	@cat $(ECO_DIR)/summary.txt
+
 # Final layout: database, DEF and the stream with the cells' and memories' layouts
 final: $(FINAL_GDS)
 
-$(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
-	@$(STAMP) $@ $(ROUTE_DB) $(ROUTE_DIR)/$(DESIGN_NAME).def scripts/stream.py \
+$(FINAL_DIR)/inputs.sha256: $(ECO_DB) FORCE
+	@$(STAMP) $@ $(ECO_DB) $(ECO_DIR)/$(DESIGN_NAME).def scripts/stream.py \
 	  -- $(call settings,TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES GDS_LAYER_MAP)
 
 $(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
 	@echo "== layout stream of $(DESIGN_NAME)"
 	rm -f $@
-	cp $(ROUTE_DB) $(ROUTE_DIR)/$(DESIGN_NAME).def $(ROUTE_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/
+	cp $(ECO_DB) $(ECO_DIR)/$(DESIGN_NAME).def $(ECO_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/
 	$(PYTHON_EXE) scripts/stream.py $(FINAL_DIR)/$(DESIGN_NAME).def $@ 2>&1 | tee $(FINAL_DIR)/stream.log
 
 # Whole sign-off from the sources
@@ -178,11 +197,14 @@ signoff: final
 	$(MAKE) --no-print-directory netlist-sim SIM_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v \
 	  SIM_SCANDEF=$(PLACE_SCANDEF) || status=1; \
 	$(MAKE) --no-print-directory layout-checks DEF=$(FINAL_DIR)/$(DESIGN_NAME).def || status=1; \
+	$(MAKE) --no-print-directory check CHECK_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def CHECK_LOG=check_final.log \
+	  || status=1; \
+	$(MAKE) --no-print-directory equiv-final || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some checks failed"; fi; \
 	exit $$status
 
 # Equivalence of the placed netlist with the RTL
-eqcheck: $(EQUIV_DIR)/passed
+equiv: $(EQUIV_DIR)/passed
 
 $(EQUIV_DIR)/inputs.sha256: $(PLACE_DB) FORCE
 	@$(STAMP) $@ $(PLACE_NETLIST) $(SYNTH_RTL) tools/equiv.sh \
@@ -191,16 +213,33 @@ $(EQUIV_DIR)/inputs.sha256: $(PLACE_DB) FORCE
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 	@echo "== equivalence of the placed netlist with the RTL"
 	rm -f $@
-	RTL_FILES="$(SYNTH_RTL)" $(RUN_EQUIV) $(PLACE_NETLIST) $(EQUIV_DIR) 2>&1 | tee $(EQUIV_DIR)/eqcheck.log
+	RTL_FILES="$(SYNTH_RTL)" $(RUN_EQUIV) $(PLACE_NETLIST) $(EQUIV_DIR) 2>&1 | tee $(EQUIV_DIR)/equiv.log
 	touch $@
 
-# Floorplan and scan targets of the placed design
+# Equivalence of the final netlist with the RTL
+FINAL_EQUIV_DIR := $(BUILD)/equiv_final
+.PHONY: equiv-final
+equiv-final: $(FINAL_EQUIV_DIR)/passed
+
+$(FINAL_EQUIV_DIR)/inputs.sha256: $(FINAL_GDS) FORCE
+	@$(STAMP) $@ $(FINAL_DIR)/$(DESIGN_NAME).v $(SYNTH_RTL) tools/equiv.sh \
+	  -- $(call settings,DESIGN_NAME NUM_CORES SLOW_LIB_FILES RTL_FILES)
+
+$(FINAL_EQUIV_DIR)/passed: $(FINAL_EQUIV_DIR)/inputs.sha256
+	@echo "== equivalence of the final netlist with the RTL"
+	rm -f $@
+	RTL_FILES="$(SYNTH_RTL)" $(RUN_EQUIV) $(FINAL_DIR)/$(DESIGN_NAME).v $(FINAL_EQUIV_DIR) 2>&1 \
+	  | tee $(FINAL_EQUIV_DIR)/equiv.log
+	touch $@
+
+# Floorplan and scan targets of the placed design, or of the layout that CHECK_DEF names
 CHECK_DEF ?= $(PLACE_DEF)
+CHECK_LOG ?= check.log
 check: $(PLACE_DB)
 	@echo "== floorplan and scan check"
 	mkdir -p $(CHECK_DIR)
 	python3 scripts/check_floorplan.py $(CHECK_DEF) --netlist $(NETLIST) --scandef $(PLACE_SCANDEF) \
-	  --signoff $(SIGNOFF) 2>&1 | tee $(CHECK_DIR)/check.log
+	  --signoff $(SIGNOFF) 2>&1 | tee $(CHECK_DIR)/$(CHECK_LOG)
 
 # Picture of the placed design
 picture: $(PLACE_DIR)/$(DESIGN_NAME).png
@@ -219,7 +258,7 @@ early: $(PLACE_DB)
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)
 	$(MAKE) place
-	$(MAKE) eqcheck
+	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check
 

@@ -599,10 +599,32 @@ exact four-term regression sums are most of its size.
 Floorplan
 ---------
 
-The core is a 3:2 rectangle, long side west-east, sized for 53% starting utilization, macros
-included: (1,085,800 + 858,214) um\ :sup:`2` / 0.53 = 3.67 mm\ :sup:`2`, which gives a core of
-2,345 x 1,561 um inside a 10 um margin. The floorplan script computes every position from the
-synthesized area, so the outline follows the netlist.
+The core is a 3:2 rectangle, long side west-east, sized once at the RTL freeze for 53% starting
+utilization with the macros. The frozen netlist's 1,085,824 um\ :sup:`2` of cells and the macros'
+858,214 um\ :sup:`2` need 3.668 mm\ :sup:`2` at 53%. A 3:2 rectangle of that area is 2,345.5 x
+1,563.7 um, which rounds down to 4,886 sites of 0.48 um and 413 rows of 3.78 um, a core of 2,345.28 x
+1,561.14 um (53.1%). A margin of 21 sites (10.08 um) and 3 rows (11.34 um) gives a die of 2,365.44 x
+1,583.82 um, or 3.746 mm\ :sup:`2`.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Setting
+     - Lower left (um)
+     - Upper right (um)
+   * - ``DIE_AREA``
+     - 0, 0
+     - 2,365.44, 1,583.82
+   * - ``CORE_AREA``
+     - 10.08, 11.34
+     - 2,355.36, 1,572.48
+
+The flow settings hold these numbers, so the outline, the signal pins, the supply pins and the power
+sources of the sign-off configuration stay where a chip top expects them when the netlist changes.
+The floorplan stops if the starting utilization rises over 55%. The floorplan check holds the layout
+to the frozen outline and the sign-off configuration's sources to the supply pins, and prints the
+starting and final utilization that the README reports. Every macro and pin position is computed
+from the outline.
 
 .. list-table::
    :header-rows: 1

@@ -29,9 +29,12 @@ export TIEHI_CELL_AND_PORT = sg13g2_tiehi L_HI
 export TIELO_CELL_AND_PORT = sg13g2_tielo L_LO
 
 # Floorplan
-export CORE_UTILIZATION  = 53
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN       = 10
+# The outline is frozen with the RTL: a 3:2 core sized for 53% starting utilization, a margin of
+# whole sites and rows of about 10 um, derived in the plan. The floorplan stops if the netlist
+# outgrows it.
+export DIE_AREA              = 0 0 2365.44 1583.82
+export CORE_AREA             = 10.08 11.34 2355.36 1572.48
+export MAX_START_UTILIZATION = 55
 export MACRO_CHANNEL     = 40
 export MACRO_HALO        = 5
 export MIN_EDGE_ROW      = 14
@@ -108,6 +111,12 @@ export ANTENNA_MARGIN    = 10
 # Fill cells only: the kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ECO
+# Sign-off read setup 0.17 ns worse than the extracted route (+0.251 against +0.422 ns), so repair on
+# extracted wires keeps 0.2 ns. Hold keeps HOLD_SLACK_MARGIN and the memories' uncertainty.
+export ECO_SETUP_MARGIN   = 0.2
+export ECO_ANTENNA_ROUNDS = 3
 
 # Layout stream
 export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/gds/$(m).gds)

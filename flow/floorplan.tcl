@@ -52,7 +52,17 @@ proc height_of {memory} {
   return [expr {[[$srams($memory) getMaster] getHeight] / double($dbu)}]
 }
 
-# Size the core
+# Fix the outline
+# The die and core are the numbers frozen with the RTL, so a chip top can rely on the outline, the
+# pins and the supply pins. The starting utilization is measured against them.
+lassign $::env(DIE_AREA) die_x0 die_y0 die_width die_height
+lassign $::env(CORE_AREA) margin_x margin_y core_x1 core_y1
+set site_width 0.48
+set row_height 3.78
+set core_width [format %.3f [expr {$core_x1 - $margin_x}]]
+set core_height [format %.3f [expr {$core_y1 - $margin_y}]]
+
+# Measure the starting utilization
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -64,23 +74,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set site_width 0.48
-set row_height 3.78
-set core_width [snap [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}] $site_width]
-set core_height [snap [expr {$core_width * $::env(CORE_ASPECT_RATIO)}] $row_height]
-set margin_x [format %.3f [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]]
-set margin_y [format %.3f [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]]
-set die_width [format %.3f [expr {$core_width + 2 * $margin_x}]]
-set die_height [format %.3f [expr {$core_height + 2 * $margin_y}]]
-puts [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+set start_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, starting utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $start_utilization]
+if {$start_utilization > $::env(MAX_START_UTILIZATION)} {
+  error [format "starting utilization %.1f%% is over %s%%" $start_utilization \
+    $::env(MAX_START_UTILIZATION)]
+}
 
-initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [format %.3f [expr {$margin_x + $core_width}]] \
-    [format %.3f [expr {$margin_y + $core_height}]]]
+initialize_floorplan -site CoreSite -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 
 # Make tracks on the cell grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

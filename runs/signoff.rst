@@ -52,7 +52,7 @@ move and the check cannot decide them. The ``[[retimed]]`` entry was therefore t
 the rtl item stands in ``signoff/pending`` with F0's figure (24 unmatched registers). The cause is in
 synthesis, which joins ``u_loop.ft_terms[33]`` and ``[71]`` with the equal spectrum registers they
 copy, and the next step is to keep them apart there so that every register keeps its partner. Until
-then the equivalence check (``make eqcheck`` and the same script on the routed netlist) is the proof
+then the equivalence check (``make equiv`` and the same script on the routed netlist) is the proof
 that the netlist equals the RTL.
 
 .. list-table::

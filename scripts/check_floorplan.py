@@ -15,6 +15,8 @@ NORTH_ROW = ["u_in_ram0", "u_taper_ram", "u_avg_ram", "u_thr_ram"]
 SOUTH_ROW = ["u_in_ram1", "u_fft_dl0", "u_fft_dl1"]
 UPPER_ROW = ["u_eig_ram_0_0", "u_eig_ram_0_1", "u_eig_ram_0_2", "u_eig_ram_0_3"]
 LOWER_ROW = ["u_eig_ram_1_0", "u_eig_ram_1_1", "u_eig_ram_1_2", "u_eig_ram_1_3"]
+FROZEN_DIE = [0.0, 0.0, 2365.44, 1583.82]
+FROZEN_CORE = [10.08, 11.34, 2355.36, 1572.48]
 PIN_SIDES = {
     "west": ["clk", "rst_n", "smp_*", "cap_in_*"],
     "east": ["cap_out_*", "rpt_*"],
@@ -131,6 +133,8 @@ class Layout:
                 self.groups[words[1]] = members
 
     def header(self, words):
+        if not words:
+            return
         if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
             self.units = float(words[3])
         elif words[0] == "DIEAREA":
@@ -224,10 +228,10 @@ def env_list(name):
 
 def check_settings(report):
     print("Flow settings")
-    report.check(float(os.environ["CORE_UTILIZATION"]) == 53.0,
-                 f"starting utilization {os.environ['CORE_UTILIZATION']}%, planned 53%")
-    report.check(abs(float(os.environ["CORE_ASPECT_RATIO"]) - 2.0 / 3.0) < 0.001,
-                 f"core aspect ratio {os.environ['CORE_ASPECT_RATIO']}, planned 2/3")
+    die = [float(n) for n in env_list("DIE_AREA")]
+    core = [float(n) for n in env_list("CORE_AREA")]
+    report.check(die == FROZEN_DIE, f"die setting {format_box(die)}, frozen {format_box(FROZEN_DIE)}")
+    report.check(core == FROZEN_CORE, f"core setting {format_box(core)}, frozen {format_box(FROZEN_CORE)}")
     report.check(os.environ["MAX_ROUTING_LAYER"] == "Metal5",
                  f"top signal layer {os.environ['MAX_ROUTING_LAYER']}")
     report.check(os.environ["MIN_ROUTING_LAYER"] in ROUTING_LAYERS,
@@ -239,18 +243,29 @@ def check_settings(report):
                  f"lockup cell {os.environ['SCAN_LOCKUP_CELL']}")
 
 
+def format_box(box):
+    return "(" + " ".join(f"{n:.2f}" for n in box) + ")"
+
+
 def check_outline(report, layout, lef, netlist):
     print("Outline and utilization")
+    die = [float(n) for n in env_list("DIE_AREA")]
+    core_setting = [float(n) for n in env_list("CORE_AREA")]
+    report.check(all(abs(a - b) < 0.005 for a, b in zip(layout.die, die)),
+                 f"die {format_box(layout.die)} um, set {format_box(die)}")
     core = layout.core()
+    report.check(all(abs(a - b) < 0.005 for a, b in zip(core, core_setting)),
+                 f"core rows {format_box(core)} um, set {format_box(core_setting)}")
     width, height = core[2] - core[0], core[3] - core[1]
     report.check(width > height and abs(width / height - 1.5) < 0.015,
                  f"core {width:.2f} x {height:.2f} um, ratio {width / height:.3f}, long side west-east")
     cells, macros = netlist_area(netlist, lef)
     core_area = width * height
     start = 100.0 * (cells + macros) / core_area
-    report.check(abs(start - 53.0) < 1.0,
+    limit = float(os.environ["MAX_START_UTILIZATION"])
+    report.check(start <= limit,
                  f"starting utilization {start:.1f}% from the synthesized {cells:.0f} um2 "
-                 f"of cells and {macros:.0f} um2 of macros")
+                 f"of cells and {macros:.0f} um2 of macros, at most {limit:.0f}%")
     placed = 0.0
     for name, component in layout.components.items():
         size = lef[component["master"]]["size"]
@@ -258,7 +273,8 @@ def check_outline(report, layout, lef, netlist):
             placed += size[0] * size[1]
     limit = float(os.environ["MAX_PLACED_UTILIZATION"])
     report.check(100.0 * placed / core_area <= limit,
-                 f"placed utilization {100.0 * placed / core_area:.1f}%, at most {limit:.0f}%")
+                 f"final utilization {100.0 * placed / core_area:.1f}% of {placed:.0f} um2 placed "
+                 f"with the macros, at most {limit:.0f}%")
 
 
 def macro_names(layout):
@@ -503,7 +519,7 @@ class Netlist:
         return None
 
     def through_buffers(self, net):
-        """Net behind any chain of buffers and inverters that drives this one, and its sense."""
+        """Net behind any chain of buffers, delay cells and inverters that drives this one, and its sense."""
         inverted = False
         for _ in range(64):
             inst, _pin = self.driver.get(net, (None, None))
@@ -512,7 +528,7 @@ class Netlist:
             master = self.master(inst)
             if master.startswith("sg13g2_inv"):
                 inverted = not inverted
-            elif not master.startswith("sg13g2_buf"):
+            elif not master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
                 break
             net = self.net_of.get((inst, "A"))
         return net, inverted

@@ -38,7 +38,7 @@
   ],
   "bench": {
     "top": "sse_tb",
-    "files": ["tb/sse_tb.sv"],
+    "files": ["tb/sse_fault_pkg.sv", "tb/sse_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
@@ -53,7 +53,8 @@
       "+test=backpressure",
       "+test=resets",
       "+test=apb",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=mbist_fault"
     ]
   },
   "spec": "doc/plan.rst",

@@ -305,3 +305,11 @@ layout-checks:
 	scripts/checks/run.sh all $(DEF) $(CHECK_DIR)
 $(LAYOUT_CHECKS):
 	scripts/checks/run.sh $(subst -,_,$@) $(DEF) $(CHECK_DIR)
+
+# Own checks on the files as built, taking the placement as done
+# The faults check runs these in copies of the project that lack the stage databases, where make
+# would otherwise redo the flow over the planted fault.
+BUILT_CHECKS := check-built scan-sim-built xcheck-built mbist-sim-built
+.PHONY: $(BUILT_CHECKS)
+$(BUILT_CHECKS):
+	@$(MAKE) --no-print-directory $(@:-built=) -o $(PLACE_DB)

@@ -153,3 +153,53 @@ sources.VSS = [["TopMetal2", 400.0, 65.34], ["TopMetal2", 1184.0, 65.34], ["TopM
 # Leave out the kit's extra rules on this block of over 10,000 cells, as a release does
 [decks]
 extra_rules = false
+
+# Faults in the own checks of the layout, planted in the built files by tests/faults/plant.py
+[[fault]]
+name = "scan_link"
+build = "python3 tests/faults/plant.py scan_link"
+command = "make scan-sim-built SIM_NETLIST=build/sse/final/sse.v"
+says = "SCAN FAIL, 3 checks failed"
+needs = ["build/sse/final/sse.v", "build/sse/place/sse.scandef"]
+
+[[fault]]
+name = "reset_open"
+build = "python3 tests/faults/plant.py reset_open"
+command = "make xcheck-built SIM_NETLIST=build/sse/final/sse.v"
+says = "tap_tdo is"
+needs = ["build/sse/final/sse.v", "build/sse/place/sse.scandef"]
+
+[[fault]]
+name = "untold_macro"
+build = "python3 tests/faults/plant.py untold_macro"
+command = "make mbist-sim-built SIM_NETLIST=build/sse/final/sse.v"
+says = "mbist: FAIL bit 7 reads 1, expected 0"
+needs = ["build/sse/final/sse.v", "build/sse/place/sse.scandef"]
+
+[[fault]]
+name = "cut_straps"
+build = "python3 tests/faults/plant.py cut_straps"
+command = "IR_WORKLOAD=0 make ir-mbist"
+says = "limit 24.0 mV (2% of 1.2 V): FAIL"
+needs = ["build/sse/final/sse.def"]
+
+[[fault]]
+name = "hold_excess"
+build = "python3 tests/faults/plant.py hold_excess"
+command = "make hold-share"
+says = "limit under 10%: FAIL"
+needs = ["build/sse/final/sse.def"]
+
+[[fault]]
+name = "capture_gate"
+build = "python3 tests/faults/plant.py capture_gate"
+command = "make capture-bus"
+says = "fault_capture_gate (sg13g2_and2_1) pin A on the path"
+needs = ["build/sse/final/sse.def"]
+
+[[fault]]
+name = "macro_moved"
+build = "python3 tests/faults/plant.py macro_moved"
+command = "make check-built"
+says = "FAIL  north row flush with the north edge"
+needs = ["build/sse/place/sse.def", "build/sse/place/sse.scandef", "build/sse/synth/sse.v"]

@@ -711,3 +711,24 @@ starting utilization gives a core of 2,345.28 x 1,561.14 um and a die of 2,365.4
 After routing the block holds 81,287 cells on 1,345,421 um\ :sup:`2` (60.2% of the core with the
 macros). Later RTL changes need a reason from a report, a review finding or a failing test, and each
 names it in its commit.
+
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Reason
+   * - ``sse_weight_loop``
+     - Each lane's S\ :sub:`k` is a register of its own (``g_spectrum[j].value``) in place of an
+       element of the array ``spectrum``. The F-test sum reads its terms straight from the registers
+       that hold them: the second half's S\ :sub:`k` from ``hold_0`` and ``hold_1``, the first
+       half's from ``early_0`` and ``early_1`` one cycle later. The four-term copy ``ft_top_terms``
+       and the alias ``ft_terms`` are gone. Timing and results are unchanged, with 38 fewer registers.
+     - The sign-off rtl check (run F0) left 24 registers of ``u_loop`` unmatched. It could not pair
+       bit 14 of the S\ :sub:`k` array and of its copies, which the RTL names by a flat index and the
+       netlist by lane and bit, and whose two lanes feed the same symmetric sums. Two terms of the
+       copy also held the same values as ``spectrum_hold``. With one register per value and per lane
+       every register keeps its name, and the check matches all of them (run X1).
+
+After the change, synthesis gives 69,712 cells and 10,769 registers (run S2), and the frozen outline
+starts at 53.0% utilization.

@@ -93,14 +93,11 @@ module sse_weight_loop
   logic             spectrum_valid;
   logic             spectrum_half;
   logic [7:0]       spectrum_bin;
-  float_t           spectrum [LANES];
   float_t           start_num;
 
   // F-test sum
-  float_t [3:0]     ft_terms;
   logic             ft_top_valid;
   logic [7:0]       ft_top_bin;
-  float_t [3:0]     ft_top_terms;
   float_exp_t       ft_top_exp;
   logic [3:0][15:0] ft_delay_re [FT_DELAY-1];
   logic [3:0][15:0] ft_delay_im [FT_DELAY-1];
@@ -316,9 +313,13 @@ module sse_weight_loop
   end
 
   // Form S_k
+  // Each lane's S_k is a register of its own, not an array element, so that the netlist keeps the
+  // RTL's names for registers whose lanes feed symmetric sums.
   for (genvar j = 0; j < LANES; j++) begin : g_spectrum
+    float_t value;
+
     always_ff @(posedge clk) begin
-      spectrum[j] <= to_float(UINT_BITS'(square_re[j]) + UINT_BITS'(square_im[j]));
+      value <= to_float(UINT_BITS'(square_re[j]) + UINT_BITS'(square_im[j]));
     end
   end
 
@@ -340,20 +341,7 @@ module sse_weight_loop
     end
   end
 
-  // Gather the four S_k of a bin for the F-test
-  if (HALVES > 1) begin : g_ft_halves
-    float_t spectrum_hold [2];
-
-    always_ff @(posedge clk) begin
-      spectrum_hold <= spectrum;
-    end
-
-    assign ft_terms = {spectrum[1], spectrum[0], spectrum_hold[1], spectrum_hold[0]};
-  end else begin : g_ft_whole
-    assign ft_terms = {spectrum[3], spectrum[2], spectrum[1], spectrum[0]};
-  end
-
-  // Find the largest exponent of the F-test sum
+  // Validate the F-test sum
   always_ff @(posedge clk or negedge rst_n_clk) begin
     if (!rst_n_clk) begin
       ft_top_valid <= 1'b0;
@@ -369,14 +357,37 @@ module sse_weight_loop
 
   always_ff @(posedge clk) begin
     ft_top_bin <= spectrum_bin;
-    ft_top_terms <= ft_terms;
-    ft_top_exp <= sum_top(ft_terms);
+    ft_bin <= ft_top_bin;
   end
 
-  // Finish the F-test sum
-  always_ff @(posedge clk) begin
-    ft_bin <= ft_top_bin;
-    ft_sum_s <= sum_norm(sum_align(ft_top_terms, ft_top_exp));
+  // Sum the four S_k of a bin: largest exponent first, then the aligned terms
+  // The terms are read straight from the registers that hold them, and no signal names them again,
+  // so every register keeps one name. With two halves, the second half's S_k one cycle late is
+  // the hold register itself, and the first half's two cycles late is the early register.
+  if (HALVES > 1) begin : g_ft_halves
+    float_t hold_0;
+    float_t hold_1;
+    float_t early_0;
+    float_t early_1;
+
+    always_ff @(posedge clk) begin
+      hold_0 <= g_spectrum[0].value;
+      hold_1 <= g_spectrum[1].value;
+      early_0 <= hold_0;
+      early_1 <= hold_1;
+      ft_top_exp <= sum_top({g_spectrum[1].value, g_spectrum[0].value, hold_1, hold_0});
+      ft_sum_s <= sum_norm(sum_align({hold_1, hold_0, early_1, early_0}, ft_top_exp));
+    end
+  end else begin : g_ft_whole
+    float_t [3:0] ft_top_terms;
+
+    always_ff @(posedge clk) begin
+      ft_top_terms <= {g_spectrum[3].value, g_spectrum[2].value, g_spectrum[1].value,
+                       g_spectrum[0].value};
+      ft_top_exp <= sum_top({g_spectrum[3].value, g_spectrum[2].value, g_spectrum[1].value,
+                             g_spectrum[0].value});
+      ft_sum_s <= sum_norm(sum_align(ft_top_terms, ft_top_exp));
+    end
   end
 
   // Delay the eigencoefficients to meet their sum
@@ -417,7 +428,7 @@ module sse_weight_loop
   assign return_again = return_tag.valid && return_tag.pass != 2'd2;
   assign return_final = return_tag.valid && return_tag.pass == 2'd2 && !return_tag.half;
   assign take_new = !return_again && spectrum_valid;
-  assign start_num = sum2(spectrum[0], spectrum[1]);
+  assign start_num = sum2(g_spectrum[0].value, g_spectrum[1].value);
 
   always_comb begin
     if (return_again) begin
@@ -471,7 +482,7 @@ module sse_weight_loop
     float_t spectrum_line [SPECTRUM_DELAY];
 
     always_ff @(posedge clk) begin
-      entry_spectrum <= return_again ? spectrum_line[SPECTRUM_DELAY-1] : spectrum[j];
+      entry_spectrum <= return_again ? spectrum_line[SPECTRUM_DELAY-1] : g_spectrum[j].value;
     end
 
     // Register the constants of the entering half beside the pair

@@ -113,9 +113,10 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ECO
-# Sign-off read setup 0.17 ns worse than the extracted route (+0.251 against +0.422 ns), so repair on
-# extracted wires keeps 0.2 ns. Hold keeps HOLD_SLACK_MARGIN and the memories' uncertainty.
-export ECO_SETUP_MARGIN   = 0.2
+# Sign-off reads setup 0.15 to 0.17 ns worse than the flow's extraction (runs F1 and T1), so repair on
+# extracted wires keeps 0.35 ns to leave about 0.2 ns at sign-off. Hold keeps HOLD_SLACK_MARGIN and the
+# memories' uncertainty.
+export ECO_SETUP_MARGIN   = 0.35
 export ECO_ANTENNA_ROUNDS = 3
 
 # Layout stream

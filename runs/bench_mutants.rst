@@ -53,3 +53,37 @@ after a port-level check was added for each survivor that the ports can show:
 The eight mutants left in the two draws are listed with their reasons in tb/README.rst. Not rerun
 after M2: three bench lines that could never fire were removed afterwards, and the bench and the six
 mutants newly caught were rerun, not the whole draw.
+
+Run M3 is ``signoff run signoff/sse.toml --only coverage,mutants`` on commit 6171491, after the bench
+run ``mbist_fault`` was added and the loop's S\ :sub:`k` registers were rewritten (doc/plan.rst, RTL
+freeze). The bench's 12 runs passed first (``--only design,bench``, 54 s).
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 56 s
+   PASS  mutants      2 of 2 items passed, 239 s
+   figures: lines_percent=99.045 branches_percent=98.795 mutants_percent=90 control_mutants_percent=80
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - M2
+     - M3
+   * - all
+     - 26 of 30
+     - 27 of 30
+   * - control
+     - 16 of 20
+     - 16 of 20
+   * - Line coverage
+     - 98.9%
+     - 99.0%
+   * - Branch coverage
+     - 98.6%
+     - 98.8%
+
+The mutant that made every march operation a write is now caught by ``mbist_fault``. Its bench was
+seen to fail on three bad inputs: the wrong FAIL bit expected, no fault set, and a copy of the RTL
+with that mutant, which still passes ``mbist``. The seven survivors are listed with their reasons in
+tb/README.rst.

@@ -118,9 +118,81 @@ measure that figure. The commit is the one whose sources the run read.
      - 
      - 1,345,421
      - `layout_checks.rst`_
+   * - S2
+     - 6171491
+     - synthesis after the RTL change
+     - -1.40 (ideal clocks, wires by fan-out)
+     - -832.3
+     - 
+     - 
+     - 
+     - 1,081,559
+     - `synthesis.rst`_
+   * - X1
+     - 6171491
+     - sign-off rtl check on an unplaced netlist of S2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `signoff.rst`_
+   * - E1, T1
+     - e36320b
+     - ECO at 0.2 ns on the earlier RTL's routed layout; slack, electrical and clocks checks
+     - +0.067 (sign-off)
+     - 0
+     - +0.059
+     - 0
+     - 0 (router)
+     - 
+     - `eco.rst`_
+   * - E2
+     - e36320b
+     - ECO at 0.35 ns on the same routed layout
+     - +0.347 (flow's extraction)
+     - 0
+     - 
+     - 
+     - 0 (router)
+     - 
+     - `eco.rst`_
+   * - M3
+     - 6171491
+     - mutants and coverage with ``mbist_fault``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `bench_mutants.rst`_
+   * - R3, E3
+     - 9ec6e70
+     - floorplan on the frozen outline to routing and ECO
+     - +0.351 (flow's extraction)
+     - 0
+     - +0.052 (with 0.2 ns at the memories)
+     - 2,881 tracks over the adjusted capacity at global route (0.2% of the die over 100%)
+     - 0 (router)
+     - 1,351,020
+     - `eco.rst`_
+   * - N3
+     - ae44e3d
+     - MBIST and TAP simulation on the routed netlist of R3, E3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,351,020
+     - `mbist_tap.rst`_
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst
 .. _placement.rst: placement.rst
 .. _routing.rst: routing.rst
 .. _signoff.rst: signoff.rst
 .. _layout_checks.rst: layout_checks.rst
+.. _eco.rst: eco.rst
+.. _mbist_tap.rst: mbist_tap.rst

@@ -88,25 +88,21 @@ module netlist_mbist_tb;
 
   `include "tap_master.svh"
 
+  // Macros in the order of their FAIL bits, bit 1 first
+  localparam string MACROS [1:15] = '{
+    "u_in_ram0", "u_in_ram1", "u_taper_ram", "u_fft_dl0", "u_fft_dl1",
+    "u_eig_ram_0_0", "u_eig_ram_0_1", "u_eig_ram_0_2", "u_eig_ram_0_3",
+    "u_eig_ram_1_0", "u_eig_ram_1_1", "u_eig_ram_1_2", "u_eig_ram_1_3",
+    "u_avg_ram", "u_thr_ram"
+  };
+
   function automatic int fail_bit_of(string macro);
-    case (macro)
-      "u_in_ram0":     return 1;
-      "u_in_ram1":     return 2;
-      "u_taper_ram":   return 3;
-      "u_fft_dl0":     return 4;
-      "u_fft_dl1":     return 5;
-      "u_eig_ram_0_0": return 6;
-      "u_eig_ram_0_1": return 7;
-      "u_eig_ram_0_2": return 8;
-      "u_eig_ram_0_3": return 9;
-      "u_eig_ram_1_0": return 10;
-      "u_eig_ram_1_1": return 11;
-      "u_eig_ram_1_2": return 12;
-      "u_eig_ram_1_3": return 13;
-      "u_avg_ram":     return 14;
-      "u_thr_ram":     return 15;
-      default:         return 0;
-    endcase
+    for (int bit_index = 1; bit_index <= 15; bit_index++) begin
+      if (MACROS[bit_index] == macro) begin
+        return bit_index;
+      end
+    end
+    return 0;
   endfunction
 
   // The march ends on a read of zeros, so every word of a good macro must hold 0
@@ -145,8 +141,8 @@ module netlist_mbist_tb;
   endtask
 
   initial begin
-    logic [31:0] captured;
-    logic [31:0] status;
+    tap_bits_t   captured;
+    tap_bits_t   status;
     logic [15:1] expected_fail;
     longint      start_cycle;
     longint      taken;
@@ -173,6 +169,10 @@ module netlist_mbist_tb;
     repeat (20) @(posedge clk);
     tap_reset();
     tap_check_idcode();
+
+    // Shift through BYPASS, by its own code and by an unused one
+    tap_check_bypass(IR_BYPASS);
+    tap_check_bypass(4'b0000);
 
     // Write START through MBIST_CTRL
     tap_instruction(IR_MBIST_CTRL);
@@ -231,6 +231,19 @@ module netlist_mbist_tb;
              fault_macro != "" ? {" (", fault_macro, " not checked)"} : "");
     if (words_left != 0) begin
       errors++;
+    end
+
+    // List every macro's result
+    for (int bit_index = 1; bit_index <= 15; bit_index++) begin
+      string name;
+
+      name = MACROS[bit_index];
+      while (name.len() < 13) begin
+        name = {name, " "};
+      end
+      $display("mbist: %s FAIL bit %2d = %b  %s%s", name, bit_index, status[bit_index],
+               status[bit_index] === 1'b0 ? "pass" : "fail",
+               status[bit_index] === expected_fail[bit_index] ? "" : " (not expected)");
     end
 
     if (errors == 0) begin

@@ -200,6 +200,8 @@ signoff: final
 	$(MAKE) --no-print-directory check CHECK_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def CHECK_LOG=check_final.log \
 	  || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some checks failed"; fi; \
 	exit $$status
 
@@ -231,6 +233,50 @@ $(FINAL_EQUIV_DIR)/passed: $(FINAL_EQUIV_DIR)/inputs.sha256
 	RTL_FILES="$(SYNTH_RTL)" $(RUN_EQUIV) $(FINAL_DIR)/$(DESIGN_NAME).v $(FINAL_EQUIV_DIR) 2>&1 \
 	  | tee $(FINAL_EQUIV_DIR)/equiv.log
 	touch $@
+
+# Hand-off views of the final layout
+# The timing views come one corner a session, because with several corners loaded a model takes
+# the slowest clock arrival.
+VIEWS_DIR        := $(BUILD)/views
+VIEWS_WORK       := $(VIEWS_DIR)/work
+VIEWS_DB         := $(FINAL_DIR)/$(DESIGN_NAME).odb
+VIEWS_SCAN_TABLE := $(VIEWS_DIR)/scan/scan_chains.csv
+VIEWS_SETTINGS   := DESIGN_NAME NUM_CORES RCX_RULES TECH_LEF SLOW_LIB_FILES TYPICAL_LIB_FILES \
+                    FAST_LIB_FILES SC_LEF ADDITIONAL_LEFS SCAN_LOCKUP_CELL VIEW_CORNERS VIEW_MODES \
+                    VIEW_CAP_SCALE
+export VIEWS_DIR VIEWS_DB
+.PHONY: views check-views
+views: $(VIEWS_SCAN_TABLE)
+
+$(VIEWS_DIR)/inputs.sha256: $(FINAL_GDS) FORCE
+	@$(STAMP) $@ $(VIEWS_DB) $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_GDS) $(PLACE_SCANDEF) $(SDC_FILES) \
+	  flow/views.tcl flow/views_sdc.tcl flow/views_model.tcl scripts/abstract_lef.py scripts/model_sdc.py \
+	  scripts/scan_table.py scripts/check_floorplan.py $(PNR_HOOKS) -- $(call settings,$(VIEWS_SETTINGS))
+
+$(VIEWS_SCAN_TABLE): $(VIEWS_DIR)/inputs.sha256
+	@echo "== hand-off views of $(DESIGN_NAME)"
+	rm -rf $(VIEWS_WORK) $(VIEWS_DIR)/lib $(VIEWS_DIR)/spef $(VIEWS_DIR)/sdc $(VIEWS_DIR)/scan
+	mkdir -p $(VIEWS_WORK) $(VIEWS_DIR)/scan
+	cp $(FINAL_GDS) $(VIEWS_DIR)/
+	cp $(PLACE_SCANDEF) $(VIEWS_DIR)/scan/
+	$(RUN_PNR) flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/views.log
+	$(PYTHON_EXE) scripts/abstract_lef.py $(VIEWS_WORK)/$(DESIGN_NAME).lef $(TECH_LEF) \
+	  $(VIEWS_DIR)/$(DESIGN_NAME).lef
+	for mode in $(VIEW_MODES); do \
+	  VIEW_MODE=$$mode $(RUN_PNR) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_WORK)/sdc_$$mode.log; \
+	done
+	$(PYTHON_EXE) scripts/model_sdc.py $(SDC_FILE) $(VIEWS_WORK)/func_model.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(RUN_PNR) flow/views_model.tcl 2>&1 | tee $(VIEWS_WORK)/model_$$corner.log; \
+	done
+	$(PYTHON_EXE) scripts/scan_table.py $(FINAL_DIR)/$(DESIGN_NAME).def $(PLACE_SCANDEF) $(VIEWS_DIR)/scan
+
+# Check of the views as built, against the final DEF; it builds nothing
+check-views:
+	@echo "== check of the hand-off views"
+	mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) --def $(FINAL_DIR)/$(DESIGN_NAME).def \
+	  --run "$(RUN_PNR)" --work $(CHECK_DIR)/views 2>&1 | tee $(CHECK_DIR)/check_views.log
 
 # Floorplan and scan targets of the placed design, or of the layout that CHECK_DEF names
 CHECK_DEF ?= $(PLACE_DEF)

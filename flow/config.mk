@@ -19,6 +19,8 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export TYPICAL_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                           $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 
 # Synthesis
 # Scan flops are kept for the swap after the floorplan, and delay cells for hold repair.
@@ -118,6 +120,13 @@ export RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
 # memories' uncertainty.
 export ECO_SETUP_MARGIN   = 0.35
 export ECO_ANTENNA_ROUNDS = 3
+
+# Hand-off views
+# The kit has one set of extraction rules, at nominal. Each corner's parasitics scale its capacitance
+# by the spread of the kit's other rule sets, as sign-off does.
+export VIEW_CORNERS   = slow typical fast
+export VIEW_MODES     = func shift capture mbist tap
+export VIEW_CAP_SCALE = slow 1.12 typical 1.0 fast 0.88
 
 # Layout stream
 export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/gds/$(m).gds)

@@ -203,3 +203,16 @@ build = "python3 tests/faults/plant.py macro_moved"
 command = "make check-built"
 says = "FAIL  north row flush with the north edge"
 needs = ["build/sse/place/sse.def", "build/sse/place/sse.scandef", "build/sse/synth/sse.v"]
+
+[[fault]]
+name = "pin_moved"
+build = "python3 tests/faults/plant.py pin_moved"
+command = "make check-views"
+says = "FAIL  427 signal and 2 supply pins agree in name, direction, layer and place"
+needs = ["build/sse/final/sse.def", "build/sse/views/sse.gds", "build/sse/views/sse.v", "build/sse/views/sse_pg.v",
+         "build/sse/views/sse.lef", "build/sse/views/lib/sse_slow.lib", "build/sse/views/lib/sse_typical.lib",
+         "build/sse/views/lib/sse_fast.lib", "build/sse/views/spef/sse_slow.spef",
+         "build/sse/views/spef/sse_typical.spef", "build/sse/views/spef/sse_fast.spef",
+         "build/sse/views/sdc/func.sdc", "build/sse/views/sdc/shift.sdc", "build/sse/views/sdc/capture.sdc",
+         "build/sse/views/sdc/mbist.sdc", "build/sse/views/sdc/tap.sdc", "build/sse/views/scan/sse.scandef",
+         "build/sse/views/scan/scan_chains.csv", "build/sse/views/scan/scan_chains.rst"]

@@ -11,6 +11,7 @@ FINAL_NETLIST = BUILD / "final/sse.v"
 FINAL_DEF = BUILD / "final/sse.def"
 PLACE_DEF = BUILD / "place/sse.def"
 SCANDEF = BUILD / "place/sse.scandef"
+VIEWS_LEF = BUILD / "views/sse.lef"
 
 
 class PlantError(Exception):
@@ -204,6 +205,26 @@ def macro_moved(args):
     write(PLACE_DEF, text, f"moved {args.macro} by ({args.east:g}, {args.north:g}) um")
 
 
+# Abstract pin
+def pin_moved(args):
+    # Shift every shape of one pin, as an abstract left from an older layout would place it.
+    text = read(VIEWS_LEF)
+    match = re.search(rf"^  PIN {re.escape(args.pin)}\n(.*?)^  END {re.escape(args.pin)}\n", text, re.M | re.S)
+    if not match:
+        raise PlantError(f"no pin {args.pin} in {VIEWS_LEF}")
+
+    def shifted(rect):
+        left, bottom, right, top = (float(value) for value in rect.groups()[1:])
+        return (f"{rect.group(1)}{left + args.east:.3f} {bottom + args.north:.3f} "
+                f"{right + args.east:.3f} {top + args.north:.3f}")
+
+    body, count = re.subn(r"^(\s+RECT\s+)(\S+) (\S+) (\S+) (\S+)", shifted, match.group(1), flags=re.M)
+    if not count:
+        raise PlantError(f"pin {args.pin} has no shapes")
+    text = text[:match.start(1)] + body + text[match.end(1):]
+    write(VIEWS_LEF, text, f"moved pin {args.pin} by ({args.east:g}, {args.north:g}) um")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     faults = parser.add_subparsers(dest="fault", required=True)
@@ -243,6 +264,12 @@ def main():
     fault.add_argument("--east", type=float, default=0.0)
     fault.add_argument("--north", type=float, default=-20.0)
     fault.set_defaults(plant=macro_moved)
+
+    fault = faults.add_parser("pin_moved", help="a pin of the abstract off its place")
+    fault.add_argument("--pin", default="smp_valid")
+    fault.add_argument("--east", type=float, default=0.0)
+    fault.add_argument("--north", type=float, default=4.8)
+    fault.set_defaults(plant=pin_moved)
 
     args = parser.parse_args()
     try:

@@ -1,109 +1,491 @@
-vantaa-sse integration notes
+vantaa-sse integration guide
 ============================
 
-The block is delivered as one hard macro, ``sse``, for the chip top. These notes say what you need to
-place it, feed it and time it. The ports and registers are in the interface document (vantaa-sse
-interface), and the floorplan and power grid in the implementation plan (vantaa-sse implementation
-plan).
+The spectrum sensing engine is delivered to the chip top as one hard block, ``sse``, routed on
+Metal1 to Metal5 with its own power grid on TopMetal1 and TopMetal2. You place it, feed it at twelve
+TopMetal2 pins, bring its three clocks to it and connect 427 signal pins at its edges. This guide
+gives what you need for each step. The ports, registers and TAP are specified in the interface
+document (vantaa-sse interface), and the floorplan, clocking and power grid in the implementation
+plan (vantaa-sse implementation plan).
+
+Every figure below names the run that measured it (Runs). The pins were read from the final layout
+of runs R3 and E3, which is rebuilt byte for byte from commit ae44e3d.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off set into ``build/sse/views`` from the final database, and
+``make signoff`` runs it and then ``make check-views``. The set is written again whenever the final
+layout, the constraints or the view scripts change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - How to read it
+   * - Layout
+     - ``sse.gds``
+     - The routed block with the kit's SRAM layouts merged in, so it is complete for DRC and LVS at
+       the top. The top cell is ``sse``.
+   * - Netlist
+     - ``sse.v``
+     - The final netlist without supply pins, for simulation and flat timing. It instantiates the
+       kit's cells and 15 SRAM macros, so a simulation needs the kit's models (see the netlist
+       simulations document, vantaa-sse netlist simulations).
+   * - Netlist with supplies
+     - ``sse_pg.v``
+     - The same netlist with ``VDD`` and ``VSS`` on every cell, for LVS of the top.
+   * - Abstract
+     - ``sse.lef``
+     - The outline, every signal pin, the twelve TopMetal2 supply pins, and obstructions over
+       Metal1 to Metal5, TopMetal1 and TopMetal2 everywhere except at the pins. You can therefore
+       route nothing across the block.
+   * - Timing views
+     - ``lib/sse_slow.lib``, ``lib/sse_typical.lib``, ``lib/sse_fast.lib``
+     - Timing models of the ``func`` mode at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
+       fast (1.32 V, -40 C) corners, with the block's clock trees propagated. Each was written with
+       its own corner alone loaded, and from constraints without a driving cell on the clock ports,
+       so that every arc starts at the pin and your clock driver is not counted twice.
+   * - Parasitics
+     - ``spef/sse_slow.spef``, ``spef/sse_typical.spef``, ``spef/sse_fast.spef``
+     - The routed block's wires, one file a corner. The kit has one set of extraction rules, at
+       nominal, so the slow and fast files scale its capacitance by 1.12 and 0.88, as sign-off does.
+       Read them with the netlist for flat timing of the top.
+   * - Constraints
+     - ``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/capture.sdc``, ``sdc/mbist.sdc``, ``sdc/tap.sdc``
+     - One stand-alone file for each of ``func``, ``shift``, ``capture``, ``mbist`` and ``tap``. The
+       port budgets are resolved to numbers from the clock arrivals at the slow corner, so the files
+       need no helper script.
+   * - Scan
+     - ``scan/sse.scandef``, ``scan/scan_chains.csv``, ``scan/scan_chains.rst``
+     - The scan definition of the eight chains in their stitched order, and a table of the chains.
+
+Outline and pins
+----------------
+
+The die is 2,365.44 x 1,583.82 um, long side west-east, with its origin at the lower left. The core
+is 2,345.28 x 1,561.14 um, from (10.08, 11.34) to (2,355.36, 1,572.48) um. The margins are 21 sites
+of 0.48 um at the west and east edges and 3 rows of 3.78 um at the south and north edges, so no cell
+lies within 10.08 um of the west and east edges or within 11.34 um of the south and north edges.
+
+Signal pins are rectangles of 0.2 x 0.72 um that reach 0.72 um in from the die edge. Pins at the
+west and east edges are on Metal3, at a pitch of 1.68 um (four Metal3 tracks of 0.42 um). Pins at the
+north and south edges are on Metal2, at a pitch of 1.92 um (four sites). Every pin centre lies on
+the block's routing tracks, which start at the origin.
+
+.. list-table:: Signal pins, read from the final layout (runs R3, E3); span gives the first and last pin centre along the edge
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Span (um)
+   * - ``clk`` domain clock and reset
+     - ``clk``, ``rst_n``
+     - west
+     - Metal3
+     - 2
+     - y 768.18 to 769.86
+   * - Sample stream
+     - ``smp_valid``, ``smp_ready``, ``smp_start``, ``smp_data``
+     - west
+     - Metal3
+     - 27
+     - y 771.54 to 815.22
+   * - Capture bus in
+     - ``cap_in_valid``, ``cap_in_data``
+     - west
+     - Metal3
+     - 129
+     - y 1,156.68 to 1,371.72
+   * - Report stream
+     - ``rpt_valid``, ``rpt_ready``, ``rpt_data``
+     - east
+     - Metal3
+     - 34
+     - y 763.98 to 819.42
+   * - Capture bus out
+     - ``cap_out_valid``, ``cap_out_data``
+     - east
+     - Metal3
+     - 129
+     - y 1,156.68 to 1,371.72
+   * - APB clock and reset
+     - ``pclk``, ``preset_n``
+     - north
+     - Metal2
+     - 2
+     - x 1,377.60 to 1,379.52
+   * - APB
+     - ``apb_*``
+     - north
+     - Metal2
+     - 81
+     - x 1,381.44 to 1,535.04
+   * - TAP
+     - ``tck``, ``trst_n``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+     - south
+     - Metal2
+     - 5
+     - x 2,112.48 to 2,120.16
+   * - Scan
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - south
+     - Metal2
+     - 18
+     - x 2,122.08 to 2,154.72
+
+The capture bus leaves the east edge at exactly the height at which it enters the west edge, so a
+bus that passes the block can run straight through it. The APB pins sit in the gap of the north
+macro row, east of the middle of the north edge, and the TAP and scan pins in the gap of the south
+row, toward the east end of the south edge.
 
 Placing the block
 -----------------
 
-The die is 2,365.44 x 1,583.82 um (a 2,345.28 x 1,561.14 um core inside a 10 um margin), long side
-west-east. It must not be rotated by 90 degrees at the top either, because its memories' Metal4 supply
-bars must cross horizontal straps. Mirroring about either axis moves the pin edges with it.
+You can mirror the block about either axis or both (orientations MX, MY and R180). Mirroring keeps
+every layer's direction. The macros' Metal4 supply bars stay vertical and cross the horizontal
+Metal5 straps, and TopMetal1 stays vertical and TopMetal2 horizontal, as in your grid. The pins move
+with the mirror, so MY swaps the west and east pin groups and MX the north and south ones. Because
+the die is a whole number of Metal2 sites (4,928 of 0.48 um) and Metal3 tracks (3,771 of 0.42 um)
+wide and high, a mirrored pin still lands on a track.
 
-.. list-table::
-   :header-rows: 1
+Never rotate the block by 90 degrees. The macros' Metal4 bars would then run parallel to the Metal5
+straps that must cross them, every routing layer inside would lie against its preferred direction,
+and the Metal2 pins would come to the west and east edges, where your wires arrive on Metal3.
 
-   * - Edge
-     - Ports
-     - Comes from or goes to
-   * - west
-     - ``clk``, ``rst_n``, ``smp_*``, ``cap_in_*``
-     - the digital front end; the capture bus enters just north of the sample pins
-   * - east
-     - ``rpt_*``, ``cap_out_*``
-     - the host interface; ``cap_out_*`` leave at the height of ``cap_in_*``
-   * - north
-     - ``pclk``, ``preset_n``, ``apb_*``
-     - the APB bridge
-   * - south
-     - ``tck``, ``trst_n``, ``tap_*``, ``scan_*``
-     - the chip's TAP and scan pads
+Place the origin on a multiple of 0.48 um in x and 0.42 um in y, so that the pins stay on your
+Metal2 and Metal3 tracks.
 
-Signal pins are on Metal2 (north and south) and Metal3 (west and east). The block uses Metal1 to Metal5
-for signals and TopMetal1 and TopMetal2 for its grid, so the top can route over it only on TopMetal1
-and TopMetal2 where its own straps leave room.
+Keep a halo of 10 um around the block, free of your cells and your supply straps. The block keeps
+10.08 um (west and east) and 11.34 um (south and north) between its edge and its own cells, and its
+outermost TopMetal2 straps lie 11.34 um from the south edge and 14.48 um from the north edge. The
+halo gives your wires room to leave 129 pins at a pitch of 1.68 um on Metal3, and keeps your Metal1
+rails and TopMetal straps from running against the block's obstruction at the edge.
 
 Power
 -----
 
-Each rail (``VDD``, ``VSS``) has six TopMetal2 pins, three on the north edge and three on the south
-edge, at one sixth, one half and five sixths of the width. Connect all twelve; the block's drop was
-measured with current entering only there. Its own static drop at 1.25 times the MBIST load is under
-1% of 1.2 V, so the top's grid has at least 1% of the 2% budget left.
+The block has one supply, ``VDD`` at 1.2 V, and ground, ``VSS``. The memories' array supply is tied
+to ``VDD`` inside the block. Each rail has six pins on TopMetal2, three near the south edge and
+three near the north edge, on the outermost TopMetal2 straps of that rail. Every pin is 20 x 8 um.
+The sign-off configuration's drop analysis feeds the grid at exactly these centres.
+
+.. list-table:: Supply pins, centres read from the final layout (runs R3, E3)
+   :header-rows: 1
+
+   * - Net
+     - Edge
+     - y (um)
+     - x (um)
+   * - ``VDD``
+     - south
+     - 15.34
+     - 400.00, 1,184.00, 1,964.00
+   * - ``VSS``
+     - south
+     - 65.34
+     - 400.00, 1,184.00, 1,964.00
+   * - ``VDD``
+     - north
+     - 1,515.34
+     - 400.00, 1,184.00, 1,964.00
+   * - ``VSS``
+     - north
+     - 1,565.34
+     - 400.00, 1,184.00, 1,964.00
+
+TopMetal2 is the kit's top metal, and the abstract obstructs it everywhere but at the pins, so a
+wire of yours can reach only the outermost strap at each edge: the three ``VDD`` pins at the south
+edge and the three ``VSS`` pins at the north edge. The ``VSS`` pins at the south edge and the ``VDD``
+pins at the north edge lie 61.34 and 64.48 um inside the edge, behind the other rail's outermost
+strap, and cannot be reached from outside. Connect the three outermost pins of each rail.
+
+The sign-off drop analysis feeds all six pins of each rail. Run I1 repeated it at the sustained
+workload with each rail fed at its three outermost pins alone: the block then drops 11.1 mV (0.93%)
+on ``VDD`` and 11.4 mV (0.95%) on ``VSS``, against 1.6% at the load itself, so the block meets its
+limit from those pins, with less left for your grid than the six-pin figures suggest.
+
+The drop budget is 2% of 1.2 V (24 mV) at 1.25 times the block's heavier load, for the whole path
+from the chip's supply to every cell. The block's own share was measured from the twelve pins inward
+on the earlier layout (run N1, on the layout of run R1).
+
+.. list-table:: Block's own static drop at 1.25 times the MBIST load (160.3 mW), run N1 on the layout of run R1
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Share of 1.2 V
+     - Left for the top
+   * - ``VDD``
+     - 9.44 mV
+     - 0.79%
+     - 1.21% (14.6 mV)
+   * - ``VSS``
+     - 10.77 mV
+     - 0.90%
+     - 1.10% (13.2 mV)
+
+These figures are from run N1 and will be replaced by the run on the current layout. Until then,
+budget at most 1.1% (13.2 mV) for your grid on either rail, at 1.25 times the block's load. The
+implementation plan (Power grid) estimates that load at about 160 mW, or about 170 mA a rail at
+1.25 times. With an activity of 0.15 on every net, which the same run printed but did not judge,
+the block's own drop at 1.25 times would be 11.2 mV on ``VDD`` and 13.0 mV on ``VSS``. The sign-off
+command's drop at the bench's workload is 0.34% at the load itself (run F0).
 
 Clocks and resets
 -----------------
 
-``clk`` (137.5 MHz), ``pclk`` (50 MHz) and ``tck`` (up to 20 MHz) are asynchronous to one another. In
-shift, drive ``clk`` and ``pclk`` from one 25 MHz tester clock; the ``pclk`` tree is delayed inside the
-block to match the ``clk`` tree's insertion. Each reset is asynchronous, active low, and may be
-asserted at any time; see the interface document for what each one clears.
+``clk`` (137.5 MHz), ``pclk`` (50 MHz) and ``tck`` (up to 20 MHz) are asynchronous to one another
+in every mode but ``shift``. Each has its own tree inside the block. The timing views and the port
+budgets assume the insertion delays below, from the clock pin to the register clock pins, without
+derates.
+
+.. list-table:: Clock insertion, run N1 on the layout of run R1
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Slow corner, min / mean / max (ns)
+     - Fast corner, min / mean / max (ns)
+   * - ``clk``
+     - 10,667 registers
+     - 1.208 / 1.280 / 1.362
+     - 0.571 / 0.621 / 0.674
+   * - ``clk``
+     - 34 memory clock pins
+     - 1.192 / 1.233 / 1.283
+     - 0.571 / 0.596 / 0.647
+   * - ``pclk``
+     - 84 registers
+     - 1.339 / 1.350 / 1.356
+     - 0.575 / 0.591 / 0.597
+   * - ``tck``
+     - 56 registers
+     - 0.525 / 0.549 / 0.559
+     - 0.258 / 0.266 / 0.270
+
+These figures will be replaced by the run on the current layout, whose trees were built again.
+
+The port budgets count from the mean clock arrival at the block's registers, not from the clock
+pin. Balance your trees so that each clock pin of the block is reached earlier than your own
+registers that talk to it by the block's mean insertion (about 1.28 ns for ``clk``, 1.35 ns for
+``pclk`` and 0.55 ns for ``tck`` at the slow corner). Your registers and the block's are then clocked
+together, and the budgets below apply as they stand. For your clock tree tool, treat each clock pin
+as a sink that carries this insertion delay. The timing views contain the insertion in their arcs,
+so timing with them stays correct however you balance, and only the slack moves.
+
+In ``shift`` the tester drives ``clk`` and ``pclk`` from one 25 MHz source, and the block times
+the paths between its two trees, the lockup latch among them, as synchronous paths from one edge
+at both pins. Inside the block the ``pclk`` tree is built to arrive with the ``clk`` tree (mean 1.350
+against 1.280 ns at the slow corner). Deliver both clocks to the block's pins with the same
+arrival in ``shift``. The timing views model ``func`` alone, so time ``shift`` with the netlist, the
+parasitics and the ``shift`` constraints.
+
+Each reset is asynchronous and active low and may be asserted at any time. ``rst_n`` and
+``preset_n`` are released through synchronizers in their own domains, and ``trst_n`` acts on the TAP
+directly. The interface document (vantaa-sse interface, Resets) says what each one clears.
 
 Timing at the boundary
 ----------------------
 
-Port budgets count from the mean clock arrival at the block's registers. The constraints of each
-mode are in ``constraints/`` (``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``mbist.sdc``, ``tap.sdc``),
-and ``constraints/README.rst`` lists every exception with its reason.
+Every input is assumed to be driven by ``sg13g2_buf_4`` and every output to drive 15 fF. The
+budgets are the largest external delay that each path may take, counted from the mean clock arrival
+at the block's registers. The smallest is 0 ns everywhere, so the block meets hold with no external
+delay. The budgets are fixed by the block's locked limits.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input
+     - Output
+     - Modes
+   * - ``smp_*``
+     - west
+     - ``clk``
+     - 2.9 ns
+     - 2.9 ns
+     - all five
+   * - ``cap_in_*``
+     - west
+     - ``clk``
+     - 3.6 ns
+     - 
+     - all five
+   * - ``cap_out_*``
+     - east
+     - ``clk``
+     - 
+     - 3.6 ns
+     - all five
+   * - ``rpt_*``
+     - east
+     - ``clk``
+     - 3.3 ns
+     - 3.3 ns
+     - all five
+   * - ``apb_*``
+     - north
+     - ``pclk``
+     - 8 ns
+     - 8 ns
+     - all five
+   * - ``tap_*``
+     - south
+     - ``tck``
+     - 20 ns
+     - 20 ns
+     - all five
+   * - ``scan_*``
+     - south
+     - ``clk``
+     - 16 ns
+     - 16 ns
+     - ``shift``
+
+.. list-table:: Clock periods by mode
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - ``tck``
+     - ``scan_mode``, ``scan_en``
+   * - ``func``
+     - 7.2727 ns
+     - 20 ns
+     - 50 ns
+     - 0, 0
+   * - ``shift``
+     - 40 ns
+     - 40 ns, from the same source as ``clk``
+     - 50 ns
+     - 1, 1
+   * - ``capture``
+     - 7.2727 ns
+     - 20 ns
+     - 50 ns
+     - 1, 0
+   * - ``mbist``
+     - 7.2727 ns
+     - 20 ns
+     - 50 ns
+     - 0, 0
+   * - ``tap``
+     - 7.2727 ns
+     - 20 ns
+     - 50 ns
+     - 0, 0
+
+``tap_tdo`` is launched on the falling edge of ``tck``, so it has 5 ns of the 20 ns output budget
+after that edge. ``scan_out`` is timed only in ``shift``; in every other mode it carries the last
+flop of each chain and has a false path. The inputs ``rst_n``, ``preset_n`` and ``trst_n`` are
+bounded by the ``clk`` period to every reset pin they reach. The constraints document (Timing
+constraints) lists every exception with its reason.
+
+Capture bus
+-----------
+
+``cap_out_valid`` and ``cap_out_data`` equal ``cap_in_valid`` and ``cap_in_data`` of exactly two
+``clk`` cycles earlier. The bus passes through two register stages placed at one third and two
+thirds of the block's width, without back-pressure, so each segment has a whole cycle and you get
+the full 3.6 ns at each edge. ``cap_out_valid`` is 0 while ``rst_n`` is low, and the data bits are
+not reset. Count the two cycles in the latency of the chip's capture path.
+
+Chip test
+---------
+
+Scan
+~~~~
+
+The block has eight chains, from ``scan_in[i]`` to ``scan_out[i]``, over every flop outside the
+TAP. Shift with ``scan_mode`` and ``scan_en`` high and ``clk`` and ``pclk`` from one 40 ns tester
+clock, and capture with ``scan_en`` low and ``scan_mode`` high, with ``clk`` at up to 137.5 MHz and
+``pclk`` at up to 50 MHz. ``scan_mode`` bypasses the reset synchronizers, so the ``clk`` and
+``pclk`` domains leave reset at once when ``rst_n`` and ``preset_n`` rise. Clock gates take
+``scan_en`` as their test enable.
+
+.. list-table:: Scan chains, from the scan definition of the current layout (run N3)
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Lockup latches
+   * - 0
+     - 1,340
+     - 0
+   * - 1 to 6
+     - 1,339 each
+     - 0
+   * - 7
+     - 1,339
+     - 1, between the ``clk`` and ``pclk`` trees
+
+Chains 0 to 6 end on a flop without reset, so their ``scan_out`` bits can be unknown after reset in
+functional use. Do not use ``scan_out`` outside test.
+
+Memory BIST through the TAP
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, and you can chain it with the chip's
+other TAPs. ``tap_tdo`` changes on the falling edge of ``tck`` and is 0 outside Shift-IR and
+Shift-DR, because the block has no output enable. Put it in series with the chip's other TAPs, not
+on a shared line.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Clock
-     - Input delay
-     - Output delay
-   * - ``smp_*``
-     - ``clk``
-     - 2.9 ns
-     - 2.9 ns
-   * - ``cap_in_*``, ``cap_out_*``
-     - ``clk``
-     - 3.6 ns
-     - 3.6 ns
-   * - ``rpt_*``
-     - ``clk``
-     - 3.3 ns
-     - 3.3 ns
-   * - ``apb_*``
-     - ``pclk``
-     - 8 ns
-     - 8 ns
-   * - ``tap_*``
-     - ``tck``
-     - 20 ns
-     - 20 ns
-   * - ``scan_*``
-     - shift clock
-     - 16 ns
-     - 16 ns
+   * - Instruction
+     - Code
+     - Use at chip test
+   * - ``IDCODE``
+     - 0001
+     - reads 0x15E5_0001, selected after reset
+   * - ``MBIST_CTRL``
+     - 1000
+     - write ``START`` 0 and then 1 to start the march on all 15 macros
+   * - ``MBIST_STATUS``
+     - 1001
+     - 17 bits: ``DONE`` in bit 0, one ``FAIL`` bit a macro in bits 15:1, ``BUSY`` in bit 16
+   * - ``BYPASS``
+     - 1111 and every other code
+     - one bit, for passing through to other TAPs
 
-The capture bus keeps exactly two ``clk`` cycles of latency through the block.
+To run MBIST, keep ``clk`` running at up to 137.5 MHz and ``rst_n`` high, write ``START``, and read
+``MBIST_STATUS`` until ``DONE`` is set. A run takes at most 2,600 ``clk`` cycles from the
+synchronized start. MBIST flushes the data path and clears ``CTRL.ENABLE``, and afterwards every
+memory holds 0, so reload the threshold and taper tables before you enable the engine again. The
+interface document (vantaa-sse interface, Test access port) gives the order of the ``FAIL`` bits.
 
-Test
-----
+What was checked
+----------------
 
-The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, with ``scan_mode`` and ``scan_en`` high
-during shift. The chain order is in the scan-chain definition file that the flow writes beside the
-placed layout (``build/sse/place/sse.scandef``). MBIST is started and read through the TAP
-(instructions ``MBIST_CTRL`` and ``MBIST_STATUS``).
+.. list-table::
+   :header-rows: 1
 
-Hand-off files
---------------
+   * - Check
+     - Result
+     - Run
+   * - MBIST through the TAP on the routed netlist, with ``IDCODE`` and ``BYPASS``
+     - all 15 macros pass, ``DONE`` read by 2,661 ``clk`` cycles; a faulty ``u_eig_ram_1_2`` sets its
+       own ``FAIL`` bit alone
+     - N3
+   * - Block's static drop at 1.25 times the MBIST load
+     - ``VDD`` 0.79%, ``VSS`` 0.90% of 1.2 V
+     - N1, earlier layout
+   * - Clock insertion and skew
+     - as in the table above
+     - N1, earlier layout
+   * - Views against the layout
+     - compared by the project's own script
+     - [RUN ID OF THE VIEWS CHECK TO BE FILLED IN]
 
-``make final`` writes the GDS (merged with the kit's SRAM layouts), the routed DEF and netlist into
-``build/sse/final``. The sign-off command writes the extracted parasitics of each corner into its run
-folder. The block's LEF abstract and Liberty timing views for the top are not written yet.
+Not run: timing of a top with the timing views, and a flat timing of the top with the netlist and
+parasitics against the views. The top's drop with the block's current at the twelve pins, DRC and
+LVS of the block placed in a top, and routing of a top against the abstract were not run either.

@@ -210,10 +210,10 @@ on ``VDD`` and 11.4 mV (0.95%) on ``VSS``, against 1.6% at the load itself, so t
 limit from those pins, with less left for your grid than the six-pin figures suggest.
 
 The drop budget is 2% of 1.2 V (24 mV) at 1.25 times the block's heavier load, for the whole path
-from the chip's supply to every cell. The block's own share was measured from the twelve pins inward
-on the earlier layout (run N1, on the layout of run R1).
+from the chip's supply to every cell. The block's own share, from its pins inward, was measured on
+the final layout (run N2) with each rail fed at its six pins.
 
-.. list-table:: Block's own static drop at 1.25 times the MBIST load (160.3 mW), run N1 on the layout of run R1
+.. list-table:: Block's own static drop at 1.25 times the MBIST load (201 mW), run N2
    :header-rows: 1
 
    * - Rail
@@ -221,20 +221,18 @@ on the earlier layout (run N1, on the layout of run R1).
      - Share of 1.2 V
      - Left for the top
    * - ``VDD``
-     - 9.44 mV
-     - 0.79%
-     - 1.21% (14.6 mV)
+     - 17.79 mV
+     - 1.48%
+     - 0.52% (6.2 mV)
    * - ``VSS``
-     - 10.77 mV
-     - 0.90%
-     - 1.10% (13.2 mV)
+     - 8.79 mV
+     - 0.73%
+     - 1.27% (15.2 mV)
 
-These figures are from run N1 and will be replaced by the run on the current layout. Until then,
-budget at most 1.1% (13.2 mV) for your grid on either rail, at 1.25 times the block's load. The
-implementation plan (Power grid) estimates that load at about 160 mW, or about 170 mA a rail at
-1.25 times. With an activity of 0.15 on every net, which the same run printed but did not judge,
-the block's own drop at 1.25 times would be 11.2 mV on ``VDD`` and 13.0 mV on ``VSS``. The sign-off
-command's drop at the bench's workload is 0.34% at the load itself (run F0).
+The MBIST load prices every macro cycle at its heavier march cycle and is the upper bound the project
+checks. The sign-off command's drop at the bench's sustained workload is 0.35% on each rail at the
+load itself (run F2), or 0.93% and 0.95% when each rail is fed at its outermost three pins alone
+(run I1). Budget your grid against the MBIST figures, which leave about 6 mV on ``VDD``.
 
 Clocks and resets
 -----------------
@@ -244,7 +242,7 @@ in every mode but ``shift``. Each has its own tree inside the block. The timing 
 budgets assume the insertion delays below, from the clock pin to the register clock pins, without
 derates.
 
-.. list-table:: Clock insertion, run N1 on the layout of run R1
+.. list-table:: Clock insertion, run N2
    :header-rows: 1
 
    * - Clock
@@ -252,36 +250,34 @@ derates.
      - Slow corner, min / mean / max (ns)
      - Fast corner, min / mean / max (ns)
    * - ``clk``
-     - 10,667 registers
-     - 1.208 / 1.280 / 1.362
-     - 0.571 / 0.621 / 0.674
+     - 10,629 registers
+     - 1.388 / 1.459 / 1.604
+     - 0.666 / 0.716 / 0.807
    * - ``clk``
      - 34 memory clock pins
-     - 1.192 / 1.233 / 1.283
-     - 0.571 / 0.596 / 0.647
+     - 1.361 / 1.407 / 1.465
+     - 0.652 / 0.692 / 0.765
    * - ``pclk``
      - 84 registers
-     - 1.339 / 1.350 / 1.356
-     - 0.575 / 0.591 / 0.597
+     - 1.538 / 1.542 / 1.545
+     - 0.665 / 0.671 / 0.673
    * - ``tck``
      - 56 registers
-     - 0.525 / 0.549 / 0.559
-     - 0.258 / 0.266 / 0.270
-
-These figures will be replaced by the run on the current layout, whose trees were built again.
+     - 0.465 / 0.473 / 0.477
+     - 0.223 / 0.233 / 0.237
 
 The port budgets count from the mean clock arrival at the block's registers, not from the clock
 pin. Balance your trees so that each clock pin of the block is reached earlier than your own
-registers that talk to it by the block's mean insertion (about 1.28 ns for ``clk``, 1.35 ns for
-``pclk`` and 0.55 ns for ``tck`` at the slow corner). Your registers and the block's are then clocked
+registers that talk to it by the block's mean insertion (about 1.46 ns for ``clk``, 1.54 ns for
+``pclk`` and 0.47 ns for ``tck`` at the slow corner). Your registers and the block's are then clocked
 together, and the budgets below apply as they stand. For your clock tree tool, treat each clock pin
 as a sink that carries this insertion delay. The timing views contain the insertion in their arcs,
 so timing with them stays correct however you balance, and only the slack moves.
 
 In ``shift`` the tester drives ``clk`` and ``pclk`` from one 25 MHz source, and the block times
 the paths between its two trees, the lockup latch among them, as synchronous paths from one edge
-at both pins. Inside the block the ``pclk`` tree is built to arrive with the ``clk`` tree (mean 1.350
-against 1.280 ns at the slow corner). Deliver both clocks to the block's pins with the same
+at both pins. Inside the block the ``pclk`` tree is built to arrive with the ``clk`` tree (mean 1.542
+against 1.459 ns at the slow corner). Deliver both clocks to the block's pins with the same
 arrival in ``shift``. The timing views model ``func`` alone, so time ``shift`` with the netlist, the
 parasitics and the ``shift`` constraints.
 
@@ -477,14 +473,19 @@ What was checked
        own ``FAIL`` bit alone
      - N3
    * - Block's static drop at 1.25 times the MBIST load
-     - ``VDD`` 0.79%, ``VSS`` 0.90% of 1.2 V
-     - N1, earlier layout
+     - ``VDD`` 1.48%, ``VSS`` 0.73% of 1.2 V, fed at all six pins of each rail
+     - N2
+   * - Sign-off drop at the sustained workload, fed at the outermost three pins of each rail
+     - ``VDD`` 0.93%, ``VSS`` 0.95% (limit 1.6% at the load itself)
+     - I1
    * - Clock insertion and skew
      - as in the table above
-     - N1, earlier layout
+     - N2
    * - Views against the layout
-     - compared by the project's own script
-     - [RUN ID OF THE VIEWS CHECK TO BE FILLED IN]
+     - abstract against the final DEF (size, 427 signal pins, 12 supply pins, no obstruction over a
+       pin), the Liberty pins against the netlist, every SDC read back alone, and the slow view within
+       20 ps of the block's flat timing on 28 ports
+     - L1
 
 Not run: timing of a top with the timing views, and a flat timing of the top with the netlist and
 parasitics against the views. The top's drop with the block's current at the twelve pins, DRC and

@@ -70,3 +70,67 @@ delay cells (17.7% hold share), and a capture-bus bit that skips a stage.
 
 Not covered: dynamic drop, current density, the drop inside the macros, and timing of the capture-bus
 segments, which the sign-off run times.
+
+Run N2: the signed-off layout
+-----------------------------
+
+Run N2 is the own checks that ``make signoff`` ran after the sign-off command in run F2, on the
+final layout of commit ae44e3d (runs R3 and E3): the netlist simulations, the layout checks, the
+floorplan and scan check of the final DEF, and the equivalence of the final netlist with the RTL.
+
+.. code-block:: text
+
+   scan: pattern chain 0, scan_out follows scan_in by 1340 cycles (1340 flops), 0 mismatches
+   SCAN PASS
+   xcheck: 600 clk cycles, outputs checked 600 times (27 in reset), 0 unknown values
+   mbist: DONE read 2661 clk cycles after the START update, not yet at 2510, 18 polls, status 00001
+   mbist: FAIL bits 000100000000000 (bit 15 to 1)
+   VDD: worst drop 17.79 mV (1.48%) at 1.25 times the MBIST load, limit 24.0 mV (2% of 1.2 V): pass
+   VSS: worst drop 8.79 mV (0.73%) at 1.25 times the MBIST load, limit 24.0 mV (2% of 1.2 V): pass
+   hold_share: 1.51% of the cell area, limit under 10%: pass
+   capture_bus: pass, 129 bits through exactly two register stages
+   check_floorplan: PASS
+   equiv: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - N1 (layout R1)
+     - N2 (layout R3, E3)
+   * - Scan chains
+     - 7 of 1,344 flops and one of 1,343
+     - one of 1,340 flops and seven of 1,339, one lockup latch; 0 mismatches
+   * - Four-state reset check
+     - 0 unknown values
+     - 0 unknown values
+   * - MBIST through the TAP
+     - ``DONE`` by 2,661 cycles; faulty macro alone
+     - ``DONE`` by 2,661 cycles; ``u_eig_ram_1_2`` sets FAIL bit 12 alone
+   * - Drop at 1.25 times the MBIST load (201 mW)
+     - ``VDD`` 9.44 mV (0.79%), ``VSS`` 10.77 mV (0.90%)
+     - ``VDD`` 17.79 mV (1.48%), ``VSS`` 8.79 mV (0.73%)
+   * - Hold buffers
+     - 1,454 cells, 1.49% of the cell area
+     - 1,525 cells, 20,428 um\ :sup:`2`, 1.51% of 1,351,020 um\ :sup:`2`
+   * - Utilization with the macros, starting and final
+     - 53.1%, 60.2%
+     - 53.0%, 60.3%
+   * - ``clk`` registers at the slow corner
+     - 1.208 to 1.362 ns, skew 0.154 ns
+     - 1.388 to 1.604 ns, skew 0.216 ns; memory clock pins 1.361 to 1.465 ns
+   * - ``pclk`` and ``tck`` registers at the slow corner
+     - 1.339 to 1.356 ns; 0.525 to 0.559 ns
+     - 1.538 to 1.545 ns; 0.465 to 0.477 ns
+   * - Fast-corner skew, ``clk``, ``pclk``, ``tck``
+     - 0.103, 0.023, 0.012 ns
+     - 0.141, 0.007, 0.014 ns
+   * - Capture bus
+     - two stages, segments 727 to 859 um
+     - two stages, segments 727 to 866 um, routed wire up to 901 um
+
+The ``VDD`` drop under MBIST nearly doubled against N1, near the same place: the worst pin lies
+near the east edge at (2,253.7, 514.2) um, 30 um from N1's at (2,257.4, 484.3) um. The new placement
+put more load there; the cause within the grid was not analysed further. It stays within the 24 mV, and the sign-off command's drop at the
+workload, from the bench's own activity, is 0.35% (F2). The ``clk`` tree is longer than on R1 (mean
+1.459 against 1.280 ns), with a skew of 0.216 ns, which the sign-off slack check covers.

@@ -188,6 +188,36 @@ measure that figure. The commit is the one whose sources the run read.
      - 
      - 1,351,020
      - `mbist_tap.rst`_
+   * - F2
+     - ae44e3d
+     - make signoff with --record on a clean checkout: rebuild to GDS and whole sign-off run
+     - +0.244 (all modes)
+     - 0
+     - +0.066
+     - 0
+     - 0 (KLayout deck)
+     - 1,351,020
+     - `signoff.rst`_
+   * - N2
+     - ae44e3d
+     - own checks on the layout of F2, in the same make signoff
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,351,020
+     - `layout_checks.rst`_
+   * - I1
+     - ae44e3d
+     - sign-off ir check on F2's layout, each rail fed at its outermost three pins
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,351,020
+     - `signoff.rst`_
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst
 .. _placement.rst: placement.rst

@@ -78,3 +78,71 @@ Not checked in either run: the kit's extra DRC rules (``decks.extra_rules = fals
 over 10,000 cells), the inside of the kit's SRAMs, which DRC and LVS take as black boxes, and the
 stricter antenna deck. No ``[[fault]]`` is listed, so the faults check had nothing to plant.
 ``runs/signoff.csv`` is written by the sign-off command's ``--record``.
+
+Run F2: signed off
+------------------
+
+Run F2 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit ae44e3d. It
+synthesized the RTL after its one change since the freeze (doc/plan.rst, RTL freeze), built the
+layout on the frozen outline through the ECO stage, and streamed the GDS in 7 minutes. The DEF and
+netlists are byte for byte those of runs R3 and E3 in the working build. The sign-off command then
+ran every check in every mode at the three corners, with the faults check planting the seven faults
+of the own checks, in 66 minutes.
+
+.. code-block:: text
+
+   PASS  slack        99 of 99 items passed
+   PASS  rtl          7 of 7 items passed
+         pass registers: 9545 of 10771 registers' next states proved equal to the RTL
+   PASS  drc          590 KLayout rules; no marker
+   PASS  lvs          13 of 13 items passed
+   PASS  ir           drop/VDD 0.35133 % (at most 1.6), 4.22 mV; drop/VSS 0.35025 %, 4.2 mV
+   PASS  faults       7 of 7 items passed
+   figures: bench_estimate_cycles=1536 bench_mbist_cycles=2612 synth_cells=69697
+            die_area_um2=3.7464e+06 cell_area_um2=1.351e+06 power_mw=109.5
+            setup_slack_ns=0.24422 hold_slack_ns=0.066434
+   SIGNOFF PASS sse: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+
+The cause given for F0's rtl failure above was only part of it. Synthesis kept every register, and
+the check could not pair bit 14 of the S\ :sub:`k` array and its copies, which the RTL named by a flat
+index and the netlist by lane and bit. After the change in doc/plan.rst (RTL freeze), run X1 matched
+every register on a netlist of the new RTL, and F2 proves or samples all of them.
+
+The lock check was not applicable in that checkout, because no locked limits lay beside it, and
+``--only lock`` on this repository passes. The record check is not applicable in a run that writes
+the record. The rtl check proves 9,545 registers and rests the other 1,226 (the FFT's twiddle
+products, the detector's threshold products and the like) on 64 random runs of 20,000 cycles, as
+its note says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - F1
+     - F2
+   * - rtl
+     - error, loop registers not reached by the random runs
+     - pass, every register matched
+   * - slack, setup and hold
+     - +0.251 ns, +0.058 ns
+     - +0.244 ns, +0.066 ns
+   * - faults
+     - nothing listed
+     - 7 of 7
+   * - goals (throughput, die area)
+     - 1,536 cycles
+     - 1,536 cycles, 3,746,430 um\ :sup:`2` (at most 3,746,500)
+   * - every other check
+     - pass or not applicable
+     - pass or not applicable
+
+The make target then ran the own checks on the same layout (run N2, runs/layout_checks.rst), the
+floorplan and scan check of the final DEF and the equivalence of the final netlist with the RTL, and
+all passed.
+
+Not checked: the kit's extra DRC rules (``decks.extra_rules = false``), the inside of the kit's SRAMs,
+the stricter antenna deck, and dynamic drop. Found weak: sign-off reads setup 0.1 to 0.17 ns lower
+than the flow's extraction, which the ECO stage's margin absorbs (runs/eco.rst). Only the outermost
+three supply pins of each rail can be reached from outside the block, while both drop analyses feed
+all six; fed at those three, the sign-off drop at the workload is 0.93% on ``VDD`` and 0.95% on
+``VSS`` (run I1, the same ir check with the sources reduced to the outermost pins), within the 1.6%.

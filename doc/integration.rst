@@ -232,7 +232,16 @@ the final layout (run N2) with each rail fed at its six pins.
 The MBIST load prices every macro cycle at its heavier march cycle and is the upper bound the project
 checks. The sign-off command's drop at the bench's sustained workload is 0.35% on each rail at the
 load itself (run F2), or 0.93% and 0.95% when each rail is fed at its outermost three pins alone
-(run I1). Budget your grid against the MBIST figures, which leave about 6 mV on ``VDD``.
+(run I1).
+
+.. warning::
+
+   Fed at the outermost three pins of each rail alone, which are the only ones you can reach, the
+   block's own drop at 1.25 times the MBIST load is 24.62 mV (2.05%) on ``VDD`` and 19.51 mV (1.63%)
+   on ``VSS`` (run I2). ``VDD`` is then over the whole 2% budget before your grid adds anything.
+   The block meets the budget only if all six pins of each rail are fed, which the present pin
+   arrangement does not allow. The inner rail's pins at each edge must be brought out to the edge
+   in a later revision of the block's grid.
 
 Clocks and resets
 -----------------
@@ -478,6 +487,9 @@ What was checked
    * - Sign-off drop at the sustained workload, fed at the outermost three pins of each rail
      - ``VDD`` 0.93%, ``VSS`` 0.95% (limit 1.6% at the load itself)
      - I1
+   * - Block's static drop at 1.25 times the MBIST load, fed at the outermost three pins of each rail
+     - ``VDD`` 2.05% (over the 2% budget), ``VSS`` 1.63%
+     - I2
    * - Clock insertion and skew
      - as in the table above
      - N2

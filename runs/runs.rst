@@ -218,6 +218,16 @@ measure that figure. The commit is the one whose sources the run read.
      - 
      - 1,351,020
      - `signoff.rst`_
+   * - I2
+     - ae44e3d
+     - own drop check at 1.25 times the MBIST load on F2's layout, each rail fed at its outermost three pins
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,351,020
+     - `signoff.rst`_
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst
 .. _placement.rst: placement.rst

@@ -143,6 +143,12 @@ all passed.
 Not checked: the kit's extra DRC rules (``decks.extra_rules = false``), the inside of the kit's SRAMs,
 the stricter antenna deck, and dynamic drop. Found weak: sign-off reads setup 0.1 to 0.17 ns lower
 than the flow's extraction, which the ECO stage's margin absorbs (runs/eco.rst). Only the outermost
-three supply pins of each rail can be reached from outside the block, while both drop analyses feed
-all six; fed at those three, the sign-off drop at the workload is 0.93% on ``VDD`` and 0.95% on
-``VSS`` (run I1, the same ir check with the sources reduced to the outermost pins), within the 1.6%.
+three supply pins of each rail can be reached from outside the block, because TopMetal2 is the top
+metal and the inner rail's pins at each edge lie behind the outer rail's strap, while both drop
+analyses feed all six. Fed at those three, the sign-off drop at the workload is 0.93% on ``VDD`` and
+0.95% on ``VSS`` (run I1, the same ir check with the sources reduced to the outermost pins), within
+the 1.6%. The own check at 1.25 times the MBIST load, fed the same way, reads 24.62 mV (2.05%) on
+``VDD`` and 19.51 mV (1.63%) on ``VSS`` (run I2, on a copy of the final DEF without the inner pins
+and a copy of the drop script that accepts three feed pins a rail), so ``VDD`` is over the 2%
+budget from the reachable pins. The inner rail's pins must be brought out to the die edge in a later
+revision of the grid; this layout was not changed for it.

@@ -497,7 +497,7 @@ What was checked
      - abstract against the final DEF (size, 427 signal pins, 12 supply pins, no obstruction over a
        pin), the Liberty pins against the netlist, every SDC read back alone, and the slow view within
        20 ps of the block's flat timing on 28 ports
-     - L1
+     - L2
 
 Not run: timing of a top with the timing views, and a flat timing of the top with the netlist and
 parasitics against the views. The top's drop with the block's current at the twelve pins, DRC and

@@ -228,6 +228,26 @@ measure that figure. The commit is the one whose sources the run read.
      - 
      - 1,351,020
      - `signoff.rst`_
+   * - L1
+     - 1c9ccc7
+     - release run on a clean checkout: make signoff with --release; the faults check found no views
+     - +0.244 (all modes)
+     - 0
+     - +0.066
+     - 0
+     - 0 (KLayout deck)
+     - 1,351,020
+     - `release.rst`_
+   * - L2
+     - 2229cf9
+     - release 1.0: make signoff with --release on a clean checkout, views written first
+     - +0.244 (all modes)
+     - 0
+     - +0.066
+     - 0
+     - 0 (KLayout deck)
+     - 1,351,020
+     - `release.rst`_
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst
 .. _placement.rst: placement.rst
@@ -236,3 +256,4 @@ measure that figure. The commit is the one whose sources the run read.
 .. _layout_checks.rst: layout_checks.rst
 .. _eco.rst: eco.rst
 .. _mbist_tap.rst: mbist_tap.rst
+.. _release.rst: release.rst

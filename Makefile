@@ -175,17 +175,35 @@ $(ECO_DB): $(ECO_DIR)/inputs.sha256
 	$(CHECK_PNR_LOG) $(ECO_DIR)/eco.log
 	@cat $(ECO_DIR)/summary.txt
 
+# Grid ECO: every supply pin on TopMetal2 at its die edge, by supply shapes on the top metals alone
+GRID_DIR      := $(BUILD)/eco_grid
+GRID_DB       := $(GRID_DIR)/$(DESIGN_NAME).odb
+GRID_SETTINGS := DESIGN_NAME GRID_PIN_WIDTH GRID_PIN_CLEARANCE GRID_PIN_PAIR GRID_PIN_FRACTIONS
+export ECO_DB GRID_DIR
+.PHONY: eco-grid
+eco-grid: $(GRID_DB)
+
+$(GRID_DIR)/inputs.sha256: $(ECO_DB) FORCE
+	@$(STAMP) $@ $(ECO_DB) flow/eco_grid.tcl -- $(call settings,$(GRID_SETTINGS))
+
+$(GRID_DB): $(GRID_DIR)/inputs.sha256
+	@echo "== grid ECO of $(DESIGN_NAME)"
+	rm -f $@
+	$(RUN_PNR) flow/eco_grid.tcl 2>&1 | tee $(GRID_DIR)/eco_grid.log
+	$(CHECK_PNR_LOG) $(GRID_DIR)/eco_grid.log
+	@cat $(GRID_DIR)/summary.txt
+
 # Final layout: database, DEF and the stream with the cells' and memories' layouts
 final: $(FINAL_GDS)
 
-$(FINAL_DIR)/inputs.sha256: $(ECO_DB) FORCE
-	@$(STAMP) $@ $(ECO_DB) $(ECO_DIR)/$(DESIGN_NAME).def scripts/stream.py \
+$(FINAL_DIR)/inputs.sha256: $(GRID_DB) FORCE
+	@$(STAMP) $@ $(GRID_DB) $(GRID_DIR)/$(DESIGN_NAME).def scripts/stream.py \
 	  -- $(call settings,TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES GDS_LAYER_MAP)
 
 $(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
 	@echo "== layout stream of $(DESIGN_NAME)"
 	rm -f $@
-	cp $(ECO_DB) $(ECO_DIR)/$(DESIGN_NAME).def $(ECO_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/
+	cp $(GRID_DB) $(GRID_DIR)/$(DESIGN_NAME).def $(GRID_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/
 	$(PYTHON_EXE) scripts/stream.py $(FINAL_DIR)/$(DESIGN_NAME).def $@ 2>&1 | tee $(FINAL_DIR)/stream.log
 
 # Whole sign-off from the sources
@@ -201,7 +219,7 @@ signoff: final views
 	  SIM_SCANDEF=$(PLACE_SCANDEF) || status=1; \
 	$(MAKE) --no-print-directory layout-checks DEF=$(FINAL_DIR)/$(DESIGN_NAME).def || status=1; \
 	$(MAKE) --no-print-directory check CHECK_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def CHECK_LOG=check_final.log \
-	  || status=1; \
+	  CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some checks failed"; fi; \
@@ -237,15 +255,15 @@ $(FINAL_EQUIV_DIR)/passed: $(FINAL_EQUIV_DIR)/inputs.sha256
 	touch $@
 
 # Hand-off views of the final layout
-# The timing views come one corner a session, because with several corners loaded a model takes
-# the slowest clock arrival.
+# The timing views come one mode and one corner a session, because with several corners loaded a
+# model takes the slowest clock arrival.
 VIEWS_DIR        := $(BUILD)/views
 VIEWS_WORK       := $(VIEWS_DIR)/work
 VIEWS_DB         := $(FINAL_DIR)/$(DESIGN_NAME).odb
 VIEWS_SCAN_TABLE := $(VIEWS_DIR)/scan/scan_chains.csv
 VIEWS_SETTINGS   := DESIGN_NAME NUM_CORES RCX_RULES TECH_LEF SLOW_LIB_FILES TYPICAL_LIB_FILES \
                     FAST_LIB_FILES SC_LEF ADDITIONAL_LEFS SCAN_LOCKUP_CELL VIEW_CORNERS VIEW_MODES \
-                    VIEW_CAP_SCALE
+                    VIEW_LIB_MODES VIEW_CAP_SCALE
 export VIEWS_DIR VIEWS_DB
 .PHONY: views check-views
 views: $(VIEWS_SCAN_TABLE)
@@ -267,9 +285,12 @@ $(VIEWS_SCAN_TABLE): $(VIEWS_DIR)/inputs.sha256
 	for mode in $(VIEW_MODES); do \
 	  VIEW_MODE=$$mode $(RUN_PNR) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_WORK)/sdc_$$mode.log; \
 	done
-	$(PYTHON_EXE) scripts/model_sdc.py $(SDC_FILE) $(VIEWS_WORK)/func_model.sdc
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner $(RUN_PNR) flow/views_model.tcl 2>&1 | tee $(VIEWS_WORK)/model_$$corner.log; \
+	for mode in $(VIEW_LIB_MODES); do \
+	  $(PYTHON_EXE) scripts/model_sdc.py $(dir $(SDC_FILE))$$mode.sdc $(VIEWS_WORK)/$${mode}_model.sdc; \
+	  for corner in $(VIEW_CORNERS); do \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(RUN_PNR) flow/views_model.tcl 2>&1 \
+	      | tee $(VIEWS_WORK)/model_$${mode}_$$corner.log; \
+	  done; \
 	done
 	$(PYTHON_EXE) scripts/scan_table.py $(FINAL_DIR)/$(DESIGN_NAME).def $(PLACE_SCANDEF) $(VIEWS_DIR)/scan
 
@@ -281,13 +302,15 @@ check-views:
 	  --run "$(RUN_PNR)" --work $(CHECK_DIR)/views 2>&1 | tee $(CHECK_DIR)/check_views.log
 
 # Floorplan and scan targets of the placed design, or of the layout that CHECK_DEF names
-CHECK_DEF ?= $(PLACE_DEF)
-CHECK_LOG ?= check.log
+# CHECK_STAGE is final for a layout after the grid ECO, whose supply pins are checked too.
+CHECK_DEF   ?= $(PLACE_DEF)
+CHECK_LOG   ?= check.log
+CHECK_STAGE ?= placed
 check: $(PLACE_DB)
 	@echo "== floorplan and scan check"
 	mkdir -p $(CHECK_DIR)
 	python3 scripts/check_floorplan.py $(CHECK_DEF) --netlist $(NETLIST) --scandef $(PLACE_SCANDEF) \
-	  --signoff $(SIGNOFF) 2>&1 | tee $(CHECK_DIR)/$(CHECK_LOG)
+	  --signoff $(SIGNOFF) --stage $(CHECK_STAGE) 2>&1 | tee $(CHECK_DIR)/$(CHECK_LOG)
 
 # Picture of the placed design
 picture: $(PLACE_DIR)/$(DESIGN_NAME).png
@@ -353,6 +376,16 @@ layout-checks:
 	scripts/checks/run.sh all $(DEF) $(CHECK_DIR)
 $(LAYOUT_CHECKS):
 	scripts/checks/run.sh $(subst -,_,$@) $(DEF) $(CHECK_DIR)
+
+# Maps of the MBIST drop of each rail, from the pin voltages of the last drop check, for the docs
+.PHONY: drop-maps
+drop-maps:
+	@for net in VDD VSS; do \
+	  supply=$$([ $$net = VDD ] && echo 1.2 || echo 0.0); \
+	  $(PYTHON_EXE) scripts/drop_map.py $(CHECK_DIR)/$$net.mbist.csv doc/drop_$${net,,}.png \
+	    --supply $$supply --die $(word 3,$(DIE_AREA)) $(word 4,$(DIE_AREA)) --scale 1.25 --top-mv 24 \
+	    --vsrc $(CHECK_DIR)/$$net.vsrc || exit 1; \
+	done
 
 # Own checks on the files as built, taking the placement as done
 # The faults check runs these in copies of the project that lack the stage databases, where make

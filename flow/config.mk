@@ -121,11 +121,23 @@ export RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
 export ECO_SETUP_MARGIN   = 0.35
 export ECO_ANTENNA_ROUNDS = 3
 
+# Grid ECO
+# Each supply pin is a TopMetal2 stub as wide as the 1.0 pins, from its die edge to its rail's strap.
+# The inner rail's stub passes the outer strap in a gap with the recommended spacing of wide
+# TopMetal2 lines (5 um) to both ends, and each pair of pins, 50 um apart, straddles one sixth, one
+# half or five sixths of the core width.
+export GRID_PIN_WIDTH     = 20.0
+export GRID_PIN_CLEARANCE = 5.0
+export GRID_PIN_PAIR      = 50.0
+export GRID_PIN_FRACTIONS = 0.1667 0.5 0.8333
+
 # Hand-off views
 # The kit has one set of extraction rules, at nominal. Each corner's parasitics scale its capacitance
 # by the spread of the kit's other rule sets, as sign-off does.
 export VIEW_CORNERS   = slow typical fast
 export VIEW_MODES     = func shift capture mbist tap
+# Timing views: the functional mode, and scan shift, which a top times through the scan ports
+export VIEW_LIB_MODES = func shift
 export VIEW_CAP_SCALE = slow 1.12 typical 1.0 fast 0.88
 
 # Layout stream

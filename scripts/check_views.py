@@ -32,6 +32,9 @@ CHECK_PORTS = [
     "apb_prdata[0]", "apb_prdata[31]", "apb_pready", "apb_pslverr",
     "tap_tms", "tap_tdi", "tap_tdo",
 ]
+# Ports that a top times in scan shift: both end chains' inputs and outputs, and the enable
+SHIFT_PORTS = ["scan_in[0]", "scan_in[7]", "scan_out[0]", "scan_out[7]", "scan_en"]
+MODE_PORTS = {"func": CHECK_PORTS, "shift": SHIFT_PORTS}
 
 
 class Report:
@@ -159,7 +162,8 @@ def check_files(report, views, design):
     modes = os.environ["VIEW_MODES"].split()
     files = [f"{design}.gds", f"{design}.v", f"{design}_pg.v", f"{design}.lef",
              f"scan/{design}.scandef", "scan/scan_chains.csv", "scan/scan_chains.rst"]
-    files += [f"lib/{design}_{corner}.lib" for corner in corners]
+    files += [f"lib/{design}_{mode}_{corner}.lib" for mode in os.environ["VIEW_LIB_MODES"].split()
+              for corner in corners]
     files += [f"spef/{design}_{corner}.spef" for corner in corners]
     files += [f"sdc/{mode}.sdc" for mode in modes]
     missing = [name for name in files if not (views / name).is_file() or (views / name).stat().st_size == 0]
@@ -201,6 +205,33 @@ def check_abstract(report, lef_path, def_path):
         report.check(found_use == use and len(on_layer) == SUPPLY_PINS == len(shapes),
                      f"{name}: {len(on_layer)} {SUPPLY_LAYER} pins, USE {found_use or 'none'}")
 
+    # Supply pins at the die edge, with no obstruction on their layer between pin and edge
+    # The way in is the band of the pin's own width from the edge that it touches to its far end.
+    for name in SUPPLIES:
+        _direction, _use, shapes = lef_pins.get(name, ("", "", []))
+        away = []
+        blocked = []
+        for layer, box in shapes:
+            x1, y1, x2, y2 = box
+            distances = {"south": y1, "north": size[1] - y2, "west": x1, "east": size[0] - x2} if size else {}
+            if not distances:
+                away.append("no SIZE")
+                continue
+            edge = min(distances, key=distances.get)
+            if distances[edge] > 0.0005:
+                away.append(f"{layer} {' '.join(f'{v:g}' for v in box)} lies {distances[edge]:g} um from the {edge} edge")
+            way = {"south": (x1, 0.0, x2, y2), "north": (x1, y1, x2, size[1]),
+                   "west": (0.0, y1, x2, y2), "east": (x1, y1, size[0], y2)}[edge]
+            hits = [block for block in obstructions.get(layer, []) if overlap(way, block)]
+            if hits:
+                blocked.append(f"{layer} {' '.join(f'{v:g}' for v in box)} behind the obstruction "
+                               f"{' '.join(f'{v:g}' for v in hits[0])}")
+        report.check(shapes and not away, f"{name}: {len(shapes) - len(away)} of {len(shapes)} pins touch the "
+                     "abstract's edge" + "".join(f"\n      {text}" for text in away[:6]))
+        report.check(shapes and not blocked, f"{name}: {len(shapes) - len(blocked)} of {len(shapes)} pins with no "
+                     "obstruction on their layer between pin and edge"
+                     + "".join(f"\n      {text}" for text in blocked[:6]))
+
     # Obstructions on every layer, open at the pins
     absent = [layer for layer in OBSTRUCTED if not obstructions.get(layer)]
     report.check(not absent, f"obstructions on {' '.join(OBSTRUCTED)}"
@@ -213,8 +244,8 @@ def check_abstract(report, lef_path, def_path):
 
 def check_liberty(report, views, design, ports):
     print("Timing views")
-    for corner in os.environ["VIEW_CORNERS"].split():
-        path = views / "lib" / f"{design}_{corner}.lib"
+    for path in [views / "lib" / f"{design}_{mode}_{corner}.lib" for mode in os.environ["VIEW_LIB_MODES"].split()
+                 for corner in os.environ["VIEW_CORNERS"].split()]:
         if not path.is_file():
             report.check(False, f"{path} missing")
             continue
@@ -245,12 +276,14 @@ def check_sdc_text(report, views):
                      f"{len(procs)} procs, {len(referenced)} reference pins")
 
 
-def run_session(command, side, env, work):
-    log = work / f"{side}.log"
+def run_session(command, side, env, work, mode="func"):
+    log = work / (f"{mode}_{side}.log" if side != "sdc" else "sdc.log")
     try:
         with open(log, "w") as handle:
             result = subprocess.run(shlex.split(command) + [str(Path(__file__).with_name("check_views.tcl"))],
-                                    env=dict(env, CHECK_SIDE=side), stdout=handle, stderr=subprocess.STDOUT)
+                                    env=dict(env, CHECK_SIDE=side, CHECK_MODE=mode,
+                                             CHECK_PORTS=" ".join(MODE_PORTS[mode])),
+                                    stdout=handle, stderr=subprocess.STDOUT)
     except OSError as error:
         return 1, f"{command}: {error}"
     return result.returncode, log.read_text()
@@ -266,16 +299,16 @@ def check_sdc_reading(report, command, env, work):
                      + (f" ({len(complaints)} complaints: {complaints[0].strip()})" if complaints else ""))
 
 
-def timing_sdc(views, work):
-    """The functional mode with the clock ports undriven, whole for the flat block and by ports for the wrapper."""
-    lines = logical_lines((views / "sdc" / "func.sdc").read_text())
+def timing_sdc(views, work, mode):
+    """The mode with the clock ports undriven, whole for the flat block and by ports for the wrapper."""
+    lines = logical_lines((views / "sdc" / f"{mode}.sdc").read_text())
     clocks = set(re.findall(r"^create_clock .*\[get_ports \{(\S+)\}\]", "\n".join(lines), re.M))
     flat = [line for line in lines if not (line.startswith("set_driving_cell")
                                           and re.search(r"\[get_ports \{(\S+)\}\]$", line)
                                           and re.search(r"\[get_ports \{(\S+)\}\]$", line).group(1) in clocks)]
     wrapper = [line for line in flat if not re.search(r"get_(pins|cells|nets)\b", line)]
-    (work / "flat.sdc").write_text("\n".join(flat) + "\n")
-    (work / "wrapper.sdc").write_text("\n".join(wrapper) + "\n")
+    (work / f"{mode}_flat.sdc").write_text("\n".join(flat) + "\n")
+    (work / f"{mode}_wrapper.sdc").write_text("\n".join(wrapper) + "\n")
     return clocks
 
 
@@ -301,18 +334,19 @@ def read_figures(path):
     return figures
 
 
-def check_timing(report, command, env, views, work, design, tolerance):
-    print(f"Slow view against flat timing, within {tolerance * 1000:g} ps")
-    timing_sdc(views, work)
+def check_timing(report, command, env, views, work, design, tolerance, mode):
+    print(f"Slow {mode} view against flat timing, within {tolerance * 1000:g} ps")
+    timing_sdc(views, work, mode)
     write_wrapper(work, design, views / f"{design}.v")
     results = {}
     for side in ("flat", "wrapper"):
-        (work / f"{side}.tsv").unlink(missing_ok=True)
-        code, _text = run_session(command, side, env, work)
-        results[side] = read_figures(work / f"{side}.tsv")
-        report.check(code == 0 and results[side], f"{side} session at the slow corner ({work / (side + '.log')})")
+        (work / f"{mode}_{side}.tsv").unlink(missing_ok=True)
+        code, _text = run_session(command, side, env, work, mode)
+        results[side] = read_figures(work / f"{mode}_{side}.tsv")
+        report.check(code == 0 and results[side],
+                     f"{mode} {side} session at the slow corner ({work / f'{mode}_{side}.log'})")
     flat, model = results["flat"], results["wrapper"]
-    for port in CHECK_PORTS:
+    for port in MODE_PORTS[mode]:
         if port not in flat or port not in model:
             report.check(False, f"{port}: not timed")
             continue
@@ -343,8 +377,7 @@ def main():
     design = os.environ["DESIGN_NAME"]
     report = Report()
     args.work.mkdir(parents=True, exist_ok=True)
-    env = dict(os.environ, VIEWS_DIR=str(args.views.resolve()), CHECK_WORK=str(args.work.resolve()),
-               CHECK_PORTS=" ".join(CHECK_PORTS))
+    env = dict(os.environ, VIEWS_DIR=str(args.views.resolve()), CHECK_WORK=str(args.work.resolve()))
 
     print("Files")
     found = check_files(report, args.views, design)
@@ -357,7 +390,11 @@ def main():
     check_liberty(report, args.views, design, ports)
     check_sdc_text(report, args.views)
     check_sdc_reading(report, args.run, env, args.work)
-    check_timing(report, args.run, env, args.views, args.work, design, args.tolerance)
+    for mode in os.environ["VIEW_LIB_MODES"].split():
+        if mode not in MODE_PORTS:
+            report.check(False, f"no ports to time for the {mode} view")
+            continue
+        check_timing(report, args.run, env, args.views, args.work, design, args.tolerance, mode)
 
     if report.failures:
         print(f"check_views: FAIL, {report.failures} checks failed")

@@ -4,14 +4,15 @@ set side $::env(CHECK_SIDE)
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)
 set work $::env(CHECK_WORK)
+set mode $::env(CHECK_MODE)
 
-# Read the kit's cells, and the block flat or as its slow timing view
+# Read the kit's cells, and the block flat or as its slow timing view of the mode
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 if {$side eq "wrapper"} {
   read_lef $views/$design.lef
   read_liberty [lindex $::env(SLOW_LIB_FILES) 0]
-  read_liberty $views/lib/${design}_slow.lib
+  read_liberty $views/lib/${design}_${mode}_slow.lib
   read_verilog $work/wrapper.v
   link_design ${design}_wrapper
 } else {
@@ -41,7 +42,7 @@ if {$side eq "sdc"} {
 if {$side eq "flat"} {
   read_spef $views/spef/${design}_slow.spef
 }
-read_sdc $work/$side.sdc
+read_sdc $work/${mode}_$side.sdc
 
 proc path_figures {end} {
   with_output_to_variable text [list report_checks {*}$end -path_delay max -digits 4 -format end]
@@ -52,7 +53,7 @@ proc path_figures {end} {
   return [list $arrival $slack]
 }
 
-set handle [open $work/$side.tsv w]
+set handle [open $work/${mode}_$side.tsv w]
 foreach port $::env(CHECK_PORTS) {
   set direction [get_property [get_ports $port] direction]
   set end [expr {$direction eq "input" ? [list -from [get_ports $port]] : [list -to [get_ports $port]]}]
@@ -64,4 +65,4 @@ foreach port $::env(CHECK_PORTS) {
   }
 }
 close $handle
-puts "check_views: wrote $work/$side.tsv"
+puts "check_views: wrote $work/${mode}_$side.tsv"

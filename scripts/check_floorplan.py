@@ -17,6 +17,7 @@ UPPER_ROW = ["u_eig_ram_0_0", "u_eig_ram_0_1", "u_eig_ram_0_2", "u_eig_ram_0_3"]
 LOWER_ROW = ["u_eig_ram_1_0", "u_eig_ram_1_1", "u_eig_ram_1_2", "u_eig_ram_1_3"]
 FROZEN_DIE = [0.0, 0.0, 2365.44, 1583.82]
 FROZEN_CORE = [10.08, 11.34, 2355.36, 1572.48]
+TOP_METAL2_SPACING = 2.0
 PIN_SIDES = {
     "west": ["clk", "rst_n", "smp_*", "cap_in_*"],
     "east": ["cap_out_*", "rpt_*"],
@@ -110,6 +111,7 @@ class Layout:
         self.blockages = []
         self.regions = {}
         self.groups = {}
+        self.special_shapes = defaultdict(list)
         for section, words in def_statements(path):
             if section is None:
                 self.header(words)
@@ -121,6 +123,7 @@ class Layout:
                 self.net(words)
             elif section == "SPECIALNETS":
                 self.special_layers.update(w for w in words if w.startswith(("Metal", "TopMetal")))
+                self.special_net(words)
             elif section == "BLOCKAGES":
                 self.blockage(words)
             elif section == "REGIONS":
@@ -184,6 +187,42 @@ class Layout:
         for index, word in enumerate(words):
             if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
                 layers.add(words[index + 1])
+
+    def special_net(self, words):
+        """Wire segments of a supply net on the top metals, as (layer, x1, y1, x2, y2)."""
+        name = words[1]
+        index = 0
+        while index < len(words):
+            if words[index] not in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD"):
+                index += 1
+                continue
+            layer = words[index + 1]
+            width = int(words[index + 2]) / self.units
+            index += 3
+            points = []
+            while index < len(words) and words[index] not in ("NEW", "ROUTED", "FIXED", "COVER", "SHIELD"):
+                if words[index] == "RECT" and layer.startswith("TopMetal"):
+                    raise ValueError(f"{name}: a RECT shape on {layer}, which this check does not read")
+                if words[index] == "(":
+                    end = words.index(")", index)
+                    coords = words[index + 1:end]
+                    x = points[-1][0] if coords[0] == "*" else int(coords[0]) / self.units
+                    y = points[-1][1] if coords[1] == "*" else int(coords[1]) / self.units
+                    points.append((x, y))
+                    index = end + 1
+                    continue
+                index += 1
+            if not layer.startswith("TopMetal") or width == 0:
+                continue
+            for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                half = width / 2
+                if y1 == y2:
+                    box = (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
+                elif x1 == x2:
+                    box = (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
+                else:
+                    raise ValueError(f"{name}: a diagonal segment on {layer}")
+                self.special_shapes[name].append((layer,) + tuple(round(v, 3) for v in box))
 
     def blockage(self, words):
         numbers = [int(w) for w in words if re.fullmatch(r"-?\d+", w)]
@@ -424,6 +463,42 @@ def check_pins(report, layout, boxes):
                      f"{supply}: {len(shapes)} TopMetal2 feed pins, {len(north)} north and {len(south)} south")
 
 
+def check_supply_reach(report, layout):
+    """Each supply pin touches a die edge, and a top's TopMetal2 wire reaches it from outside without
+    crossing the other rail. The way in is the band of the pin's own width from the die edge to the
+    pin's far end; no TopMetal2 shape of the other rail may lie in it or within the layer's spacing."""
+    print("Supply pin reach")
+    die = layout.die
+    spacing = TOP_METAL2_SPACING
+    for supply, other in (("VDD", "VSS"), ("VSS", "VDD")):
+        boxes = [box for box in layout.pin_boxes.get(supply, []) if box[0] == "TopMetal2"]
+        others = [shape[1:] for shape in layout.special_shapes.get(other, []) if shape[0] == "TopMetal2"]
+        others += [box[2:] for box in layout.pin_boxes.get(other, []) if box[0] == "TopMetal2"]
+        away = []
+        crossed = []
+        for box in boxes:
+            x1, y1, x2, y2 = box[2:]
+            distances = {"south": y1 - die[1], "north": die[3] - y2, "west": x1 - die[0], "east": die[2] - x2}
+            edge = min(distances, key=distances.get)
+            if distances[edge] > 0.0005:
+                away.append(f"({x1:.2f} {y1:.2f} {x2:.2f} {y2:.2f}) {distances[edge]:.2f} um from the {edge} edge")
+            way = {"south": (x1, die[1], x2, y2), "north": (x1, y1, x2, die[3]),
+                   "west": (die[0], y1, x2, y2), "east": (x1, y1, die[2], y2)}[edge]
+            hits = [shape for shape in others
+                    if shape[0] < way[2] + spacing and way[0] < shape[2] + spacing
+                    and shape[1] < way[3] + spacing and way[1] < shape[3] + spacing]
+            if hits:
+                crossed.append(f"({x1:.2f} {y1:.2f} {x2:.2f} {y2:.2f}) behind {other} at "
+                               + format_box(hits[0]))
+        report.check(boxes and not away,
+                     f"{supply}: {len(boxes) - len(away)} of {len(boxes)} TopMetal2 pins touch their die edge"
+                     + "".join(f"\n          {text}" for text in away[:6]))
+        report.check(boxes and not crossed,
+                     f"{supply}: {len(boxes) - len(crossed)} of {len(boxes)} pins reached on TopMetal2 from the "
+                     f"die edge without crossing {other}"
+                     + "".join(f"\n          {text}" for text in crossed[:6]))
+
+
 def check_sources(report, layout, signoff):
     print("Power sources")
     with open(signoff, "rb") as handle:
@@ -434,15 +509,19 @@ def check_sources(report, layout, signoff):
         upright = all(box[1] == "N" for box in boxes)
         fed = [0] * len(boxes)
         stray = []
+        # A source lies on a pin, within the pin's width of the die edge that the pin touches
+        die = layout.die
         for layer, x, y in points:
             inside = [i for i, box in enumerate(boxes)
-                      if box[0] == layer and box[2] <= x <= box[4] and box[3] <= y <= box[5]]
+                      if box[0] == layer and box[2] <= x <= box[4] and box[3] <= y <= box[5]
+                      and min(y - die[1], die[3] - y) <= box[4] - box[2]]
             for i in inside:
                 fed[i] += 1
             if not inside:
                 stray.append(f"({x}, {y})")
         report.check(boxes and upright and not stray and all(count == 1 for count in fed),
-                     f"{supply}: {len(points)} sources in {signoff} on its {len(boxes)} pins, one a pin"
+                     f"{supply}: {len(points)} sources in {signoff} on its {len(boxes)} pins, one a pin, "
+                     "at the pin's die edge"
                      + (f"; off every pin: {' '.join(stray)}" if stray else "")
                      + (f"; pins without one: {fed.count(0)}" if 0 in fed else ""))
 
@@ -642,6 +721,9 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--scandef", help="scan-chain definition; the chains are checked when given")
     parser.add_argument("--signoff", help="sign-off configuration; its power sources are checked when given")
+    parser.add_argument("--stage", choices=["placed", "final"], default="final",
+                        help="placed: a layout before the grid ECO, whose supply pins still lie on the "
+                        "straps, so that their reach and the power sources are not checked")
     args = parser.parse_args()
 
     lef = read_lef([os.environ["TECH_LEF"], os.environ["SC_LEF"]] + env_list("ADDITIONAL_LEFS"))
@@ -654,8 +736,13 @@ def main():
     if boxes:
         check_keepouts(report, layout, lef, boxes)
     check_pins(report, layout, boxes)
-    if args.signoff:
-        check_sources(report, layout, args.signoff)
+    if args.stage == "final":
+        check_supply_reach(report, layout)
+        if args.signoff:
+            check_sources(report, layout, args.signoff)
+    else:
+        print("Supply pin reach and power sources: not checked on a layout before the grid ECO, which "
+              "places the supply pins and the sources' pins")
     check_regions(report, layout, lef)
     check_routing(report, layout)
     if args.scandef:

@@ -8,6 +8,14 @@ synth = "build/sse/synth/sse.v"
 def = "build/sse/final/sse.def"
 gds = "build/sse/final/sse.gds"
 
+# The grid ECO changes supply shapes on TopMetal1, TopVia2 and TopMetal2 alone. Its start is the
+# routed layout of release 1.0 as the flow rebuilds it. The check holds every layer that it names
+# unchanged, so the layers are those below the top metals and TopVia1, which joins them to the rest.
+[frozen]
+start = "build/sse/eco/sse.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1"]
+
 # Modes, main mode first
 [[mode]]
 name = "func"
@@ -142,13 +150,14 @@ reason = "a lockup latch sits wherever a chain passes between the clk and pclk t
 [power]
 workload = "test=workload"
 mode = "func"
-# Feed points are the centres of the six TopMetal2 pins a rail that the power grid script places on
-# the outermost straps, at 1/6, 1/2 and 5/6 of the core width. They move with the floorplan, and
-# make check holds them to the layout's pins.
-sources.VDD = [["TopMetal2", 400.0, 15.34], ["TopMetal2", 1184.0, 15.34], ["TopMetal2", 1964.0, 15.34],
-               ["TopMetal2", 400.0, 1515.34], ["TopMetal2", 1184.0, 1515.34], ["TopMetal2", 1964.0, 1515.34]]
-sources.VSS = [["TopMetal2", 400.0, 65.34], ["TopMetal2", 1184.0, 65.34], ["TopMetal2", 1964.0, 65.34],
-               ["TopMetal2", 400.0, 1565.34], ["TopMetal2", 1184.0, 1565.34], ["TopMetal2", 1964.0, 1565.34]]
+# Feed points: each of the six TopMetal2 pins a rail that the grid ECO draws from the die edge to the
+# rail's strap, fed 10 um inside the edge, at the centre of the pin's own 20 um square there, where
+# a top's wire meets it. The pins come in pairs that straddle 1/6, 1/2 and 5/6 of the core width.
+# make check holds these points to the layout's pins.
+sources.VDD = [["TopMetal2", 366.08, 10.0], ["TopMetal2", 1204.08, 10.0], ["TopMetal2", 2004.08, 10.0],
+               ["TopMetal2", 366.08, 1573.82], ["TopMetal2", 1204.08, 1573.82], ["TopMetal2", 2004.08, 1573.82]]
+sources.VSS = [["TopMetal2", 416.08, 10.0], ["TopMetal2", 1154.08, 10.0], ["TopMetal2", 1954.08, 10.0],
+               ["TopMetal2", 416.08, 1573.82], ["TopMetal2", 1154.08, 1573.82], ["TopMetal2", 1954.08, 1573.82]]
 
 # Leave out the kit's extra rules on this block of over 10,000 cells, as a release does
 [decks]
@@ -205,14 +214,38 @@ says = "FAIL  north row flush with the north edge"
 needs = ["build/sse/place/sse.def", "build/sse/place/sse.scandef", "build/sse/synth/sse.v"]
 
 [[fault]]
+name = "pins_behind"
+build = "python3 tests/faults/plant.py pins_behind"
+command = "make check-built CHECK_DEF=build/sse/final/sse.def CHECK_STAGE=final CHECK_LOG=check_final.log"
+says = "FAIL  VSS: 2 of 6 pins reached on TopMetal2 from the die edge without crossing VDD"
+needs = ["build/sse/final/sse.def", "build/sse/place/sse.scandef", "build/sse/synth/sse.v"]
+
+[[fault]]
 name = "pin_moved"
 build = "python3 tests/faults/plant.py pin_moved"
 command = "make check-views"
 says = "FAIL  427 signal and 2 supply pins agree in name, direction, layer and place"
 needs = ["build/sse/final/sse.def", "build/sse/views/sse.gds", "build/sse/views/sse.v", "build/sse/views/sse_pg.v",
-         "build/sse/views/sse.lef", "build/sse/views/lib/sse_slow.lib", "build/sse/views/lib/sse_typical.lib",
-         "build/sse/views/lib/sse_fast.lib", "build/sse/views/spef/sse_slow.spef",
-         "build/sse/views/spef/sse_typical.spef", "build/sse/views/spef/sse_fast.spef",
+         "build/sse/views/sse.lef", "build/sse/views/lib/sse_func_slow.lib", "build/sse/views/lib/sse_func_typical.lib",
+         "build/sse/views/lib/sse_func_fast.lib", "build/sse/views/lib/sse_shift_slow.lib",
+         "build/sse/views/lib/sse_shift_typical.lib", "build/sse/views/lib/sse_shift_fast.lib",
+         "build/sse/views/spef/sse_slow.spef", "build/sse/views/spef/sse_typical.spef",
+         "build/sse/views/spef/sse_fast.spef",
+         "build/sse/views/sdc/func.sdc", "build/sse/views/sdc/shift.sdc", "build/sse/views/sdc/capture.sdc",
+         "build/sse/views/sdc/mbist.sdc", "build/sse/views/sdc/tap.sdc", "build/sse/views/scan/sse.scandef",
+         "build/sse/views/scan/scan_chains.csv", "build/sse/views/scan/scan_chains.rst"]
+
+[[fault]]
+name = "obs_band"
+build = "python3 tests/faults/plant.py obs_band"
+command = "make check-views"
+says = "FAIL  VSS: 3 of 6 pins with no obstruction on their layer between pin and edge"
+needs = ["build/sse/final/sse.def", "build/sse/views/sse.gds", "build/sse/views/sse.v", "build/sse/views/sse_pg.v",
+         "build/sse/views/sse.lef", "build/sse/views/lib/sse_func_slow.lib", "build/sse/views/lib/sse_func_typical.lib",
+         "build/sse/views/lib/sse_func_fast.lib", "build/sse/views/lib/sse_shift_slow.lib",
+         "build/sse/views/lib/sse_shift_typical.lib", "build/sse/views/lib/sse_shift_fast.lib",
+         "build/sse/views/spef/sse_slow.spef", "build/sse/views/spef/sse_typical.spef",
+         "build/sse/views/spef/sse_fast.spef",
          "build/sse/views/sdc/func.sdc", "build/sse/views/sdc/shift.sdc", "build/sse/views/sdc/capture.sdc",
          "build/sse/views/sdc/mbist.sdc", "build/sse/views/sdc/tap.sdc", "build/sse/views/scan/sse.scandef",
          "build/sse/views/scan/scan_chains.csv", "build/sse/views/scan/scan_chains.rst"]

@@ -16,7 +16,10 @@ set limit_pct 2.0
 set limit_mv [expr {$supply * $limit_pct * 10.0}]
 set load_factor 1.25
 
-# Write each rail's feed pins
+# Write each rail's feed points
+# A chip top reaches a pin only from outside the die, so each pin is fed at its end on the die's
+# edge: a square as wide as the pin, there. A pin that touches neither the north nor the south edge
+# cannot be fed by a top, and stops the check.
 proc write_feeds {net_name volts file} {
   global block dbu
   set net [$block findNet $net_name]
@@ -31,8 +34,7 @@ proc write_feeds {net_name volts file} {
       }
     }
   }
-  set core [$block getCoreArea]
-  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set die [$block getDieArea]
   set north 0
   set south 0
   set channel [open $file w]
@@ -55,14 +57,19 @@ proc write_feeds {net_name volts file} {
         if {!$on_strap} {
           error [format "%s pin at (%.2f, %.2f) um touches no TopMetal2 strap" $net_name $x $y]
         }
-        if {[$box yMin] > $middle} {
+        set size [expr {[$box getDX] / double($dbu)}]
+        if {[$box yMin] == [$die yMin]} {
+          set y [expr {[$box yMin] / double($dbu) + $size / 2.0}]
+          incr south
+        } elseif {[$box yMax] == [$die yMax]} {
+          set y [expr {[$box yMax] / double($dbu) - $size / 2.0}]
           incr north
         } else {
-          incr south
+          error [format "%s pin at (%.2f, %.2f) um touches neither the north nor the south die edge, so a top cannot feed it" \
+            $net_name $x $y]
         }
-        set size [expr {max([$box getDX], [$box getDY]) / double($dbu)}]
         puts $channel [format "%.3f, %.3f, %.3f, %.3f" $x $y $size $volts]
-        puts [format "  %s feed at (%.2f, %.2f) um" $net_name $x $y]
+        puts [format "  %s feed at (%.2f, %.2f) um, %.1f um square" $net_name $x $y $size]
       }
     }
   }
@@ -192,8 +199,9 @@ foreach inst [$block getInsts] {
 proc solve_rail {net_name label} {
   global out supply load_factor fill_cells
   set voltages $out/$net_name.$label.csv
+  set currents $out/$net_name.$label.current.csv
   tee -quiet -variable report [list analyze_power_grid -net $net_name -vsrc $out/$net_name.vsrc \
-    -voltage_file $voltages]
+    -voltage_file $voltages -enable_em -em_outfile $currents]
   if {![regexp {Worstcase IR drop:\s*(\S+) V} $report -> worst]} {
     error "no worst drop in the report of $net_name"
   }
@@ -221,7 +229,55 @@ proc solve_rail {net_name label} {
     error "no pin voltages in $voltages"
   }
   set drop_mv [expr {max($worst, $worst_pin_drop) * $load_factor * 1e3}]
+  pin_currents $net_name $currents
   return [list $drop_mv [expr {$drop_mv / ($supply * 10.0)}] $worst_pin]
+}
+
+# Current that each feed carries
+# A feed's current is the sum over the solver's TopMetal1 and TopMetal2 segments that leave its
+# square, scaled by the load factor like the drop.
+proc pin_currents {net_name currents} {
+  global out load_factor
+  set feeds {}
+  set channel [open $out/$net_name.vsrc]
+  while {[gets $channel line] >= 0} {
+    lassign [split [string map {" " ""} $line] ,] x y size
+    set half [expr {$size / 2.0}]
+    lappend feeds [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}] $x $y]
+  }
+  close $channel
+  set sums [lrepeat [llength $feeds] 0.0]
+  set channel [open $currents]
+  gets $channel header
+  while {[gets $channel line] >= 0} {
+    set fields [split $line ,]
+    if {[llength $fields] != 7} {
+      error "unreadable line in $currents: $line"
+    }
+    lassign $fields layer0 x0 y0 layer1 x1 y1 amps
+    if {$layer0 ni {TopMetal1 TopMetal2} || $layer1 ni {TopMetal1 TopMetal2}} {
+      continue
+    }
+    set index 0
+    foreach feed $feeds {
+      lassign $feed fx1 fy1 fx2 fy2
+      set in0 [expr {$x0 >= $fx1 && $x0 <= $fx2 && $y0 >= $fy1 && $y0 <= $fy2}]
+      set in1 [expr {$x1 >= $fx1 && $x1 <= $fx2 && $y1 >= $fy1 && $y1 <= $fy2}]
+      if {$in0 != $in1} {
+        lset sums $index [expr {[lindex $sums $index] + abs($amps)}]
+      }
+      incr index
+    }
+  }
+  close $channel
+  set total 0.0
+  foreach feed $feeds sum $sums {
+    puts [format "  %s feed at (%.2f, %.2f) um carries %.1f mA" $net_name [lindex $feed 4] [lindex $feed 5] \
+      [expr {$sum * $load_factor * 1e3}]]
+    set total [expr {$total + $sum}]
+  }
+  puts [format "  %s: %.1f mA through the feeds at %.2f times the load" $net_name [expr {$total * $load_factor * 1e3}] \
+    $load_factor]
 }
 
 # Judge each rail

@@ -205,6 +205,36 @@ def macro_moved(args):
     write(PLACE_DEF, text, f"moved {args.macro} by ({args.east:g}, {args.north:g}) um")
 
 
+# Supply pins of release 1.0
+# Each rail's pins lay on its northmost and southmost TopMetal2 straps, so the inner rail's pins at an
+# edge lay behind the outer rail's strap.
+PINS_1_0 = {
+    "VDD": [(x, y) for y in (11.34, 1511.34) for x in (390.0, 1174.0, 1954.0)],
+    "VSS": [(x, y) for y in (61.34, 1561.34) for x in (390.0, 1174.0, 1954.0)],
+}
+PIN_1_0_SIZE = (20.0, 8.0)
+
+
+def pins_behind(args):
+    # Put both rails' pins back where release 1.0 had them, on the straps.
+    text = read(FINAL_DEF)
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    section = text.find("\nPINS ")
+    for net, corners in PINS_1_0.items():
+        begin = text.find(f"\n    - {net} + NET {net} + SPECIAL", section)
+        end = text.find(" ;\n", begin)
+        if section < 0 or begin < 0 or end < 0:
+            raise PlantError(f"no supply pin {net} in {FINAL_DEF}")
+        header = text[begin + 1:text.find("\n", begin + 1)]
+        lines = [header]
+        width, height = (round(v * units / 2) for v in PIN_1_0_SIZE)
+        for x, y in corners:
+            lines += ["      + PORT", f"        + LAYER TopMetal2 ( -{width} -{height} ) ( {width} {height} )",
+                      f"        + FIXED ( {round(x * units) + width} {round(y * units) + height} ) N"]
+        text = text[:begin + 1] + "\n".join(lines) + text[end:]
+    write(FINAL_DEF, text, "moved the supply pins back onto the straps, as in release 1.0")
+
+
 # Abstract pin
 def pin_moved(args):
     # Shift every shape of one pin, as an abstract left from an older layout would place it.
@@ -223,6 +253,22 @@ def pin_moved(args):
         raise PlantError(f"pin {args.pin} has no shapes")
     text = text[:match.start(1)] + body + text[match.end(1):]
     write(VIEWS_LEF, text, f"moved pin {args.pin} by ({args.east:g}, {args.north:g}) um")
+
+
+# Abstract obstruction
+def obs_band(args):
+    # Block the layer along one die edge, as the abstract of release 1.0 did on TopMetal2 between the
+    # edge and the outermost straps.
+    text = read(VIEWS_LEF)
+    size = re.search(r"^  SIZE (\S+) BY (\S+) ;", text, re.M)
+    match = re.search(r"^  OBS\n(.*?)^  END\n", text, re.M | re.S)
+    if not size or not match:
+        raise PlantError(f"no SIZE or OBS in {VIEWS_LEF}")
+    width, height = float(size.group(1)), float(size.group(2))
+    box = {"south": (0.0, 0.0, width, args.depth), "north": (0.0, height - args.depth, width, height)}[args.edge]
+    band = f"    LAYER {args.layer} ;\n     RECT  {' '.join(f'{v:g}' for v in box)} ;\n"
+    text = text[:match.end(1)] + band + text[match.end(1):]
+    write(VIEWS_LEF, text, f"an obstruction on {args.layer} along the {args.edge} edge, {args.depth:g} um deep")
 
 
 def main():
@@ -264,6 +310,15 @@ def main():
     fault.add_argument("--east", type=float, default=0.0)
     fault.add_argument("--north", type=float, default=-20.0)
     fault.set_defaults(plant=macro_moved)
+
+    fault = faults.add_parser("pins_behind", help="the supply pins of release 1.0, behind the straps")
+    fault.set_defaults(plant=pins_behind)
+
+    fault = faults.add_parser("obs_band", help="an obstruction band between supply pins and their edge")
+    fault.add_argument("--layer", default="TopMetal2")
+    fault.add_argument("--edge", choices=["south", "north"], default="south")
+    fault.add_argument("--depth", type=float, default=9.34, help="um from the edge")
+    fault.set_defaults(plant=obs_band)
 
     fault = faults.add_parser("pin_moved", help="a pin of the abstract off its place")
     fault.add_argument("--pin", default="smp_valid")

@@ -132,3 +132,37 @@ cases by their file names in ``tests/cases``.
      - After reset, enable or MBIST, samples are discarded until ``smp_start``. A ``smp_start`` in
        mid-block restarts the fill at address 0 of the same bank.
      - Bench run ``test=resets``, with misaligned samples after ``rst_n`` and a restart in mid-block.
+
+Findings after release 1.0
+--------------------------
+
+A check of release 1.0 against the way a chip top connects to the block found one fault in the
+delivered layout. It is listed here with the fix, the check that now covers it and the planted fault
+that shows the check failing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A chip top meets the block's supply pins on TopMetal2 from outside the die, but the grid put
+       each rail's pins on its outermost straps: the inner rail's pins lay 61 to 64 um inside the
+       die behind the other rail's strap, and the outer rail's 11.34 um inside. Fed at the three
+       reachable pins a rail, the block's own drop at 1.25 times the MBIST load was 2.05% on
+       ``VDD`` (run I2). The abstract of 1.0 also blocked TopMetal2 between the die edge and the
+       straps, so a top router reached none of the twelve pins. The sign-off grid check passed it,
+       since it feeds the pins wherever they lie.
+     - high
+     - Release 1.1: the grid ECO brings every pin out to its die edge as a TopMetal2 stub, the
+       inner rail's through a gap in the outer strap that a TopMetal1 jumper bridges (the
+       implementation plan, Supply pins at the die edge). Both drop analyses feed the pins at their
+       die-edge ends.
+     - ``make check`` on the final layout fails when a supply pin does not touch its die edge or its
+       TopMetal2 way in crosses the other rail (fault ``pins_behind``: the 1.0 pins); ``make
+       check-views`` fails when an obstruction on a supply pin's layer lies between the pin and its
+       edge of the abstract (fault ``obs_band``: the 1.0 obstruction band).

@@ -701,6 +701,153 @@ the followpins. The grid therefore uses 8 um straps at a 100 um pitch on both to
 sign-off drop at the workload and the project's own MBIST drop at 1.25 times its load are measured on
 the routed layout.
 
+Supply pins at the die edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid script puts each rail's pins on its northmost and southmost TopMetal2 straps. On the south
+edge the outermost strap is ``VDD`` (11.34 to 19.34 um) and the next is ``VSS`` (61.34 to 69.34 um);
+on the north edge the outermost is ``VSS`` (1,561.34 to 1,569.34 um) and the next ``VDD``
+(1,511.34 to 1,519.34 um). A chip top meets the block on TopMetal2 from outside the die, so it can
+reach neither the inner rail's pins, which lie behind the outer rail's strap, nor the outer rail's
+pins, which end 11.34 um short of the edge. The grid ECO stage (``flow/eco_grid.tcl``, ``make
+eco-grid``, between the ECO stage and the final stage) changes the routed layout on TopMetal1,
+TopVia2 and TopMetal2 alone, supply shapes only:
+
+- Every pin becomes a TopMetal2 stub 20 um wide from its die edge to the far side of its own rail's
+  strap, and the pin is the whole stub.
+- The inner rail's stub passes the outer strap through a gap cut in it, 5 um clear of both cut ends
+  (the recommended spacing of TopMetal2 lines over 5 um wide; the rule's minimum is 2 um).
+- The gap lies beside one of the outer rail's TopMetal1 straps. A TopMetal1 jumper of the outer rail
+  runs from that strap under the gap, 8 um high like the strap above it, and rejoins the far cut end
+  by an 8 x 8 um TopVia2 array, so that current still runs along the outer strap past the gap. The
+  jumper keeps 3 um from the inner rail's next TopMetal1 strap (the rule asks 1.64 um).
+- The outer rail's pin lies 50 um from the inner one, so that each pair straddles one sixth, one half
+  or five sixths of the core width, as the pins of one rail did before.
+
+Near one sixth of the width on the south edge, for example (x to the east, y up, in um; ``=`` is
+TopMetal2, ``-`` the TopMetal1 jumper, ``#`` the TopVia2 array, ``|`` the TopMetal1 straps):
+
+.. code-block:: text
+
+          381.08   401.08      431.08
+              |       |            |
+   VSS  ======|=======+====VSS=====+=================================  y 61.34 to 69.34
+              |       |  stub 406  |
+              |       |  to 426    |
+              |       |    VSS     |
+   VDD  =====#---------------------|==================================  y 11.34 to 19.34
+        VDD stub   ^ gap 401.08    ^ VDD TopMetal1 strap 431.08 to 439.08
+        356 to 376   to 431.08       (the jumper runs 392.08 to 439.08)
+   ----------- die edge y = 0 -----------------------------------------
+
+The stage logs every shape that it removes and adds (``build/sse/eco_grid/changes.txt``: 12 pins and 2
+strap shapes removed; 8 strap pieces, 6 jumpers, 6 jumper vias and 12 stubs added), checks the
+spacing of each new shape to the other rail before it writes the database, and gave byte-identical
+databases on two runs. The frozen check of sign-off holds every other layer, the cells, the signal
+pins and the outline to the routed layout of release 1.0.
+
+.. list-table:: Supply pins after the grid ECO, and the current each carries at 1.25 times the MBIST
+   load (own drop check, run N4)
+   :header-rows: 1
+
+   * - Rail
+     - Edge
+     - Pin (x, um)
+     - Pin (y, um)
+     - Current (mA)
+   * - ``VDD``
+     - south
+     - 356.08 to 376.08
+     - 0 to 19.34
+     - 26.5
+   * - ``VDD``
+     - south
+     - 1,194.08 to 1,214.08
+     - 0 to 19.34
+     - 36.6
+   * - ``VDD``
+     - south
+     - 1,994.08 to 2,014.08
+     - 0 to 19.34
+     - 20.6
+   * - ``VDD``
+     - north
+     - 356.08 to 376.08
+     - 1,511.34 to 1,583.82
+     - 24.1
+   * - ``VDD``
+     - north
+     - 1,194.08 to 1,214.08
+     - 1,511.34 to 1,583.82
+     - 30.1
+   * - ``VDD``
+     - north
+     - 1,994.08 to 2,014.08
+     - 1,511.34 to 1,583.82
+     - 29.7
+   * - ``VSS``
+     - south
+     - 406.08 to 426.08
+     - 0 to 69.34
+     - 28.8
+   * - ``VSS``
+     - south
+     - 1,144.08 to 1,164.08
+     - 0 to 69.34
+     - 25.9
+   * - ``VSS``
+     - south
+     - 1,944.08 to 1,964.08
+     - 0 to 69.34
+     - 25.6
+   * - ``VSS``
+     - north
+     - 406.08 to 426.08
+     - 1,561.34 to 1,583.82
+     - 28.3
+   * - ``VSS``
+     - north
+     - 1,144.08 to 1,164.08
+     - 1,561.34 to 1,583.82
+     - 27.6
+   * - ``VSS``
+     - north
+     - 1,944.08 to 1,964.08
+     - 1,561.34 to 1,583.82
+     - 31.3
+
+Each rail carries 167.5 mA in all, the MBIST power of 160.8 mW times 1.25 at 1.2 V. The heaviest pin,
+36.6 mA, loads its 20 um stub with 1.8 mA/um, against the 16 mA/um that the technology LEF allows on
+TopMetal2. Both drop analyses feed each pin at its die-edge end: the sign-off ``[power]`` sources lie
+10 um inside the edge on each pin, and the own MBIST check feeds each pin's outermost 20 x 20 um
+square.
+
+The drop by the east edge
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The own MBIST drop on ``VDD`` rose from 0.79% (run N1) to 1.48% (run N2) with the placement of run
+R3, and stays 1.48% (17.80 mV) fed at the twelve edge pins (run N4). The map (``make drop-maps``,
+from the pin voltages of the drop check; magenta squares are the feeds, the black cross the worst
+pin) shows the drop below 8.3 mV everywhere but in one spot east of ``u_eig_ram_1_3``:
+
+.. image:: drop_vdd.png
+   :width: 474
+   :alt: VDD drop at 1.25 times the MBIST load
+
+The spot lies in the column of rows between the macro's east halo (x = 2,243 um) and the core's east
+edge (2,355 um), at y = 476 to 545 um. Over the macro, the ``VDD`` TopMetal1 strap at x = 2,231 to
+2,239 um drops no via stack to the rows, so the ``VDD`` rails of the column meet the grid only at the
+stack of the strap at x = 2,331 to 2,339 um, 86 um away. Three large clock buffers sit at the west end
+of three of those rails (``clkbuf_leaf_1255_clk``, ``clkbuf_6_28_0_clk`` and
+``clkbuf_8_181__f_clk``, at x = 2,246 to 2,249 um), and their current runs the length of a 0.44 um
+Metal1 rail: the cells on those three rails see 13.2 to 17.8 mV, the cells on the rails between
+them under 6 mV. The cause lies in Metal1 and in the placement, not in the top metals, so the grid
+ECO cannot remove it: a via stack there, or clock buffers kept near a stack, changes Metal2 to Metal5
+or the cells. The best figure is therefore 1.48% on ``VDD`` and 0.79% on ``VSS``, against the plan's
+aim of 1.0% for the block's own share; without the spot, ``VDD`` stays under 8.3 mV (0.69%). The next
+job that changes the cells should add a ``VDD`` stack column at the macro's east edge, or keep the
+tree's buffers within 40 um of a stack.
+
 RTL freeze
 ----------
 

@@ -378,17 +378,20 @@ $(LAYOUT_CHECKS):
 	scripts/checks/run.sh $(subst -,_,$@) $(DEF) $(CHECK_DIR)
 
 # Setup correlation of the flow's timing with sign-off's on the worst func path at the slow corner,
-# under sign-off's parasitics, the flow's own extraction and that extraction scaled as the slow view
+# under sign-off's parasitics, the flow's own extraction, that extraction scaled as the slow view, and
+# sign-off's unscaled (typical) parasitics
 CORRELATE_DIR  ?= $(BUILD)/correlate
 SIGNOFF_SPEF   ?= build/signoff/$(DESIGN_NAME)/parasitics/slow_1p08V_125C.spef
+SIGNOFF_TYPICAL_SPEF ?= $(dir $(SIGNOFF_SPEF))typ_1p20V_25C.spef
+CORRELATE_SPEFS ?= signoff $(SIGNOFF_SPEF) flow $(ECO_DIR)/$(DESIGN_NAME).spef \
+                   flow_scaled $(VIEWS_DIR)/spef/$(DESIGN_NAME)_slow.spef signoff_nominal $(SIGNOFF_TYPICAL_SPEF)
 .PHONY: correlate
 correlate:
 	@echo "== setup correlation with sign-off"
 	mkdir -p $(CORRELATE_DIR)
 	CORRELATE_DB=$(FINAL_DIR)/$(DESIGN_NAME).odb CORRELATE_DIR=$(CORRELATE_DIR) \
-	  CORRELATE_SPEFS="signoff $(SIGNOFF_SPEF) flow $(ECO_DIR)/$(DESIGN_NAME).spef \
-	  flow_scaled $(VIEWS_DIR)/spef/$(DESIGN_NAME)_slow.spef" \
-	  $(RUN_PNR) scripts/correlate.tcl 2>&1 | tee $(CORRELATE_DIR)/correlate.log
+	  CORRELATE_SPEFS="$(CORRELATE_SPEFS)" $(RUN_PNR) scripts/correlate.tcl 2>&1 \
+	  | tee $(CORRELATE_DIR)/correlate.log
 
 # Maps of the MBIST drop of each rail, from the pin voltages of the last drop check, for the docs
 .PHONY: drop-maps

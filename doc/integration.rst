@@ -8,8 +8,28 @@ gives what you need for each step. The ports, registers and TAP are specified in
 document (vantaa-sse interface), and the floorplan, clocking and power grid in the implementation
 plan (vantaa-sse implementation plan).
 
-Every figure below names the run that measured it (Runs). The pins were read from the final layout
-of runs R3 and E3, which is rebuilt byte for byte from commit ae44e3d.
+Every figure below names the run that measured it (Runs). This guide describes release 1.1. The
+signal pins were read from the final layout of runs R3 and E3, which is rebuilt byte for byte from
+commit ae44e3d, and which release 1.1 keeps unchanged below the top metals; the supply pins were read
+from the layout after the grid ECO (run G1).
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 changes no cell, no signal wire and no signal pin. A grid ECO on the top metals brings
+every supply pin out to its die edge (Power, below), and the timing views now include scan shift.
+Take these views again:
+
+- ``sse.lef``: the twelve supply pins are new shapes at new places, and the TopMetal2 obstruction is
+  open along each pin from the die edge. The signal pins are as in 1.0.
+- ``sse.gds``: new TopMetal2 stubs and pins, gaps in two straps, and TopMetal1 jumpers with TopVia2
+  arrays under them.
+- ``spef/*.spef``: written again from the 1.1 layout. The signal nets' wiring is that of 1.0; the
+  supply shapes that changed carry no signal net.
+- ``lib/*.lib``: renamed to ``lib/sse_func_CORNER.lib``, with new ``lib/sse_shift_CORNER.lib``
+  beside them. The ``func`` views are written as in 1.0 from the same netlist and wiring.
+
+The netlists, the SDC files and the scan files are unchanged in content.
 
 Hand-off views
 --------------
@@ -39,14 +59,19 @@ layout, the constraints or the view scripts change.
    * - Abstract
      - ``sse.lef``
      - The outline, every signal pin, the twelve TopMetal2 supply pins, and obstructions over
-       Metal1 to Metal5, TopMetal1 and TopMetal2 everywhere except at the pins. You can therefore
-       route nothing across the block.
+       Metal1 to Metal5, TopMetal1 and TopMetal2 everywhere except at the pins, where they stand back
+       by the layer's spacing. Every supply pin touches its die edge, so the opening runs from the
+       edge to the pin's far end. You can route nothing across the block.
    * - Timing views
-     - ``lib/sse_slow.lib``, ``lib/sse_typical.lib``, ``lib/sse_fast.lib``
-     - Timing models of the ``func`` mode at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
-       fast (1.32 V, -40 C) corners, with the block's clock trees propagated. Each was written with
-       its own corner alone loaded, and from constraints without a driving cell on the clock ports,
-       so that every arc starts at the pin and your clock driver is not counted twice.
+     - ``lib/sse_func_slow.lib``, ``lib/sse_func_typical.lib``, ``lib/sse_func_fast.lib``,
+       ``lib/sse_shift_slow.lib``, ``lib/sse_shift_typical.lib``, ``lib/sse_shift_fast.lib``
+     - Timing models of the ``func`` and ``shift`` modes at the slow (1.08 V, 125 C), typical
+       (1.2 V, 25 C) and fast (1.32 V, -40 C) corners, with the block's clock trees propagated. Each
+       was written in a session of its own with one corner loaded, and from the mode's constraints
+       without a driving cell on the clock ports, so that every arc starts at the pin and your clock
+       driver is not counted twice. Time scan shift with the ``shift`` views: they hold the paths from
+       ``scan_in``, ``scan_en`` and the clocks to the chains and from the chains' last flops to
+       ``scan_out``, with ``scan_mode`` at 1 as the mode's constraints set it.
    * - Parasitics
      - ``spef/sse_slow.spef``, ``spef/sse_typical.spef``, ``spef/sse_fast.spef``
      - The routed block's wires, one file a corner. The kit has one set of extraction rules, at
@@ -160,60 +185,65 @@ and the Metal2 pins would come to the west and east edges, where your wires arri
 Place the origin on a multiple of 0.48 um in x and 0.42 um in y, so that the pins stay on your
 Metal2 and Metal3 tracks.
 
-Keep a halo of 10 um around the block, free of your cells and your supply straps. The block keeps
-10.08 um (west and east) and 11.34 um (south and north) between its edge and its own cells, and its
-outermost TopMetal2 straps lie 11.34 um from the south edge and 14.48 um from the north edge. The
-halo gives your wires room to leave 129 pins at a pitch of 1.68 um on Metal3, and keeps your Metal1
-rails and TopMetal straps from running against the block's obstruction at the edge.
+Keep a halo of 10 um around the block, free of your cells and of your supply straps but the
+TopMetal2 wires that feed the block's twelve supply pins. The block keeps 10.08 um (west and east) and
+11.34 um (south and north) between its edge and its own cells, and its outermost TopMetal2 straps lie
+11.34 um from the south edge and 14.48 um from the north edge; only its supply pins reach the edge.
+The halo gives your wires room to leave 129 pins at a pitch of 1.68 um on Metal3, and keeps your
+Metal1 rails and TopMetal straps from running against the block's obstruction at the edge.
 
 Power
 -----
 
 The block has one supply, ``VDD`` at 1.2 V, and ground, ``VSS``. The memories' array supply is tied
-to ``VDD`` inside the block. Each rail has six pins on TopMetal2, three near the south edge and
-three near the north edge, on the outermost TopMetal2 straps of that rail. Every pin is 20 x 8 um.
-The sign-off configuration's drop analysis feeds the grid at exactly these centres.
+to ``VDD`` inside the block. Each rail has six pins on TopMetal2, three on the south edge and three on
+the north edge. Every pin is a rectangle 20 um wide that starts at the die edge and ends on the far
+side of its rail's strap, so a TopMetal2 wire of yours meets it at the edge without crossing the other
+rail. The pins come in pairs 50 um apart, one of each rail, that straddle one sixth, one half and
+five sixths of the core width.
 
-.. list-table:: Supply pins, centres read from the final layout (runs R3, E3)
+.. list-table:: Supply pins, read from the final layout (run G1); x is the pin's span, y its extent
+   from the die edge
    :header-rows: 1
 
    * - Net
      - Edge
-     - y (um)
      - x (um)
+     - y (um)
    * - ``VDD``
      - south
-     - 15.34
-     - 400.00, 1,184.00, 1,964.00
+     - 356.08 to 376.08, 1,194.08 to 1,214.08, 1,994.08 to 2,014.08
+     - 0 to 19.34
    * - ``VSS``
      - south
-     - 65.34
-     - 400.00, 1,184.00, 1,964.00
+     - 406.08 to 426.08, 1,144.08 to 1,164.08, 1,944.08 to 1,964.08
+     - 0 to 69.34
    * - ``VDD``
      - north
-     - 1,515.34
-     - 400.00, 1,184.00, 1,964.00
+     - 356.08 to 376.08, 1,194.08 to 1,214.08, 1,994.08 to 2,014.08
+     - 1,511.34 to 1,583.82
    * - ``VSS``
      - north
-     - 1,565.34
-     - 400.00, 1,184.00, 1,964.00
+     - 406.08 to 426.08, 1,144.08 to 1,164.08, 1,944.08 to 1,964.08
+     - 1,561.34 to 1,583.82
 
-TopMetal2 is the kit's top metal, and the abstract obstructs it everywhere but at the pins, so a
-wire of yours can reach only the outermost strap at each edge: the three ``VDD`` pins at the south
-edge and the three ``VSS`` pins at the north edge. The ``VSS`` pins at the south edge and the ``VDD``
-pins at the north edge lie 61.34 and 64.48 um inside the edge, behind the other rail's outermost
-strap, and cannot be reached from outside. Connect the three outermost pins of each rail.
+Feed all twelve pins on TopMetal2 from outside the die, each with a wire at least as wide as the pin,
+and keep your other TopMetal2 shapes 5 um from the pins of the other rail. The inner rail's pin at
+each edge (``VSS`` south, ``VDD`` north) passes the outer rail's strap through a gap in it; a
+TopMetal1 jumper of the outer rail under the gap carries the strap's current past it (the
+implementation plan, Supply pins at the die edge). ``make check`` and ``make check-views`` hold each
+pin to its edge in the layout and in the abstract.
 
-The sign-off drop analysis feeds all six pins of each rail. Run I1 repeated it at the sustained
-workload with each rail fed at its three outermost pins alone: the block then drops 11.1 mV (0.93%)
-on ``VDD`` and 11.4 mV (0.95%) on ``VSS``, against 1.6% at the load itself, so the block meets its
-limit from those pins, with less left for your grid than the six-pin figures suggest.
+Both drop analyses feed each pin at its die-edge end, where your wire meets it: the sign-off
+configuration's sources lie 10 um inside the edge on each pin, and the own MBIST check feeds each
+pin's outermost 20 x 20 um square.
 
 The drop budget is 2% of 1.2 V (24 mV) at 1.25 times the block's heavier load, for the whole path
 from the chip's supply to every cell. The block's own share, from its pins inward, was measured on
-the final layout (run N2) with each rail fed at its six pins.
+the final layout (run N4).
 
-.. list-table:: Block's own static drop at 1.25 times the MBIST load (201 mW), run N2
+.. list-table:: Block's own static drop at 1.25 times the MBIST load (201 mW), fed at the twelve
+   edge pins, run N4
    :header-rows: 1
 
    * - Rail
@@ -221,27 +251,25 @@ the final layout (run N2) with each rail fed at its six pins.
      - Share of 1.2 V
      - Left for the top
    * - ``VDD``
-     - 17.79 mV
+     - 17.80 mV
      - 1.48%
      - 0.52% (6.2 mV)
    * - ``VSS``
-     - 8.79 mV
-     - 0.73%
-     - 1.27% (15.2 mV)
+     - 9.44 mV
+     - 0.79%
+     - 1.21% (14.6 mV)
+
+Each rail draws 167.5 mA at that load, 20.6 to 36.6 mA a pin (the implementation plan gives each
+pin's current). Your grid must bring ``VDD`` to the six ``VDD`` pins within 6.2 mV of the chip's
+supply, and ``VSS`` within 14.6 mV, at 1.25 times these currents. The ``VDD`` figure is set by one spot
+by the east edge, three clock buffers at the end of long Metal1 rails east of ``u_eig_ram_1_3``;
+elsewhere the block drops under 8.3 mV (0.69%) on ``VDD``. The block does not reach the plan's aim of
+1.0% a rail for its own share on ``VDD``, and the spot lies in Metal1 and the placement, which a
+change of the top metals cannot reach.
 
 The MBIST load prices every macro cycle at its heavier march cycle and is the upper bound the project
-checks. The sign-off command's drop at the bench's sustained workload is 0.35% on each rail at the
-load itself (run F2), or 0.93% and 0.95% when each rail is fed at its outermost three pins alone
-(run I1).
-
-.. warning::
-
-   Fed at the outermost three pins of each rail alone, which are the only ones you can reach, the
-   block's own drop at 1.25 times the MBIST load is 24.62 mV (2.05%) on ``VDD`` and 19.51 mV (1.63%)
-   on ``VSS`` (run I2). ``VDD`` is then over the whole 2% budget before your grid adds anything.
-   The block meets the budget only if all six pins of each rail are fed, which the present pin
-   arrangement does not allow. The inner rail's pins at each edge must be brought out to the edge
-   in a later revision of the block's grid.
+checks. The sign-off command's drop at the bench's sustained workload, fed at the twelve edge pins,
+is 4.30 mV (0.36%) on ``VDD`` and 4.66 mV (0.39%) on ``VSS`` at the load itself (run F3).
 
 Clocks and resets
 -----------------
@@ -481,23 +509,24 @@ What was checked
      - all 15 macros pass, ``DONE`` read by 2,661 ``clk`` cycles; a faulty ``u_eig_ram_1_2`` sets its
        own ``FAIL`` bit alone
      - N3
-   * - Block's static drop at 1.25 times the MBIST load
-     - ``VDD`` 1.48%, ``VSS`` 0.73% of 1.2 V, fed at all six pins of each rail
-     - N2
-   * - Sign-off drop at the sustained workload, fed at the outermost three pins of each rail
-     - ``VDD`` 0.93%, ``VSS`` 0.95% (limit 1.6% at the load itself)
-     - I1
-   * - Block's static drop at 1.25 times the MBIST load, fed at the outermost three pins of each rail
-     - ``VDD`` 2.05% (over the 2% budget), ``VSS`` 1.63%
-     - I2
+   * - Block's static drop at 1.25 times the MBIST load, fed at the twelve edge pins
+     - ``VDD`` 1.48%, ``VSS`` 0.79% of 1.2 V
+     - N4
+   * - Sign-off drop at the sustained workload, fed at the twelve edge pins
+     - ``VDD`` 0.36%, ``VSS`` 0.39% (limit 1.6% at the load itself)
+     - F3
+   * - Supply pins at the die edge, reached on TopMetal2 without crossing the other rail
+     - all twelve, in the final layout and in the abstract
+     - F3
    * - Clock insertion and skew
      - as in the table above
      - N2
    * - Views against the layout
-     - abstract against the final DEF (size, 427 signal pins, 12 supply pins, no obstruction over a
-       pin), the Liberty pins against the netlist, every SDC read back alone, and the slow view within
-       20 ps of the block's flat timing on 28 ports
-     - L2
+     - abstract against the final DEF (size, 427 signal pins, 12 supply pins at their edges with no
+       obstruction on the way in, no obstruction over a pin), the Liberty pins of both modes against
+       the netlist, every SDC read back alone, the slow ``func`` view within 20 ps of the block's flat
+       timing on 28 ports, and the slow ``shift`` view on 5 scan ports
+     - F3
 
 Not run: timing of a top with the timing views, and a flat timing of the top with the netlist and
 parasitics against the views. The top's drop with the block's current at the twelve pins, DRC and

@@ -58,3 +58,112 @@ input.
 Not covered: the stage repairs only ``func`` and ``shift``, as the earlier stages do. The other modes
 are judged by the sign-off slack check. Its list of untouched nets that the router moved compares
 wire length, shape count and bounding box, and can miss a wire that moved within them.
+
+Grid ECO stage
+==============
+
+The grid ECO stage (``make eco-grid``, ``flow/eco_grid.tcl``) follows the ECO stage and brings every
+supply pin out to its die edge on TopMetal2 (the implementation plan, Supply pins at the die edge). It
+reads ``build/sse/eco/sse.odb``, changes supply shapes on TopMetal1, TopVia2 and TopMetal2 alone, and
+writes ``build/sse/eco_grid``, which the final stage copies and streams.
+
+Run G1 is the stage on the routed layout of release 1.0 as the flow rebuilds it (commit ec4e11f, the
+layout of runs R3 and E3). It took 13 seconds.
+
+.. code-block:: text
+
+   south edge, 0.1667 of the core: VSS pin at 416.080 um, VDD pin at 366.080 um
+   south edge, 0.5000 of the core: VSS pin at 1154.080 um, VDD pin at 1204.080 um
+   south edge, 0.8333 of the core: VSS pin at 1954.080 um, VDD pin at 2004.080 um
+   north edge, 0.1667 of the core: VDD pin at 366.080 um, VSS pin at 416.080 um
+   north edge, 0.5000 of the core: VDD pin at 1204.080 um, VSS pin at 1154.080 um
+   north edge, 0.8333 of the core: VDD pin at 2004.080 um, VSS pin at 1954.080 um
+   grid ECO: removed 12 pins and 2 shapes, added 32 shapes and 12 pins
+
+``changes.txt`` lists the 12 pins of 1.0 and the two outer straps that it removed (``VDD`` south,
+``VSS`` north), and the 8 strap pieces, 6 TopMetal1 jumpers, 6 TopVia2 arrays (8 x 8 um, 4 x 4 cuts)
+and 12 stubs that it added. A second run on the same input wrote byte-identical database and DEF
+files (SHA-256 compared), and the GDS streamed from them holds every new TopMetal2 shape inside the
+die (bounding box 0 to 2,365.44 by 0 to 1,583.82 um).
+
+The sign-off frozen check judged the result against the routed layout of 1.0 (``--only frozen``, own
+output folder):
+
+.. code-block:: text
+
+   pass ports, netlist, clock_tree, placement, base_layers, pins, pin_order, outline: 0 changes
+   pass layer/Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5, TopVia1: 0 changes
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=2
+
+The two nets are ``VDD`` and ``VSS``. A first try listed the top metals themselves under ``layers``
+and failed on them, since the check holds every layer that it names unchanged; the configuration
+therefore names the layers below the top metals. The ``pins`` and ``pin_order`` items passed with the
+supply pins changed, so they hold the signal pins.
+
+Setup correlation with sign-off
+===============================
+
+The ECO stage repairs setup to 0.35 ns because sign-off read 0.10 to 0.17 ns less than the flow's
+extraction (runs E1, T1, F1, F2). Run C1 (``make correlate``, commit 96da48f, on the final layout of release 1.1, whose signal wiring is that of 1.0) times the worst ``func``
+setup path at the slow corner with the flow's own set-up (libraries, 5% derates, the SDC) under four
+sets of parasitics: sign-off's slow SPEF from run F3, the ECO stage's own extraction, that extraction
+with its capacitance scaled by 1.12 as the slow view is, and sign-off's unscaled (typical) SPEF.
+
+.. code-block:: text
+
+   path from u_loop.ft_re[26]$_DFF_P_/Q to u_ftest.s1_dot_im[23]$_DFFE_PP_/D
+   signoff         path arrival 7.9957 ns, required 8.2399 ns, slack 0.2442 ns; design worst 0.2442 ns
+   flow            path arrival 7.7118 ns, required 8.0977 ns, slack 0.3859 ns; design worst 0.3509 ns
+   flow_scaled     path arrival 7.9637 ns, required 8.1704 ns, slack 0.2067 ns; design worst 0.2067 ns
+   signoff_nominal path arrival 7.7454 ns, required 8.1627 ns, slack 0.4173 ns; design worst 0.3447 ns
+
+.. list-table:: The path's parts, slow corner (ns)
+   :header-rows: 1
+
+   * - Parasitics
+     - Launch clock
+     - Data path
+     - Capture clock
+     - Slack
+   * - sign-off, slow (capacitance x 1.12)
+     - 1.600
+     - 6.395
+     - 1.460
+     - +0.244
+   * - flow's extraction, nominal
+     - 1.446
+     - 6.266
+     - 1.327
+     - +0.386
+   * - flow's extraction x 1.12
+     - 1.518
+     - 6.446
+     - 1.395
+     - +0.207
+   * - sign-off, nominal
+     - 1.523
+     - 6.222
+     - 1.388
+     - +0.417
+
+Under sign-off's parasitics the flow's set-up reads the path at +0.2442 ns, the slack that sign-off
+itself reported (F2, F3), so the set-up (derates, uncertainty, constraints) is not the cause. The
+cause is the parasitics:
+
+- Capacitance scaling, most of it. The flow extracts with the kit's one set of rules, at nominal,
+  and reads that one SPEF for the slow and the fast corner alike, where sign-off scales the
+  capacitance by 1.12 at the slow corner (and 0.88 at the fast). On this path the scaling alone
+  costs 0.179 ns in the flow's extraction (0.386 to 0.207 ns) and 0.173 ns in sign-off's (0.417 to
+  0.244 ns).
+- The two extractions differ by a little in the other direction. Both use the kit's rules file and
+  the technology LEF's via resistances, but at equal scaling sign-off's gives this path 0.031 ns
+  (nominal) and 0.037 ns (x 1.12) more slack: its clock tree reads 0.07 to 0.08 ns longer at both
+  ends, and its data path 0.04 to 0.05 ns shorter.
+
+The net gap on this path is 0.142 ns, and 0.107 ns on the design's worst slack (0.351 against
+0.244 ns). The fix belongs in the next job that changes cells: the ECO stage, and the timing reports
+of the route stage, should read the extraction once a corner with its capacitance scaled as sign-off
+scales it (as ``make views`` already writes the corners' SPEF files), and then keep a setup margin of
+about 0.05 ns instead of 0.35 ns. The same cause makes the flow's fast-corner hold figures optimistic,
+since it times hold on nominal capacitance where sign-off reads 0.88 of it; that was not measured
+here. Release 1.1 changes no cell, so the flow is left as it is.

@@ -15,6 +15,7 @@ gds = "build/sse/final/sse.gds"
 start = "build/sse/eco/sse.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1"]
+reason = "release 1.1 brings the supply pins to the die edge by a grid ECO on the top metals alone"
 
 # Modes, main mode first
 [[mode]]

@@ -248,6 +248,48 @@ measure that figure. The commit is the one whose sources the run read.
      - 0 (KLayout deck)
      - 1,351,020
      - `release.rst`_
+   * - G1
+     - ec4e11f
+     - grid ECO on the routed layout of release 1.0: supply pins to the die edge; frozen check
+       (``--only frozen``) 0 cells changed, VDD and VSS rerouted
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,351,020
+     - `eco.rst`_
+   * - F3
+     - f077643
+     - release 1.1 recorded: make signoff with --record on a clean checkout, frozen check passing
+     - +0.244 (all modes)
+     - 0
+     - +0.066
+     - 0
+     - 0 (KLayout deck)
+     - 1,351,020
+     - `signoff.rst`_
+   * - N4
+     - f077643
+     - own checks of F3's layout: MBIST drop fed at the twelve edge pins, VDD 1.48%, VSS 0.79%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `signoff.rst`_
+   * - C1
+     - 96da48f
+     - setup correlation: the worst path under sign-off's and the flow's parasitics
+     - +0.244 (sign-off's SPEF), +0.351 (flow's extraction)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `eco.rst`_
+
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst
 .. _placement.rst: placement.rst

@@ -152,3 +152,86 @@ the 1.6%. The own check at 1.25 times the MBIST load, fed the same way, reads 24
 and a copy of the drop script that accepts three feed pins a rail), so ``VDD`` is over the 2%
 budget from the reachable pins. The inner rail's pins must be brought out to the die edge in a later
 revision of the grid; this layout was not changed for it.
+
+Run F3: release 1.1 recorded
+----------------------------
+
+Run F3 is ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` on a clean checkout of commit
+f077643 beside the locked limits, started at 23:10. In one invocation it rebuilt the layout of release
+1.0 through the ECO stage (the routed DEF byte for byte that of R3 and E3), applied the grid ECO
+(run G1; the DEF byte for byte that of G1 in the working build), streamed the GDS and wrote the
+hand-off views by 23:19. The sign-off command then ran every check with the record flag from 23:19
+to 23:55.
+
+.. code-block:: text
+
+   PASS  frozen       18 of 18 items passed
+         ports, netlist, clock_tree, placement, base_layers, pins, pin_order, outline: 0 changes;
+         Metal1 to Metal5, Via1 to Via4 and TopVia1: 0 changes
+         figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=2
+   PASS  slack        99 of 99 items passed
+         setup/func/slow_1p08V_125C 0.24422 ns, u_loop.ft_re[26]$_DFF_P_/Q to u_ftest.s1_dot_im[23]$_DFFE_PP_/D
+   PASS  ir           drop/VDD 0.35858 % (at most 1.6), 4.3 mV at _083440_ (2253.7, 514.245);
+                      drop/VSS 0.388 % (at most 1.6), 4.66 mV at input10147 (11.884, 767.717)
+         note: static, with ideal supplies: VDD at the 6 points of power.sources; VSS at the 6 points
+   PASS  lvs          13 of 13 items passed (210763 instances, 82478 nets and 429 ports)
+   PASS  drc          3 of 3 items passed (590 KLayout rules, no marker)
+   PASS  faults       10 of 10 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_estimate_cycles=1536 bench_mbist_cycles=2612 synth_cells=69697
+            die_area_um2=3.7464e+06 cell_area_um2=1.351e+06 power_mw=109.5
+            setup_slack_ns=0.24422 hold_slack_ns=0.066434
+   SIGNOFF PASS sse: 31 passed; not applicable: rebuilt, levels, record
+
+The frozen check, not applicable in every earlier run, now judges the grid ECO against the routed
+layout of 1.0 and passes. The record that F3 wrote equals F2's in all 15 figures: the drop figures
+that changed are not among the recorded ones, and the cells and signal wires did not change.
+
+.. list-table:: Before and after the grid ECO
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (F2, L2)
+     - Release 1.1 (F3)
+   * - Setup slack, worst over the modes and corners
+     - +0.24422 ns
+     - +0.24422 ns
+   * - Hold slack, worst
+     - +0.066434 ns
+     - +0.066434 ns
+   * - DRC (590 KLayout rules) and LVS
+     - no marker; 13 of 13
+     - no marker; 13 of 13
+   * - Sign-off drop at the workload, at the load itself
+     - 0.351% / 0.350% (``VDD`` / ``VSS``), fed at the six strap pins a rail
+     - 0.359% / 0.388%, fed at the twelve edge pins
+   * - Own drop at 1.25 times the MBIST load
+     - 1.48% / 0.73% (N2)
+     - 1.48% / 0.79% (N4)
+   * - Supply pins a top can reach
+     - the outermost 3 of each rail's 6
+     - all 12
+
+The top-metal change left the signal timing unchanged to the picosecond: the sign-off extraction of
+the signal nets does not see the new supply shapes within its reported digits.
+
+The make target then ran every own check on the same layout (run N4), and all passed: the netlist
+simulations, the drop, hold-buffer, clock and capture-bus checks, the floorplan and scan check of the
+final DEF with the supply pins' reach, the equivalence of the final netlist with the RTL, and the check
+of the views with the shift views and the supply pins at their edges.
+
+.. code-block:: text
+
+   VDD: worst drop 17.80 mV (1.48%) at 1.25 times the MBIST load, limit 24.0 mV (2% of 1.2 V): pass
+   VSS: worst drop 9.44 mV (0.79%) at 1.25 times the MBIST load, limit 24.0 mV (2% of 1.2 V): pass
+   VDD: 167.5 mA through the feeds at 1.25 times the load
+   VSS: 167.5 mA through the feeds at 1.25 times the load
+
+The feeds' currents per pin are in the implementation plan (Supply pins at the die edge).
+
+Not checked: the kit's extra DRC rules (``decks.extra_rules = false``), metal density (the drc check
+notes that it did not check density), the inside of the kit's SRAMs, the stricter antenna deck,
+dynamic drop, and a top's grid feeding the twelve pins. Found weak: the own MBIST drop on ``VDD``
+stays at 1.48%, over the plan's aim of 1.0% for the block's share, because of three clock buffers on
+long Metal1 rails by the east edge (doc/plan.rst, The drop by the east edge); the flow reads setup
+0.1 ns better than sign-off (runs/eco.rst, Setup correlation).

@@ -99,3 +99,87 @@ after 65 minutes in all:
 
 Not covered by the release: the supply-pin weakness of runs I1 and I2 (runs/signoff.rst), the kit's
 extra DRC rules, the stricter antenna deck, dynamic drop, and any timing of a top with the views.
+
+Release 1.1
+===========
+
+Release 1.1 brings every supply pin out to its die edge by a scripted ECO on the top metals of the
+1.0 layout (runs/eco.rst, Grid ECO stage), and adds the shift-mode timing views. It changes no cell
+and no signal wire. The record that its release run compares against was rewritten by run F3
+(runs/signoff.rst), ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit f077643,
+which passed with the frozen check judging the ECO; the 15 recorded figures equal F2's.
+
+Run L3: release 1.1
+-------------------
+
+Run L3 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` on a clean checkout of commit
+5dc4e16 beside the locked limits, started at 00:00. It rebuilt the layout of 1.0, applied the grid ECO
+and streamed the GDS by 00:06, and wrote the hand-off views by 00:08; the final DEF, the final netlist
+and the LEF abstract are byte for byte those of F3. The sign-off command with the release bars ran
+from 00:08 to 00:50.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        99 of 99 items passed, 758 s
+   PASS  frozen       18 of 18 items passed, 777 s
+   PASS  ir           2 of 2 items passed, 1629 s
+         drop/VDD 0.35858 % (at most 1.6), 4.3 mV; drop/VSS 0.388 % (at most 1.6), 4.66 mV
+   PASS  lvs          13 of 13 items passed, 1653 s
+   PASS  drc          3 of 3 items passed, 1773 s
+   PASS  faults       10 of 10 items passed, 617 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_estimate_cycles=1536 bench_mbist_cycles=2612 synth_cells=69697
+            die_area_um2=3.7464e+06 cell_area_um2=1.351e+06 power_mw=109.5
+            setup_slack_ns=0.24422 hold_slack_ns=0.066434
+   SIGNOFF PASS sse: 32 passed; not applicable: rebuilt, levels
+
+The frozen check passed as in F3 (0 cells added, removed, resized or moved; ``VDD`` and ``VSS`` the only
+nets rerouted; every layer below the top metals, the signal pins and the outline unchanged against
+the routed layout of 1.0). The two checks that are not applicable judge committed views listed
+under ``[[rebuilt]]`` and hardened sub-blocks, which this block has neither of. Nothing stands open,
+and the figures lie within 2% of the record of F3.
+
+The make target then ran the own checks on the same layout, and all passed; it ended with status 0
+after 65 minutes in all:
+
+.. code-block:: text
+
+   netlist_sim: all passed            (scan shift, four-state reset, MBIST, MBIST with a faulty macro)
+   VDD: worst drop 17.80 mV (1.48%) at 1.25 times the MBIST load, limit 24.0 mV (2% of 1.2 V): pass
+   VSS: worst drop 9.44 mV (0.79%) at 1.25 times the MBIST load, limit 24.0 mV (2% of 1.2 V): pass
+     VDD: 167.5 mA through the feeds at 1.25 times the load
+     VSS: 167.5 mA through the feeds at 1.25 times the load
+   hold_share: 1.51% of the cell area, limit under 10%: pass
+   capture_bus: pass, 129 bits through exactly two register stages
+   check_floorplan: PASS              (with all 12 supply pins at their die edge, reached on TopMetal2)
+   equiv: PASS
+   check_views: PASS                  (supply pins at the abstract's edge, no obstruction on the way in,
+                                       func and shift views)
+
+.. list-table:: Main figures of release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - L3
+   * - Setup slack, all five modes, slow corner
+     - +0.244 ns, as in 1.0
+   * - Hold slack, all five modes, three corners
+     - +0.066 ns, as in 1.0
+   * - Supply pins a top can reach on TopMetal2
+     - all 12, at the die edge (1.0: the outermost 3 of each rail's 6)
+   * - Sign-off drop at the sustained workload, at the load itself, fed at the twelve edge pins
+     - 0.36% on ``VDD``, 0.39% on ``VSS`` (limit 1.6%)
+   * - Own drop at 1.25 times the MBIST load, fed at the twelve edge pins
+     - 17.80 mV (1.48%) on ``VDD``, 9.44 mV (0.79%) on ``VSS`` (limit 2%)
+   * - Die, cells
+     - 3,746,430 um\ :sup:`2`; 69,697 synthesized and 81,695 placed cells, 1,351,020 um\ :sup:`2`
+   * - Power at the sustained workload, typical corner
+     - 109.5 mW
+   * - DRC, LVS
+     - no marker in 590 rules; 13 of 13
+
+Not covered by the release: the kit's extra DRC rules and metal density, the stricter antenna deck,
+dynamic drop, a top's grid feeding the twelve pins, and any timing of a top with the views. The
+block's own MBIST drop on ``VDD`` misses the plan's aim of 1.0% for its share (doc/plan.rst, The drop
+by the east edge).

@@ -289,6 +289,17 @@ measure that figure. The commit is the one whose sources the run read.
      - 
      - 
      - `eco.rst`_
+   * - L3
+     - 5dc4e16
+     - release 1.1: make signoff with --release on a clean checkout, the grid ECO judged by the
+       frozen check
+     - +0.244 (all modes)
+     - 0
+     - +0.066
+     - 0
+     - 0 (KLayout deck)
+     - 1,351,020
+     - `release.rst`_
 
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst

@@ -512,6 +512,82 @@ scan modes ``scan_mode`` bypasses the synchronizers.
      - 0
      - ``tck`` 50 ns with the data path running
 
+Clock gating
+~~~~~~~~~~~~
+
+Most of the block's power goes into clocking registers that hold no live data: outside the 15
+MBIST collars no register clock was gated up to release 1.1, so every data-path register took every
+``clk`` edge in every mode. From release 1.2 the data path's clock is gated by the kit's integrated
+clock gate ``sg13g2_slgcp_1``. It is a latch-based gate with its test control ahead of the latch:
+the latch takes ``GATE`` or ``SCE`` while ``CLK`` is low, and ``GCLK`` follows ``CLK`` while the latch
+holds 1. Both ``GATE`` and ``SCE`` therefore have setup and hold to the rising edge at ``CLK``.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - Registers
+     - Gates
+     - Enable
+   * - FFT input register and the data of each of the eight stages (delay lines, butterfly and
+       twiddle registers)
+     - 1 in the RTL (``u_fft.u_data_gate``)
+     - ``running``: a taper is entering, or part of one is still inside (``!flush && (fft_in_valid
+       || busy != 0)``)
+   * - Weighting loop data stages: read, square, S\ :sub:`k` and F-test terms; ring entry of each
+       lane; sums and pairs; estimate
+     - 5 in the RTL (``u_front_gate``, ``g_lane[j].u_gate``, ``u_sum_gate``,
+       ``u_estimate_gate``)
+     - ``busy``: a bin is anywhere in the loop
+   * - Data stages inside each weighting lane
+     - 1 a lane (``u_lane.u_gate``)
+     - a value is at the lane's input or in any of its first six stages, which are the inputs of
+       its seven stages
+   * - Registers that the RTL writes with an enable, in sets of at least eight bits
+     - inferred by synthesis
+     - the RTL's own enable
+   * - MBIST collars' compare registers (unchanged)
+     - 15 in the RTL
+     - ``bist_en``
+
+The capture bus's two stages, every control register (valid bits, counters, states) and the power
+register and B\ :sub:`k` chain of the loop stay on the free-running clock. B\ :sub:`k` must be formed
+before a bank's first bin enters the ring, so that chain runs while the loop is empty.
+
+A gated register has no reset, and its contents matter only beside a valid bit that lives on the
+free-running clock. Each gated stage loads in every cycle while its enable is high, and holds while
+it is low, where it would otherwise load zeros or stale data. An idle spell follows a drain or a
+flush, and the FFT restarts its position counters at zero after every idle spell, so whatever the
+spell leaves in a stage is overwritten before the next live frame reaches that stage. In the loop and
+the lanes every valid bit is part of the enable, so no live value is ever held.
+
+Each gate's enable holds the valid bit at the input of every stage that it drives, so a stage loads
+in every cycle in which a live value arrives. The window starts a block only while the FFT is idle or
+in the cycle after the previous taper's last sample (``fft_idle`` and ``at_end`` in its start
+condition), and the FFT asserts that a taper enters whole from position zero, so the FFT never
+advances through a gap between two blocks with live data inside.
+
+In normal operation the FFT gate is open while a taper passes through, and the loop and lane gates
+while bins are in the loop. A flush or a reset clears the valid bits on the free-running clock,
+asynchronously for a reset, so both act with the gates closed, and the gates close in the cycle after.
+An MBIST start flushes the data path before the sequencer takes the macros, so ``running`` and
+``busy`` are low and every data-path gate stays closed for the whole march, while the collars' gates
+open with ``BIST_EN``.
+
+Every gate's ``SCE`` takes ``scan_en``: the RTL connects it for the gates that it places, and the
+floorplan stage connects it for the gates that synthesis infers, which synthesis ties low. Shift
+therefore clocks every flop. In capture ``scan_en`` is 0 and each gate follows its functional enable,
+which comes from scan flops and so is loaded by the shift. ``scan_en`` is held at 0 by case analysis in
+``func``, ``capture``, ``mbist`` and ``tap``. In ``shift`` it is an input timed with its 16 ns budget,
+so its arrival at every scan flop's ``SCE`` and at every gate's ``SCE`` is checked there at every
+corner. The tester changes ``scan_en`` only while ``clk`` and ``pclk`` are low between shift pulses,
+and starts the capture pulses no earlier than one shift period after it falls.
+
+The enable must settle before the rising edge at the gate's ``CLK`` pin, which comes earlier than the
+edge at its registers by the delay of the tree behind the gate, and must hold past that edge. Static
+timing checks both as clock gating checks on every gate in every mode and corner. The tree builder
+builds a tree behind each gate and balances the gated leaves against the free-running ones, and the
+gates are placed beside the registers that they drive.
+
 Crossings
 ~~~~~~~~~
 
@@ -879,3 +955,29 @@ names it in its commit.
 
 After the change, synthesis gives 69,712 cells and 10,769 registers (run S2), and the frozen outline
 starts at 53.0% utilization.
+
+Release 1.2 gates the data path's clock (see Clock gating). The power breakdown of release 1.1 (run
+P1, runs/power.rst) shows that the largest groups of idle clock load, the FFT's and the weighting
+loop's data stages, load in every cycle with no enable, so synthesis has nothing to gate there.
+
+.. list-table:: Changes for release 1.2
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Reason
+   * - ``sse_fft``, ``sse_weight_loop``, ``sse_weight_lane``, ``sse``
+     - The FFT's data stages are clocked through one gate enabled by ``running``, the loop's data
+       stages through four gates enabled by ``busy``, and each lane's data stages through a gate
+       enabled by its input and first six valid bits. Each gate's test enable is ``scan_en``, brought
+       in by a new ``test_enable`` port. Control registers, the capture bus and the B\ :sub:`k` chain
+       are unchanged.
+     - Run P1: the FFT runs in about a third of the workload's cycles and the loop in under half,
+       yet their data stages are clocked in every cycle of every mode, MBIST included. Written as
+       enables on the registers, the change passed the bench, but synthesis took none of those
+       enables for a gate in the whole design (its note: 16 gates for 76 bits, the same as without
+       the change) while it took them in the FFT alone, and the enable multiplexers added
+       109,000 um\ :sup:`2`. The gates are therefore placed in the RTL, as the collars' are. One gate
+       serves all FFT stages, because the stage registers are one array and the mutant check's
+       prover cannot model an array written under several clocks. The locked bench, coverage and
+       the mutant check pass (run X2).

@@ -4,6 +4,7 @@ module sse_fft (
   input  logic        clk,
   input  logic        rst_n_clk,
   input  logic        flush,
+  input  logic        test_enable,
 
   // windowed samples
   input  logic        fft_in_valid,
@@ -170,6 +171,8 @@ module sse_fft (
   logic signed [15:0] stage_re [9];
   logic signed [15:0] stage_im [9];
 
+  logic        data_clk;
+
   logic [31:0] line_write_data [2];
   logic [7:0]  line_write_addr;
   logic [7:0]  line_read_addr [2];
@@ -245,8 +248,19 @@ module sse_fft (
     end
   end
 
+  // Gate the data path's clock while the transform is idle
+  // An idle spell follows a drain or a flush, and whatever it leaves in the stages is overwritten
+  // before the next live frame reaches them, so the stages may hold instead of loading zeros. One
+  // gate serves every stage, because the stage registers are one array.
+  sse_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (running),
+    .test_enable (test_enable),
+    .gclk        (data_clk)
+  );
+
   // Input register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     stage_re[0] <= fft_in_valid ? fft_in_re : '0;
     stage_im[0] <= fft_in_valid ? fft_in_im : '0;
   end
@@ -316,7 +330,7 @@ module sse_fft (
       // SPAN - 3 addresses later, so the registered read data trails the feed by SPAN cycles.
       logic [31:0] read_data;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge data_clk) begin
         line_write_data[s] <= {feed_re, feed_im};
         read_data <= line_read_data[s];
       end
@@ -334,7 +348,7 @@ module sse_fft (
     end else begin : g_flops
       logic [31:0] line [SPAN];
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge data_clk) begin
         line[0] <= {feed_re, feed_im};
         for (int i = 1; i < SPAN; i++) begin
           line[i] <= line[i-1];
@@ -393,7 +407,7 @@ module sse_fft (
 
       assign weight = twiddle(angle);
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge data_clk) begin
         angle <= 8'(exponent) << (s - 1);
         weight_re <= weight[31:16];
         weight_difference <= 17'(signed'(weight[15:0])) - 17'(signed'(weight[31:16]));
@@ -406,7 +420,7 @@ module sse_fft (
       // Three real products: (xr + xi) Wr, xi (Wr + Wi) and xr (Wi - Wr). Each is split
       // at bit 8 of the weight so that the multiply fits a clock, and the halves are
       // added with the real and imaginary sums.
-      always_ff @(posedge clk) begin
+      always_ff @(posedge data_clk) begin
         product_shared[1] <= operand_sum * signed'(weight_re[15:8]);
         product_shared[0] <= operand_sum * signed'({1'b0, weight_re[7:0]});
         product_re[1] <= operand_im * signed'(weight_sum[16:8]);
@@ -418,12 +432,12 @@ module sse_fft (
       assign total_re = (33'(product_shared[1]) <<< 8) + 33'(product_shared[0]) - (33'(product_re[1]) <<< 8) - 33'(product_re[0]);
       assign total_im = (33'(product_shared[1]) <<< 8) + 33'(product_shared[0]) + (33'(product_im[1]) <<< 8) + 33'(product_im[0]);
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge data_clk) begin
         stage_re[s+1] <= clip(19'(total_re >>> 14));
         stage_im[s+1] <= clip(19'(total_im >>> 14));
       end
     end else begin : g_direct
-      always_ff @(posedge clk) begin
+      always_ff @(posedge data_clk) begin
         stage_re[s+1] <= result_re;
         stage_im[s+1] <= result_im;
       end

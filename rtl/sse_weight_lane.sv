@@ -6,6 +6,7 @@ module sse_weight_lane
   input  logic   clk,
   input  logic   rst_n_clk,
   input  logic   flush,
+  input  logic   test_enable,
   input  logic   in_valid,
   input  float_t numerator,
   input  float_t denominator,
@@ -22,6 +23,8 @@ module sse_weight_lane
   localparam int STAGES = 7;
 
   logic [STAGES-1:0] valid;
+  logic              active;
+  logic              data_clk;
 
   float_t      prod_a;
   float_t      prod_b;
@@ -58,8 +61,19 @@ module sse_weight_lane
 
   assign out_valid = valid[STAGES-1];
 
+  // Gate the data stages' clock while no value is on its way through them
+  // A stage's contents matter only beside its valid bit.
+  assign active = in_valid || valid[STAGES-2:0] != '0;
+
+  sse_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (test_enable),
+    .gclk        (data_clk)
+  );
+
   // Form a, b and c
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     prod_a <= mul(lambda, numerator);
     prod_b <= mul(noise, denominator);
     prod_c <= mul(sqrt_lambda, numerator);
@@ -67,14 +81,14 @@ module sse_weight_lane
   end
 
   // Add t = a + b
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     total <= sum2(prod_a, prod_b);
     total_c <= prod_c;
     total_spectrum <= prod_spectrum;
   end
 
   // Look up the seed and take the first Newton-Raphson half
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     seed <= recip_seed(total.man[9:5]);
     step <= recip_step(total.man, recip_seed(total.man[9:5]));
     step_exp <= total.exp;
@@ -84,7 +98,7 @@ module sse_weight_lane
   end
 
   // Finish 1/t
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     inverse <= recip_finish(step_exp, seed, step);
     inverse_zero <= step_zero;
     inverse_c <= step_c;
@@ -92,19 +106,19 @@ module sse_weight_lane
   end
 
   // Form g = c / t, zero where t is zero
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     gain <= inverse_zero ? FLOAT_ZERO : mul(inverse_c, inverse);
     gain_spectrum <= inverse_spectrum;
   end
 
   // Square the gain
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     square <= mul(gain, gain);
     square_spectrum <= gain_spectrum;
   end
 
   // Weight the eigenspectrum
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     term <= mul(square, square_spectrum);
     weight <= square;
     out_spectrum <= square_spectrum;

@@ -8,6 +8,7 @@ module sse_weight_loop
   input  logic             clk,
   input  logic             rst_n_clk,
   input  logic             flush,
+  input  logic             test_enable,
   input  logic             run,
   input  logic             rd_bank_valid,
   output logic             rd_en,
@@ -163,6 +164,34 @@ module sse_weight_loop
 
   logic busy;
   logic in_reset;
+  logic front_clk;
+  logic sum_clk;
+  logic estimate_clk;
+
+  // Gate the data stages' clocks while no bin is in the loop
+  // The stages' contents matter only beside their valid bits, and every valid bit is in busy, so
+  // they may hold while the loop is empty. The power register and the B_k chain run on, because
+  // B_k must be formed before a bank's first bin enters the ring.
+  sse_clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (test_enable),
+    .gclk        (front_clk)
+  );
+
+  sse_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (test_enable),
+    .gclk        (sum_clk)
+  );
+
+  sse_clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (test_enable),
+    .gclk        (estimate_clk)
+  );
 
   // Start a group every 48 cycles while the bank, the output and the engine allow it.
   // The first group of a bank also waits three cycles for its P, so that B_k is formed
@@ -250,7 +279,7 @@ module sse_weight_loop
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     read_bin[0] <= rd_addr;
     for (int i = 1; i < READ_LATENCY; i++) begin
       read_bin[i] <= read_bin[i-1];
@@ -301,13 +330,13 @@ module sse_weight_loop
     assign re_squared = 31'(re * re);
     assign im_squared = 31'(im * im);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge front_clk) begin
       square_re[j] <= re_squared;
       square_im[j] <= im_squared;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     square_half <= data_half;
     square_bin <= data_bin;
   end
@@ -318,12 +347,12 @@ module sse_weight_loop
   for (genvar j = 0; j < LANES; j++) begin : g_spectrum
     float_t value;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge front_clk) begin
       value <= to_float(UINT_BITS'(square_re[j]) + UINT_BITS'(square_im[j]));
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     spectrum_half <= square_half;
     spectrum_bin <= square_bin;
   end
@@ -355,7 +384,7 @@ module sse_weight_loop
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     ft_top_bin <= spectrum_bin;
     ft_bin <= ft_top_bin;
   end
@@ -370,7 +399,7 @@ module sse_weight_loop
     float_t early_0;
     float_t early_1;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge front_clk) begin
       hold_0 <= g_spectrum[0].value;
       hold_1 <= g_spectrum[1].value;
       early_0 <= hold_0;
@@ -381,7 +410,7 @@ module sse_weight_loop
   end else begin : g_ft_whole
     float_t [3:0] ft_top_terms;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge front_clk) begin
       ft_top_terms <= {g_spectrum[3].value, g_spectrum[2].value, g_spectrum[1].value,
                        g_spectrum[0].value};
       ft_top_exp <= sum_top({g_spectrum[3].value, g_spectrum[2].value, g_spectrum[1].value,
@@ -391,7 +420,7 @@ module sse_weight_loop
   end
 
   // Delay the eigencoefficients to meet their sum
-  always_ff @(posedge clk) begin
+  always_ff @(posedge front_clk) begin
     ft_delay_re[0] <= data_re;
     ft_delay_im[0] <= data_im;
     for (int i = 1; i < FT_DELAY - 1; i++) begin
@@ -480,21 +509,29 @@ module sse_weight_loop
     float_t lane_noise;
     float_t entry_spectrum;
     float_t spectrum_line [SPECTRUM_DELAY];
+    logic   lane_clk;
 
-    always_ff @(posedge clk) begin
+    sse_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (busy),
+      .test_enable (test_enable),
+      .gclk        (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
       entry_spectrum <= return_again ? spectrum_line[SPECTRUM_DELAY-1] : g_spectrum[j].value;
     end
 
     // Register the constants of the entering half beside the pair
     if (HALVES > 1) begin : g_halves
-      always_ff @(posedge clk) begin
+      always_ff @(posedge lane_clk) begin
         lane_lambda <= entry_tag.half ? lambda[j + LANES] : lambda[j];
         lane_sqrt_lambda <= entry_tag.half ? sqrt_lambda[j + LANES] : sqrt_lambda[j];
       end
 
       assign lane_noise = ring_tag[0].half ? noise[j + LANES] : noise[j];
     end else begin : g_whole
-      always_ff @(posedge clk) begin
+      always_ff @(posedge lane_clk) begin
         lane_lambda <= lambda[j];
         lane_sqrt_lambda <= sqrt_lambda[j];
       end
@@ -506,6 +543,7 @@ module sse_weight_loop
       .clk          (clk),
       .rst_n_clk    (rst_n_clk),
       .flush        (flush),
+      .test_enable  (test_enable),
       .in_valid     (ring_tag[0].valid),
       .numerator    (entry_num),
       .denominator  (entry_den),
@@ -520,7 +558,7 @@ module sse_weight_loop
     );
 
     // Carry S_k back to the entry
-    always_ff @(posedge clk) begin
+    always_ff @(posedge lane_clk) begin
       spectrum_line[0] <= lane_spectrum[j];
       for (int i = 1; i < SPECTRUM_DELAY; i++) begin
         spectrum_line[i] <= spectrum_line[i-1];
@@ -533,7 +571,7 @@ module sse_weight_loop
     float_t term_hold [2];
     float_t weight_hold [2];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sum_clk) begin
       term_hold <= lane_term;
       weight_hold <= lane_weight;
     end
@@ -548,7 +586,7 @@ module sse_weight_loop
   assign sum_go = lane_valid[0] && ring_tag[LANE_STAGES].half == 1'(HALVES - 1);
 
   // Find the largest exponents of N' and D'
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     top_terms <= terms;
     top_weights <= weights;
     top_term_exp <= sum_top(terms);
@@ -556,7 +594,7 @@ module sse_weight_loop
   end
 
   // Add N' and D'
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     norm_num <= sum_norm(sum_align(top_terms, top_term_exp));
     norm_den <= sum_norm(sum_align(top_weights, top_weight_exp));
   end
@@ -573,7 +611,7 @@ module sse_weight_loop
   end
 
   // Hold the pair until its bin is back at the entry
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     pair_num[0] <= update_num;
     pair_den[0] <= update_den;
     for (int i = 1; i <= PAIR_DELAY; i++) begin
@@ -616,14 +654,14 @@ module sse_weight_loop
     !(return_again && spectrum_valid));
 
   // Take the finished pairs out of the ring
-  always_ff @(posedge clk) begin
+  always_ff @(posedge estimate_clk) begin
     final_bin <= return_tag.bin;
     final_num <= pair_num[PAIR_DELAY];
     final_den <= pair_den[PAIR_DELAY];
   end
 
   // Look up the seed of 1/D and take the first Newton-Raphson half
-  always_ff @(posedge clk) begin
+  always_ff @(posedge estimate_clk) begin
     est_step_bin <= final_bin;
     est_step_num <= final_num;
     est_step_exp <= final_den.exp;
@@ -632,14 +670,14 @@ module sse_weight_loop
   end
 
   // Finish 1/D
-  always_ff @(posedge clk) begin
+  always_ff @(posedge estimate_clk) begin
     est_inverse_bin <= est_step_bin;
     est_inverse_num <= est_step_num;
     est_inverse <= recip_finish(est_step_exp, est_seed, est_step);
   end
 
   // Form S_hat = N / D
-  always_ff @(posedge clk) begin
+  always_ff @(posedge estimate_clk) begin
     est_bin <= est_inverse_bin;
     est_value <= mul(est_inverse_num, est_inverse);
     est_last <= est_inverse_bin == 8'd255;

@@ -25,6 +25,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# Gate registers that share an enable
+# Sets of under eight bits keep their multiplexers. The capture bus stages and the registers behind
+# the gates that the RTL places keep their clocks as written.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 -not_behind_gates -except {u_cap_stage1.* u_cap_stage2.*}
+
 # Read the design
 read_rtl -top $top {*}$::env(RTL_FILES)
 link_design $top
@@ -41,7 +46,9 @@ if {[llength $gates] > 0} {
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # Synthesize
+# The hints tell the equivalence check which registers went behind inferred clock gates.
 synthesize -stages $out/stages
+write_hints $out/stages
 
 # Write reports
 report_results > $out/results.txt

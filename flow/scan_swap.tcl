@@ -54,3 +54,24 @@ puts "Scan swap: $swapped flops swapped, $kept left plain in $scan_excluded"
 if {$swapped == 0} {
   error "no flop was swapped for scan"
 }
+
+# Drive the test enable of every clock gate from scan_en
+# Synthesis ties the test enable of the gates that it infers low. Shift must clock every flop, so
+# each gate takes scan_en, as the gates in the RTL already do.
+set gate_cells {sg13g2_slgcp_1}
+set gates_total 0
+set gates_joined 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $gate_cells} {
+    continue
+  }
+  incr gates_total
+  set test_pin [$inst findITerm SCE]
+  if {[$test_pin getNet] eq $scan_enable} {
+    continue
+  }
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr gates_joined
+}
+puts "Scan swap: $gates_joined of $gates_total clock gates had their test enable joined to scan_en"

@@ -46,7 +46,7 @@ if grep -qE '^\s*output .*scan_out' in/net.v; then
   echo "equiv: scan_out is still a port of the netlist copy" >&2
   exit 1
 fi
-cp -r "$(realpath "$root/$SYNTH_DIR/stages")" in/stages
+cp -r "$(cd "$root" && realpath "$SYNTH_DIR/stages")" in/stages
 
 # Write the job
 lib_list=$(printf "'%s', " $(for lib in $SLOW_LIB_FILES; do realpath "$lib"; done) | sed 's/, $//')

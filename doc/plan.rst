@@ -777,19 +777,132 @@ the followpins. The grid therefore uses 8 um straps at a 100 um pitch on both to
 sign-off drop at the workload and the project's own MBIST drop at 1.25 times its load are measured on
 the routed layout.
 
+Via stacks on the rails
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A row draws its current from its two Metal1 rails, and a rail reaches the top grid only through a via
+stack from Metal1 up to a TopMetal1 strap of its net. The straps of one net are 100 um apart, so in the
+open core no point of a rail lies more than 50 um from a stack. Beside a macro, over which a strap
+drops no stack, and at the west and east core edges, a rail can end much farther from its first stack
+(up to 92 um in release 1.1).
+
+A rail fed at one end and loaded evenly with j amperes a micron drops r j L\ :sup:`2` / 2 at the
+distance L from the stack, where r is its resistance a micron. Between two stacks the same holds with L
+half their distance. So a rail may run at most L = sqrt(2 dV / (r j)) from a stack, which is 60 um with
+the values below. The grid script holds every rail to that distance (``PDN_RAIL_REACH``). If you change
+the straps, the rows' load or the drop budget, derive the distance again from these three values and
+change ``PDN_RAIL_REACH`` and the floorplan check's ``RAIL_REACH`` together.
+
+.. list-table:: Values of the rail reach, at 1.25 times the MBIST load
+   :header-rows: 1
+
+   * - Value
+     - Figure
+     - Source
+   * - Rail resistance r
+     - 3.1 ohm/um
+     - The platform's RC setting for Metal1 (8.55 ohm/um at 0.16 um) on the 0.44 um rail, which is what
+       the drop check's solver takes. The technology LEF's 0.135 ohm/sq would give 0.31 ohm/um.
+   * - Current of a dense row's rail j
+     - 1.08 uA/um
+     - The 99th percentile of the 50 um stretches of the ``VDD`` rails of release 1.1, 54 uA (the median
+       stretch carries 10 uA), from the cells' power under the drop check's load (run G2). A rail feeds
+       the rows on both its sides.
+   * - The rail's share of the drop dV
+     - 6 mV
+     - The block aims at 1.0% (12 mV) for its own drop, and the top metals and stacks took up to 5.8 mV
+       in release 1.1, at the cells beside a stack (run G2).
+
+Where a column of neighbouring rails runs farther than 60 um from a stack, the grid script lays an
+8 um TopMetal1 piece over it, on the site nearest the middle of the far part that keeps 5 um from the
+other rail's top-metal shapes and the layers' spacing below. The piece gets a stack on each of those
+rails, a copy of the grid's own stacks, and a TopVia2 array on each TopMetal2 strap of its rail that it
+crosses, or runs on to the nearest one. The TopMetal2 straps stop at the outermost TopMetal1 strap of
+their rail, so a strap that ends short of a piece is drawn on to it. The floorplan log lists every
+piece. In run G2 they are these:
+
+.. list-table:: TopMetal1 pieces over rails far from the grid (run G2)
+   :header-rows: 1
+
+   * - Rail
+     - x (um)
+     - y (um)
+     - Stacks
+     - Rows
+   * - ``VDD``
+     - 1,261.76 to 1,269.76
+     - 1,449.63 to 1,574.37
+     - 17
+     - APB gap, west end beside ``u_taper_ram``
+   * - ``VDD``
+     - 2,254.88 to 2,262.88
+     - 459.27 to 584.01
+     - 17
+     - east of ``u_eig_ram_1_3``
+   * - ``VDD``
+     - 2,254.88 to 2,262.88
+     - 950.67 to 1,075.41
+     - 17
+     - east of ``u_eig_ram_0_3``
+   * - ``VSS``
+     - 13.76 to 21.76
+     - 137.97 to 1,449.63
+     - 174
+     - west core edge, 13 TopMetal2 straps drawn on from x = 81.08 um
+   * - ``VSS``
+     - 417.92 to 425.92
+     - 463.05 to 587.79
+     - 17
+     - west of ``u_eig_ram_1_0``
+   * - ``VSS``
+     - 417.92 to 425.92
+     - 954.45 to 1,079.19
+     - 17
+     - west of ``u_eig_ram_0_0``
+   * - ``VSS``
+     - 449.12 to 457.12
+     - 145.53 to 169.34
+     - 1
+     - one rail beside ``u_fft_dl0``
+   * - ``VSS``
+     - 1,646.72 to 1,654.72
+     - 1,453.41 to 1,570.59
+     - 16
+     - APB gap, east end beside ``u_avg_ram``
+   * - ``VSS``
+     - 1,917.92 to 1,925.92
+     - 9.45 to 149.31
+     - 19
+     - east of ``u_fft_dl1``
+   * - ``VSS``
+     - 2,346.08 to 2,354.08
+     - 9.45 to 1,449.63
+     - 191
+     - east core edge, 14 TopMetal2 straps drawn on from x = 2,289.08 um
+
+The pieces add 486 stacks to the grid's 7,519. Each stack blocks Metal2 to Metal5 along 8 um of its
+rail, like every other stack of the grid, and the router finished run G2 with no violation.
+
+``make check`` fails when a point of a rail lies farther than 60 um from a stack that reaches
+TopMetal2 through TopMetal1, and it names the rail and the distance. It runs on the placed layout, and
+``make signoff`` runs it on the final one. The rule assumes evenly spread current. One large clock
+buffer (``sg13g2_buf_16`` draws up to 46 uA at 1.25 times the MBIST load) at the end of a 60 um stretch
+would still drop 8.6 mV on its own, so the drop check stays the judge of the drop.
+
 Supply pins at the die edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grid script puts each rail's pins on its northmost and southmost TopMetal2 straps. On the south
-edge the outermost strap is ``VDD`` (11.34 to 19.34 um) and the next is ``VSS`` (61.34 to 69.34 um);
-on the north edge the outermost is ``VSS`` (1,561.34 to 1,569.34 um) and the next ``VDD``
-(1,511.34 to 1,519.34 um). A chip top meets the block on TopMetal2 from outside the die, so it can
-reach neither the inner rail's pins, which lie behind the outer rail's strap, nor the outer rail's
-pins, which end 11.34 um short of the edge. The grid ECO stage (``flow/eco_grid.tcl``, ``make
-eco-grid``, between the ECO stage and the final stage) changes the routed layout on TopMetal1,
-TopVia2 and TopMetal2 alone, supply shapes only:
+The grid script draws each rail's six pins at the die edge when it builds the grid at the floorplan
+(``flow/supply_pins.tcl``, sourced by ``flow/pdn.tcl``, settings ``GRID_PIN_*``), so every stage from
+the floorplan on carries them. Release 1.1 drew the same shapes on the routed layout in a grid ECO
+stage, which the flow no longer has.
 
-- Every pin becomes a TopMetal2 stub 20 um wide from its die edge to the far side of its own rail's
+On the south edge the grid's outermost TopMetal2 strap is ``VDD`` (11.34 to 19.34 um) and the next is
+``VSS`` (61.34 to 69.34 um). On the north edge the outermost is ``VSS`` (1,561.34 to 1,569.34 um) and
+the next ``VDD`` (1,511.34 to 1,519.34 um). A chip top meets the block on TopMetal2 from outside the
+die, so the pins are drawn as follows:
+
+- Every pin is a TopMetal2 stub 20 um wide from its die edge to the far side of its own rail's
   strap, and the pin is the whole stub.
 - The inner rail's stub passes the outer strap through a gap cut in it, 5 um clear of both cut ends
   (the recommended spacing of TopMetal2 lines over 5 um wide; the rule's minimum is 2 um).
@@ -798,7 +911,7 @@ TopVia2 and TopMetal2 alone, supply shapes only:
   by an 8 x 8 um TopVia2 array, so that current still runs along the outer strap past the gap. The
   jumper keeps 3 um from the inner rail's next TopMetal1 strap (the rule asks 1.64 um).
 - The outer rail's pin lies 50 um from the inner one, so that each pair straddles one sixth, one half
-  or five sixths of the core width, as the pins of one rail did before.
+  or five sixths of the core width.
 
 Near one sixth of the width on the south edge, for example (x to the east, y up, in um; ``=`` is
 TopMetal2, ``-`` the TopMetal1 jumper, ``#`` the TopVia2 array, ``|`` the TopMetal1 straps):
@@ -816,14 +929,15 @@ TopMetal2, ``-`` the TopMetal1 jumper, ``#`` the TopVia2 array, ``|`` the TopMet
         356 to 376   to 431.08       (the jumper runs 392.08 to 439.08)
    ----------- die edge y = 0 -----------------------------------------
 
-The stage logs every shape that it removes and adds (``build/sse/eco_grid/changes.txt``: 12 pins and 2
-strap shapes removed; 8 strap pieces, 6 jumpers, 6 jumper vias and 12 stubs added), checks the
-spacing of each new shape to the other rail before it writes the database, and gave byte-identical
-databases on two runs. The frozen check of sign-off holds every other layer, the cells, the signal
-pins and the outline to the routed layout of release 1.0.
+The script logs every shape that it removes and adds in ``supply_pins.txt`` of the floorplan folder
+(2 strap shapes removed; 8 strap pieces, 6 jumpers, 6 jumper vias, 12 stubs and 12 pins added). It
+checks each new shape's spacing to the other rail and each pin's contact with its die edge before the
+floorplan is written. Two floorplans of one netlist gave the same DEF. Both layouts of run G2 hold the
+pins and every top-metal shape of release 1.1's grid exactly as release 1.1 has them, and add only the
+pieces described under Via stacks on the rails.
 
-.. list-table:: Supply pins after the grid ECO, and the current each carries at 1.25 times the MBIST
-   load (own drop check, run N4)
+.. list-table:: Supply pins, and the current each carries at 1.25 times the MBIST load (own drop
+   check, run G2)
    :header-rows: 1
 
    * - Rail
@@ -835,94 +949,134 @@ pins and the outline to the routed layout of release 1.0.
      - south
      - 356.08 to 376.08
      - 0 to 19.34
-     - 26.5
+     - 18.0
    * - ``VDD``
      - south
      - 1,194.08 to 1,214.08
      - 0 to 19.34
-     - 36.6
+     - 26.9
    * - ``VDD``
      - south
      - 1,994.08 to 2,014.08
      - 0 to 19.34
-     - 20.6
+     - 15.5
    * - ``VDD``
      - north
      - 356.08 to 376.08
      - 1,511.34 to 1,583.82
-     - 24.1
+     - 19.2
    * - ``VDD``
      - north
      - 1,194.08 to 1,214.08
      - 1,511.34 to 1,583.82
-     - 30.1
+     - 24.0
    * - ``VDD``
      - north
      - 1,994.08 to 2,014.08
      - 1,511.34 to 1,583.82
-     - 29.7
+     - 22.8
    * - ``VSS``
      - south
      - 406.08 to 426.08
      - 0 to 69.34
-     - 28.8
+     - 19.8
    * - ``VSS``
      - south
      - 1,144.08 to 1,164.08
      - 0 to 69.34
-     - 25.9
+     - 18.7
    * - ``VSS``
      - south
      - 1,944.08 to 1,964.08
      - 0 to 69.34
-     - 25.6
+     - 19.5
    * - ``VSS``
      - north
      - 406.08 to 426.08
      - 1,561.34 to 1,583.82
-     - 28.3
+     - 22.8
    * - ``VSS``
      - north
      - 1,144.08 to 1,164.08
      - 1,561.34 to 1,583.82
-     - 27.6
+     - 21.8
    * - ``VSS``
      - north
      - 1,944.08 to 1,964.08
      - 1,561.34 to 1,583.82
-     - 31.3
+     - 23.9
 
-Each rail carries 167.5 mA in all, the MBIST power of 160.8 mW times 1.25 at 1.2 V. The heaviest pin,
+Each rail carries 126.4 mA in all, the MBIST power of the clock-gated netlist (121.3 mW) times 1.25
+at 1.2 V. On the netlist of release 1.1 (161.0 mW) the pins carry 20.6 to 36.6 mA. The heaviest pin,
 36.6 mA, loads its 20 um stub with 1.8 mA/um, against the 16 mA/um that the technology LEF allows on
 TopMetal2. Both drop analyses feed each pin at its die-edge end: the sign-off ``[power]`` sources lie
 10 um inside the edge on each pin, and the own MBIST check feeds each pin's outermost 20 x 20 um
-square.
+square. ``make check`` holds the sources to the pins.
 
 The drop by the east edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The own MBIST drop on ``VDD`` rose from 0.79% (run N1) to 1.48% (run N2) with the placement of run
-R3, and stays 1.48% (17.80 mV) fed at the twelve edge pins (run N4). The map (``make drop-maps``,
-from the pin voltages of the drop check; magenta squares are the feeds, the black cross the worst
-pin) shows the drop below 8.3 mV everywhere but in one spot east of ``u_eig_ram_1_3``:
+Up to release 1.1 the own MBIST drop on ``VDD`` was set by one spot east of ``u_eig_ram_1_3``: 1.48%
+(17.80 mV, run N4), while the rest of the block stayed under 8.3 mV. The rows between the macro's east
+halo (x = 2,243 um) and the core's east edge (2,355 um) met the ``VDD`` grid only at the strap at
+x = 2,331 to 2,339 um, because the strap at 2,231 to 2,239 um lies over the macro. Three large clock
+buffers at the west end of three of those rails (``clkbuf_leaf_1255_clk``, ``clkbuf_6_28_0_clk`` and
+``clkbuf_8_181__f_clk``, x = 2,246 to 2,249 um) drew their current along 86 um of Metal1, and the cells
+on those rails saw 13.2 to 17.8 mV.
+
+These rails ran 92 um from their stack, farther than the 60 um that the rail reach allows, so the grid
+script now lays the ``VDD`` piece at x = 2,254.88 to 2,262.88 um over them, and the same east of
+``u_eig_ram_0_3``. Every rail of the column has a stack within 16 um of its west end. Run G2 built the
+layout twice, once from the netlist of release 1.1 and once from the clock-gated netlist of release
+1.2, and ran the drop check on both (``make ir-mbist``, with the clock gates' states from ``make
+mbist-sim`` for the clock-gated netlist).
+
+.. list-table:: Own drop at 1.25 times the MBIST load, fed at the twelve edge pins
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - MBIST power
+     - ``VDD``, worst
+     - ``VDD``, east of ``u_eig_ram_1_3``
+     - ``VSS``, worst
+   * - N4
+     - release 1.1
+     - 160.8 mW
+     - 17.80 mV (1.48%)
+     - 17.80 mV
+     - 9.44 mV (0.79%)
+   * - G2
+     - release 1.1
+     - 161.0 mW
+     - 8.96 mV (0.75%)
+     - 5.87 mV
+     - 9.54 mV (0.80%)
+   * - G2
+     - release 1.2, clock-gated
+     - 121.3 mW
+     - 7.53 mV (0.63%)
+     - 4.43 mV
+     - 7.07 mV (0.59%)
+
+On the netlist of release 1.1 the ``VDD`` drop falls from 17.80 to 8.96 mV, and ``VSS``, which had no
+such spot, stays within 0.1 mV of release 1.1. Both rails now meet the aim of 1.0% for the block's own
+share. The maps come from run G2 on the clock-gated netlist (``make drop-maps``, from the pin voltages
+of the drop check; magenta squares are the feeds, the black cross the worst pin):
 
 .. image:: drop_vdd.png
    :width: 474
    :alt: VDD drop at 1.25 times the MBIST load
 
-The spot lies in the column of rows between the macro's east halo (x = 2,243 um) and the core's east
-edge (2,355 um), at y = 476 to 545 um. Over the macro, the ``VDD`` TopMetal1 strap at x = 2,231 to
-2,239 um drops no via stack to the rows, so the ``VDD`` rails of the column meet the grid only at the
-stack of the strap at x = 2,331 to 2,339 um, 86 um away. Three large clock buffers sit at the west end
-of three of those rails (``clkbuf_leaf_1255_clk``, ``clkbuf_6_28_0_clk`` and
-``clkbuf_8_181__f_clk``, at x = 2,246 to 2,249 um), and their current runs the length of a 0.44 um
-Metal1 rail: the cells on those three rails see 13.2 to 17.8 mV, the cells on the rails between
-them under 6 mV. The cause lies in Metal1 and in the placement, not in the top metals, so the grid
-ECO cannot remove it: a via stack there, or clock buffers kept near a stack, changes Metal2 to Metal5
-or the cells. The best figure is therefore 1.48% on ``VDD`` and 0.79% on ``VSS``, against the plan's
-aim of 1.0% for the block's own share; without the spot, ``VDD`` stays under 8.3 mV (0.69%). The next
-job that changes the cells should add a ``VDD`` stack column at the macro's east edge, or keep the
-tree's buffers within 40 um of a stack.
+.. image:: drop_vss.png
+   :width: 474
+   :alt: VSS drop at 1.25 times the MBIST load
+
+The worst ``VDD`` pin now lies in the rows just south of ``u_taper_ram`` (``_075980_`` at x = 790 um,
+y = 1,421 um), and the worst ``VSS`` pin just south of ``u_eig_ram_0_0`` (``load_slew12798`` at
+x = 562 um, y = 941 um). Both lie between two stacks of the regular grid, 100 um apart, where a
+cluster of cells draws its current along up to 50 um of rail. The stacks there sit at 2.6 to 3.7 mV,
+and the rail adds 3.5 to 4.9 mV, within the 6 mV share of the rail reach.
 
 RTL freeze
 ----------

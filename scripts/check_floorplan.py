@@ -18,6 +18,10 @@ LOWER_ROW = ["u_eig_ram_1_0", "u_eig_ram_1_1", "u_eig_ram_1_2", "u_eig_ram_1_3"]
 FROZEN_DIE = [0.0, 0.0, 2365.44, 1583.82]
 FROZEN_CORE = [10.08, 11.34, 2355.36, 1572.48]
 TOP_METAL2_SPACING = 2.0
+# Farthest a point of a Metal1 rail may lie from a via stack to the top grid (um)
+RAIL_REACH = 60.0
+STACK = [("Metal1", "Metal2"), ("Metal2", "Metal3"), ("Metal3", "Metal4"), ("Metal4", "Metal5"),
+         ("Metal5", "TopMetal1")]
 PIN_SIDES = {
     "west": ["clk", "rst_n", "smp_*", "cap_in_*"],
     "east": ["cap_out_*", "rpt_*"],
@@ -69,6 +73,25 @@ def read_lef(paths):
     return macros
 
 
+def read_lef_vias(path):
+    """Metal layers of each fixed via of the technology LEF."""
+    vias = {}
+    name = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if not words:
+                continue
+            if words[0].upper() == "VIA" and len(words) >= 2:
+                name = words[1]
+                vias[name] = set()
+            elif name is not None and words[0] == "LAYER":
+                vias[name].add(words[1])
+            elif name is not None and words[0] == "END" and words[1:2] == [name]:
+                name = None
+    return {via: {layer for layer in layers if "Metal" in layer} for via, layers in vias.items()}
+
+
 def def_statements(path):
     """DEF statements by section, each as a list of words."""
     section = None
@@ -80,7 +103,7 @@ def def_statements(path):
                 continue
             head = stripped.split()[0]
             if section is None:
-                if head in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "REGIONS",
+                if head in ("VIAS", "COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "REGIONS",
                             "GROUPS"):
                     section = head
                     continue
@@ -96,8 +119,11 @@ def def_statements(path):
 
 
 class Layout:
-    def __init__(self, path, lef):
+    def __init__(self, path, lef, lef_vias):
         self.sites = {name: cell["size"] for name, cell in lef.items()}
+        self.via_layers = dict(lef_vias)
+        self.rails = defaultdict(list)
+        self.special_vias = defaultdict(list)
         self.units = 1000.0
         self.die = None
         self.rows = []
@@ -115,6 +141,8 @@ class Layout:
         for section, words in def_statements(path):
             if section is None:
                 self.header(words)
+            elif section == "VIAS":
+                self.via_layers[words[1]] = {w for w in words if w.startswith(("Metal", "TopMetal"))}
             elif section == "COMPONENTS":
                 self.component(words)
             elif section == "PINS":
@@ -189,7 +217,8 @@ class Layout:
                 layers.add(words[index + 1])
 
     def special_net(self, words):
-        """Wire segments of a supply net on the top metals, as (layer, x1, y1, x2, y2)."""
+        """Wire segments of a supply net on the top metals, as (layer, x1, y1, x2, y2), its Metal1
+        followpins, as (y, x1, x2), and its vias, as (name, x, y)."""
         name = words[1]
         index = 0
         while index < len(words):
@@ -200,9 +229,12 @@ class Layout:
             width = int(words[index + 2]) / self.units
             index += 3
             points = []
+            shape = None
             while index < len(words) and words[index] not in ("NEW", "ROUTED", "FIXED", "COVER", "SHIELD"):
-                if words[index] == "RECT" and layer.startswith("TopMetal"):
+                if words[index] == "RECT" and (layer.startswith("TopMetal") or layer == "Metal1"):
                     raise ValueError(f"{name}: a RECT shape on {layer}, which this check does not read")
+                if words[index] == "SHAPE":
+                    shape = words[index + 1]
                 if words[index] == "(":
                     end = words.index(")", index)
                     coords = words[index + 1:end]
@@ -210,8 +242,18 @@ class Layout:
                     y = points[-1][1] if coords[1] == "*" else int(coords[1]) / self.units
                     points.append((x, y))
                     index = end + 1
+                    if index < len(words) and words[index] not in ("(", "+", "NEW", ";"):
+                        if words[index] not in self.via_layers:
+                            raise ValueError(f"{name}: via {words[index]} is in neither the DEF nor the LEF")
+                        self.special_vias[name].append((words[index], x, y))
+                        index += 1
                     continue
                 index += 1
+            if layer == "Metal1" and shape == "FOLLOWPIN":
+                for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                    if y1 != y2:
+                        raise ValueError(f"{name}: a Metal1 rail off the rows at x {x1}")
+                    self.rails[name].append((round(y1, 3), min(x1, x2), max(x1, x2)))
             if not layer.startswith("TopMetal") or width == 0:
                 continue
             for (x1, y1), (x2, y2) in zip(points, points[1:]):
@@ -526,6 +568,71 @@ def check_sources(report, layout, signoff):
                      + (f"; pins without one: {fed.count(0)}" if 0 in fed else ""))
 
 
+def fed_top_metal1(layout, supply):
+    """TopMetal1 shapes of a rail that reach TopMetal2 through a TopVia2, alone or by shapes that they
+    touch."""
+    shapes = [shape[1:] for shape in layout.special_shapes.get(supply, []) if shape[0] == "TopMetal1"]
+    vias = [(x, y) for name, x, y in layout.special_vias.get(supply, [])
+            if layout.via_layers[name] == {"TopMetal1", "TopMetal2"}]
+    parent = list(range(len(shapes)))
+
+    def root(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    order = sorted(range(len(shapes)), key=lambda i: shapes[i][0])
+    for position, i in enumerate(order):
+        for j in order[position + 1:]:
+            if shapes[j][0] > shapes[i][2]:
+                break
+            if shapes[j][1] <= shapes[i][3] and shapes[i][1] <= shapes[j][3]:
+                parent[root(i)] = root(j)
+    fed = {root(i) for i, box in enumerate(shapes)
+           if any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for x, y in vias)}
+    return [box for i, box in enumerate(shapes) if root(i) in fed]
+
+
+def check_rail_stacks(report, layout):
+    """No point of a Metal1 rail lies farther than RAIL_REACH along it from a via stack that runs from
+    Metal1 to a TopMetal1 shape joined to TopMetal2."""
+    print("Rail stacks")
+    setting = float(os.environ["PDN_RAIL_REACH"])
+    report.check(setting <= RAIL_REACH, f"rail reach setting {setting:g} um, at most {RAIL_REACH:g}")
+    for supply in ("VDD", "VSS"):
+        top = fed_top_metal1(layout, supply)
+        layers = defaultdict(set)
+        for name, x, y in layout.special_vias.get(supply, []):
+            metals = layout.via_layers[name]
+            if len(metals) == 2:
+                layers[(x, round(y, 3))].add(tuple(sorted(metals, key=lambda m: (len(m), m))))
+        stacks = defaultdict(list)
+        for (x, y), pairs in layers.items():
+            joined = any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in top)
+            if joined and all(pair in pairs for pair in STACK):
+                stacks[y].append(x)
+        rails = layout.rails.get(supply, [])
+        far = []
+        farthest = 0.0
+        for y, x1, x2 in rails:
+            xs = sorted(x for x in stacks.get(y, []) if x1 <= x <= x2)
+            if not xs:
+                far.append((x2 - x1, f"y {y:.2f} x {x1:.2f} to {x2:.2f}: no stack"))
+                continue
+            gaps = [(xs[0] - x1, x1), (x2 - xs[-1], x2)]
+            gaps += [((b - a) / 2, (a + b) / 2) for a, b in zip(xs, xs[1:])]
+            distance, at = max(gaps)
+            farthest = max(farthest, distance)
+            if distance > RAIL_REACH + 0.0005:
+                far.append((distance, f"y {y:.2f} x {x1:.2f} to {x2:.2f}: {distance:.1f} um at x {at:.2f}"))
+        far.sort(reverse=True)
+        report.check(rails and not far,
+                     f"{supply}: Metal1 rails within {RAIL_REACH:g} um of a via stack to the top grid "
+                     f"({len(far)} of {len(rails)} farther; farthest {farthest:.1f} um)"
+                     + "".join(f"\n          {text}" for _, text in far[:6]))
+
+
 def check_regions(report, layout, lef):
     print("Capture-bus regions")
     core = layout.core()
@@ -721,14 +828,11 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--scandef", help="scan-chain definition; the chains are checked when given")
     parser.add_argument("--signoff", help="sign-off configuration; its power sources are checked when given")
-    parser.add_argument("--stage", choices=["placed", "final"], default="final",
-                        help="placed: a layout before the grid ECO, whose supply pins still lie on the "
-                        "straps, so that their reach and the power sources are not checked")
     args = parser.parse_args()
 
     lef = read_lef([os.environ["TECH_LEF"], os.environ["SC_LEF"]] + env_list("ADDITIONAL_LEFS"))
     print(f"Reading {args.def_file}")
-    layout = Layout(args.def_file, lef)
+    layout = Layout(args.def_file, lef, read_lef_vias(os.environ["TECH_LEF"]))
     report = Report()
     check_settings(report)
     check_outline(report, layout, lef, args.netlist)
@@ -736,13 +840,10 @@ def main():
     if boxes:
         check_keepouts(report, layout, lef, boxes)
     check_pins(report, layout, boxes)
-    if args.stage == "final":
-        check_supply_reach(report, layout)
-        if args.signoff:
-            check_sources(report, layout, args.signoff)
-    else:
-        print("Supply pin reach and power sources: not checked on a layout before the grid ECO, which "
-              "places the supply pins and the sources' pins")
+    check_supply_reach(report, layout)
+    if args.signoff:
+        check_sources(report, layout, args.signoff)
+    check_rail_stacks(report, layout)
     check_regions(report, layout, lef)
     check_routing(report, layout)
     if args.scandef:

@@ -8,15 +8,6 @@ synth = "build/sse/synth/sse.v"
 def = "build/sse/final/sse.def"
 gds = "build/sse/final/sse.gds"
 
-# The grid ECO changes supply shapes on TopMetal1, TopVia2 and TopMetal2 alone. Its start is the
-# routed layout of release 1.0 as the flow rebuilds it. The check holds every layer that it names
-# unchanged, so the layers are those below the top metals and TopVia1, which joins them to the rest.
-[frozen]
-start = "build/sse/eco/sse.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1"]
-reason = "release 1.1 brings the supply pins to the die edge by a grid ECO on the top metals alone"
-
 # Modes, main mode first
 [[mode]]
 name = "func"
@@ -151,7 +142,7 @@ reason = "a lockup latch sits wherever a chain passes between the clk and pclk t
 [power]
 workload = "test=workload"
 mode = "func"
-# Feed points: each of the six TopMetal2 pins a rail that the grid ECO draws from the die edge to the
+# Feed points: each of the six TopMetal2 pins a rail that the power grid draws from the die edge to the
 # rail's strap, fed 10 um inside the edge, at the centre of the pin's own 20 um square there, where
 # a top's wire meets it. The pins come in pairs that straddle 1/6, 1/2 and 5/6 of the core width.
 # make check holds these points to the layout's pins.
@@ -217,8 +208,15 @@ needs = ["build/sse/place/sse.def", "build/sse/place/sse.scandef", "build/sse/sy
 [[fault]]
 name = "pins_behind"
 build = "python3 tests/faults/plant.py pins_behind"
-command = "make check-built CHECK_DEF=build/sse/final/sse.def CHECK_STAGE=final CHECK_LOG=check_final.log"
+command = "make check-built CHECK_DEF=build/sse/final/sse.def CHECK_LOG=check_final.log"
 says = "FAIL  VSS: 2 of 6 pins reached on TopMetal2 from the die edge without crossing VDD"
+needs = ["build/sse/final/sse.def", "build/sse/place/sse.scandef", "build/sse/synth/sse.v"]
+
+[[fault]]
+name = "stack_missing"
+build = "python3 tests/faults/plant.py stack_missing"
+command = "make check-built CHECK_DEF=build/sse/final/sse.def CHECK_LOG=check_final.log"
+says = "FAIL  VDD: Metal1 rails within 60 um of a via stack to the top grid"
 needs = ["build/sse/final/sse.def", "build/sse/place/sse.scandef", "build/sse/synth/sse.v"]
 
 [[fault]]

@@ -163,6 +163,42 @@ def cut_straps(args):
           f"{', '.join(f'{x:g}' for x in args.straps)} um ({removed} wires and vias)")
 
 
+# Rail stack
+def stack_missing(args):
+    # Drop every via of the net at the stack nearest the point, from Metal1 to TopMetal1, so that the
+    # rail under it meets the grid only at its next stack.
+    text = read(FINAL_DEF)
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    vias = text[text.find("\nVIAS "):text.find("\nEND VIAS")]
+    from_metal1 = set(re.findall(r"^\s+- (\S+) .*\+ LAYERS Metal1 ", vias, re.M))
+    section = text.find("\nSPECIALNETS ")
+    begin = text.find(f"\n    - {args.net} ", section)
+    end = text.find(" ;\n", begin)
+    if section < 0 or begin < 0 or end < 0 or not from_metal1:
+        raise PlantError(f"no special net {args.net} or no via from Metal1 in {FINAL_DEF}")
+    lines = text[begin + 1:end].split("\n")
+    header, shapes = lines[0], lines[1:]
+    point = re.compile(r"\( (\d+) (\d+) \) (\S+)$")
+    stacks = []
+    for line in shapes:
+        match = point.search(line)
+        if match and match.group(3) in from_metal1:
+            stacks.append((int(match.group(1)), int(match.group(2))))
+    if not stacks:
+        raise PlantError(f"{args.net} has no via stack on a rail")
+    x, y = min(stacks, key=lambda at: abs(at[0] - args.x * units) + abs(at[1] - args.y * units))
+    kept = []
+    for line in shapes:
+        match = point.search(line)
+        if not (match and (int(match.group(1)), int(match.group(2))) == (x, y)):
+            kept.append(line)
+    kept[0] = re.sub(r"^(\s*)NEW ", r"\1+ ROUTED ", kept[0])
+    net = "\n".join([header] + kept)
+    write(FINAL_DEF, text[:begin + 1] + net + text[end:],
+          f"removed the {args.net} via stack at ({x / units:g}, {y / units:g}) um "
+          f"({len(shapes) - len(kept)} vias)")
+
+
 # Hold buffers
 def hold_excess(args):
     text = read(FINAL_DEF)
@@ -295,6 +331,14 @@ def main():
     fault.add_argument("--straps", type=float, nargs="+",
                        default=[635.08, 735.08, 835.08, 935.08, 1035.08], help="strap centres in um")
     fault.set_defaults(plant=cut_straps)
+
+    fault = faults.add_parser("stack_missing", help="a rail's via stack to the top grid removed")
+    fault.add_argument("--net", default="VDD")
+    # The stack of the TopMetal1 piece east of u_eig_ram_1_3 on the rail of the clock buffer that
+    # made the drop spot of release 1.1
+    fault.add_argument("--x", type=float, default=2258.88, help="um")
+    fault.add_argument("--y", type=float, default=514.08, help="um")
+    fault.set_defaults(plant=stack_missing)
 
     fault = faults.add_parser("hold_excess", help="extra delay cells")
     fault.add_argument("--cell", default="sg13g2_dlygate4sd3_1")

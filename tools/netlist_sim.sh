@@ -66,17 +66,23 @@ $srams/RM_IHPSG13_1P_256x16_c2_bm_bist.v
 $srams/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 EOF
 
+# The top-level testbench takes its own 256x64 model, behind the package that sets its faults
+sed -e "1i $root/tb/sse_fault_pkg.sv" \
+    -e "s#^$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v\$#$root/tb/sse_sram_256x64_model.sv#" \
+    "$work/models.f" > "$work/bench_models.f"
+
 # Run one testbench; it passes on exit 0 with its PASS line
 run() {
-  local name=$1 top=$2 pass_line=$3
-  shift 3
+  local name=$1 top=$2 pass_line=$3 models=$4
+  shift 4
   local start=$SECONDS
   echo "netlist_sim: running $name"
   timeout "$time_limit" poppy sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps \
-    -I "$tests" -I "$work" -f "$work/models.f" "$@" \
+    -I "$tests" -I "$work" -f "$models" "$@" \
     --top "$top" --seed 1 --threads 4 > "$work/$name.log" 2>&1
   local status=$?
-  grep -E '^(scan|xcheck|mbist|tap):|^  chain|ERROR|Error|error:' "$work/$name.log" | head -60
+  grep -E '^(scan|xcheck|mbist|tap|gates|activity|case [a-z]+):|^  chain|^FIGURE|ERROR|Error|error:' \
+    "$work/$name.log" | head -60
   local seconds=$((SECONDS - start))
   if [ $status -eq 0 ] && grep -qx "$pass_line" "$work/$name.log"; then
     echo "PASS $name ($seconds s)"
@@ -90,13 +96,23 @@ run() {
 for test in $tests_to_run; do
   case $test in
     scan)
-      run scan_shift netlist_scan_tb "SCAN PASS" "$netlist" "$tests/scan_shift.sv"
+      run scan_shift netlist_scan_tb "SCAN PASS" "$work/models.f" "$netlist" "$tests/scan_shift.sv"
       ;;
     xcheck)
-      run reset_xcheck netlist_xcheck_tb "XCHECK PASS" "$netlist" "$tests/reset_xcheck.sv"
+      run reset_xcheck netlist_xcheck_tb "XCHECK PASS" "$work/models.f" "$netlist" "$tests/reset_xcheck.sv"
       ;;
     mbist)
-      run mbist netlist_mbist_tb "MBIST PASS" "$netlist" "$tests/mbist_tap.sv"
+      # Record every clock gate's enable in the march of the good run
+      rm -f "$work/mbist_clock_gates.tsv"
+      if ! python3 "$tests/monitors.py" gates "$netlist" "$work/gate_monitor.sv" --bench netlist_mbist_tb; then
+        fail "mbist (no gate monitor for $netlist)"
+        continue
+      fi
+      run mbist netlist_mbist_tb "MBIST PASS" "$work/models.f" "$netlist" "$tests/mbist_tap.sv" \
+        "$work/gate_monitor.sv" --top netlist_gate_monitor +gate_table="$work/mbist_clock_gates.tsv"
+      if ! awk -F '\t' 'NR > 1 && $2 == 0 { exit 1 } END { exit NR == 0 }' "$work/mbist_clock_gates.tsv" 2>/dev/null; then
+        fail "mbist_gates (no march in $work/mbist_clock_gates.tsv)"
+      fi
 
       # Copy the netlist with one faulty macro
       sed "s/^\( *\)RM_IHPSG13_1P_256x32_c2_bm_bist \(\\\\$fault_macro\.u_macro \)/\1sse_sram_fault_256x32 \2/" \
@@ -105,11 +121,40 @@ for test in $tests_to_run; do
         fail "mbist_fault (no single-port 256x32 macro $fault_macro in the netlist)"
         continue
       fi
-      run mbist_fault netlist_mbist_tb "MBIST PASS" "$work/fault.v" "$tests/sram_fault.sv" \
+      run mbist_fault netlist_mbist_tb "MBIST PASS" "$work/models.f" "$work/fault.v" "$tests/sram_fault.sv" \
         "$tests/mbist_tap.sv" "+fault=$fault_macro"
       ;;
+    workload)
+      # Run the workload of the top-level testbench once to find its window, from the first report
+      # to the last sample, and again with the activity written over that window alone
+      rm -f "$work/workload.window" "$work/workload.saif" "$work/workload_registers.tsv"
+      if ! python3 "$tests/monitors.py" registers "$netlist" "$work/register_monitor.sv" --bench sse_tb; then
+        fail "workload (no register monitor for $netlist)"
+        continue
+      fi
+      bench=("$netlist" "$root/tb/sse_tb.sv" "$work/register_monitor.sv" --top netlist_register_monitor
+             +test=workload +cases="$root/tests/cases" --activity-scope sse_tb.dut)
+      run workload_run sse_tb "BENCH PASS" "$work/bench_models.f" "${bench[@]}" \
+        +window_file="$work/workload.window" --activity "$work/workload_run.saif"
+      if ! read -r window_start window_stop < "$work/workload.window"; then
+        fail "workload (no window in $work/workload.window)"
+        continue
+      fi
+
+      # Start the activity at the first report, in the simulator's ticks
+      tick=$(sed -n 's/^(TIMESCALE \([0-9]*\) *\([a-z]*\))$/\1 \2/p' "$work/workload_run.saif")
+      if ! from=$(python3 -c 'import sys; scale, unit = sys.argv[2].split()
+print(round(float(sys.argv[1]) * 1e-9 / (int(scale) * {"fs": 1e-15, "ps": 1e-12, "ns": 1e-9}[unit])))' \
+                  "$window_start" "$tick"); then
+        fail "workload (no time unit in $work/workload_run.saif)"
+        continue
+      fi
+      run workload sse_tb "ACTIVITY PASS" "$work/bench_models.f" "${bench[@]}" \
+        +window_start_ns="$window_start" +window_stop_ns="$window_stop" \
+        +register_table="$work/workload_registers.tsv" --activity "$work/workload.saif" --activity-from "$from"
+      ;;
     *)
-      fail "$test (no such test, choose from scan, xcheck and mbist)"
+      fail "$test (no such test, choose from scan, xcheck, mbist and workload)"
       ;;
   esac
 done

@@ -1111,7 +1111,7 @@ After the change, synthesis gives 69,712 cells and 10,769 registers (run S2), an
 starts at 53.0% utilization.
 
 Release 1.2 gates the data path's clock (see Clock gating). The power breakdown of release 1.1 (run
-P1, runs/power.rst) shows that the largest groups of idle clock load, the FFT's and the weighting
+P2, runs/power.rst) shows that the largest groups of idle clock load, the FFT's and the weighting
 loop's data stages, load in every cycle with no enable, so synthesis has nothing to gate there.
 
 .. list-table:: Changes for release 1.2
@@ -1126,7 +1126,7 @@ loop's data stages, load in every cycle with no enable, so synthesis has nothing
        enabled by its input and first six valid bits. Each gate's test enable is ``scan_en``, brought
        in by a new ``test_enable`` port. Control registers, the capture bus and the B\ :sub:`k` chain
        are unchanged.
-     - Run P1: the FFT runs in about a third of the workload's cycles and the loop in under half,
+     - Run P2: the FFT runs in about a third of the workload's cycles and the loop in under half,
        yet their data stages are clocked in every cycle of every mode, MBIST included. Written as
        enables on the registers, the change passed the bench, but synthesis took none of those
        enables for a gate in the whole design (its note: 16 gates for 76 bits, the same as without

@@ -1,5 +1,12 @@
 # Static IR drop in MBIST
 
+# Find the workload's activity before the layout is read
+set workload [expr {![info exists ::env(IR_WORKLOAD)] || $::env(IR_WORKLOAD)}]
+set activity [expr {[info exists ::env(IR_ACTIVITY)] ? $::env(IR_ACTIVITY) : ""}]
+if {$workload && ($activity eq "" || ![file readable $activity])} {
+  error "no workload activity: '$activity' cannot be read (make power-sim writes it, or set IR_WORKLOAD=0)"
+}
+
 source [file join [file dirname [info script]] layout.tcl]
 if {$corner ne "typical"} {
   error "the drop is judged at the typical corner, not $corner"
@@ -86,82 +93,8 @@ foreach {net_name volts} [list VDD $supply VSS 0.0] {
   set_pdnsim_net_voltage -net $net_name -voltage $volts
 }
 
-# Hold inputs and data static
-puts "Setting MBIST activity"
-set_power_activity -input -activity 0.0
-
-# Hold every register still
-# Probabilistic propagation would carry activity through the next-state logic of control registers
-# that the march never changes (state, flush, busy) into the whole data path, so each register's
-# output is set here rather than propagated.
-set registers {}
-foreach cell [all_registers -edge_triggered -cells] {
-  if {![get_property $cell is_memory]} {
-    lappend registers $cell
-  }
-}
-set_power_activity -pins [get_pins -of_objects $registers -filter "direction == output"] \
-  -activity 0.0 -duty 0.5
-
-# Run the march in the sequencer and the collars
-# The address, operation, data and compare flops are taken to toggle every other cycle.
-set march_patterns {
-  u_mbist.address* u_mbist.element* u_mbist.phase* u_mbist.count* u_mbist.op_addr* u_mbist.op_data*
-  u_mbist.op_read* u_mbist.op_write* u_collar_*.addr_q* u_collar_*.data_q* u_collar_*.wen_q*
-  u_collar_*.ren_q* u_collar_*.a_dout_q* u_collar_*.b_dout_q* u_collar_*.expect_* u_collar_*.check_*
-}
-set march_registers {}
-foreach pattern $march_patterns {
-  set matched 0
-  foreach cell $registers {
-    if {[string match $pattern [get_full_name $cell]]} {
-      lappend march_registers $cell
-      incr matched
-    }
-  }
-  if {$matched == 0} {
-    error "no register matches $pattern"
-  }
-}
-set_power_activity -pins [get_pins -of_objects $march_registers -filter "direction == output"] \
-  -activity 0.5 -duty 0.5
-puts "  [llength $registers] registers clocked, [llength $march_registers] of them in the march at 0.5 toggles a cycle"
-
-# Open every clock gate
-set gates [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"]
-if {[llength $gates] > 0} {
-  set_power_activity -pins [get_pins -of_objects $gates -filter "name == GATE"] -activity 0.0 -duty 1.0
-}
-puts "  [llength $gates] clock gates open"
-
-# Give each memory one access a cycle on its BIST port
-# Both clock pins of a macro carry clk, and the Liberty prices each pin by its own port's enables, so
-# the functional enables are held low. A write costs more than a read in every single-port view, and
-# a two-port macro reads on both ports in the march's read cycles, so every cycle is priced as the
-# heavier of the march's two kinds of cycle.
-set memories [get_cells -hierarchical -filter "is_memory"]
-set macro_count 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    incr macro_count
-  }
-}
-if {[llength $memories] != $macro_count || $macro_count == 0} {
-  error "[llength $memories] memories have timing views, for $macro_count macros"
-}
-foreach memory $memories {
-  set name [get_full_name $memory]
-  set functional [get_pins -quiet [lmap pin {A_MEN A_WEN A_REN B_MEN B_WEN B_REN} { string cat $name/ $pin }]]
-  set_power_activity -pins $functional -activity 0.0 -duty 0.0
-  if {[llength [get_pins -quiet $name/B_BIST_MEN]] > 0} {
-    set access {A_BIST_MEN 1 A_BIST_WEN 0 A_BIST_REN 1 B_BIST_MEN 1 B_BIST_WEN 0 B_BIST_REN 1}
-  } else {
-    set access {A_BIST_MEN 1 A_BIST_WEN 1 A_BIST_REN 0}
-  }
-  foreach {pin duty} $access {
-    set_power_activity -pins [get_pins $name/$pin] -activity 0.0 -duty $duty
-  }
-}
+# Set the march's activity
+source [file join [file dirname [info script]] mbist_activity.tcl]
 
 # Report the MBIST power
 puts "Computing MBIST power at the typical corner"
@@ -285,6 +218,7 @@ set failed 0
 foreach net_name {VDD VSS} {
   puts "Solving $net_name"
   lassign [solve_rail $net_name mbist] drop_mv drop_pct where
+  dict set mbist_drop $net_name $drop_mv
   set verdict [expr {$drop_mv <= $limit_mv ? "pass" : "FAIL"}]
   if {$verdict eq "FAIL"} {
     set failed 1
@@ -294,22 +228,55 @@ foreach net_name {VDD VSS} {
   puts "  worst pin $where"
 }
 
-# Compare with the workload estimate
-# Every net toggles 0.15 times a cycle, as the grid was sized for. Sign-off judges the workload
-# from its own simulation, so this estimate is only printed.
-if {![info exists ::env(IR_WORKLOAD)] || $::env(IR_WORKLOAD)} {
-  puts "Computing the workload estimate"
-  set_power_activity -global -activity 0.15 -duty 0.5
+# Compare with the workload
+# The workload's activity is the pin activity that make power-sim writes from the simulated
+# workload test of this netlist, in its steady window. It is read under the functional constraints,
+# which hold the memories on their functional ports. Sign-off judges the workload's own drop, so this
+# one is only printed.
+if {$workload} {
+  puts "Computing the workload power"
+  read_sdc [expr {[info exists ::env(IR_WORKLOAD_SDC)] ? $::env(IR_WORKLOAD_SDC) : "constraints/func.sdc"}]
+  read_saif -scope [$block getName] $activity
+
+  # Stop on activity of another netlist, which leaves pins unannotated
+  with_output_to_variable annotation {report_activity_annotation}
+  if {![regexp -line {^saif\s+(\d+)} $annotation -> annotated] \
+      || ![regexp -line {^unannotated\s+(\d+)} $annotation -> unannotated]} {
+    error "no annotation count after reading $activity"
+  }
+  set coverage [expr {100.0 * $annotated / max(1, $annotated + $unannotated)}]
+  puts [format "  %d pins take the activity of %s, %.1f%%" $annotated $activity $coverage]
+  if {$coverage < 95.0} {
+    error [format "only %.1f%% of the pins take the workload's activity, so it is not this layout's" $coverage]
+  }
+
   with_output_to_variable power_text {report_power -digits 4}
+  puts -nonewline $power_text
   if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_text -> workload_power]} {
     error "no total in the power report"
   }
-  puts [format "Workload estimate %.1f mW" [expr {$workload_power * 1e3}]]
+  puts [format "Workload power %.1f mW, %.1f mW at %.2f times" [expr {$workload_power * 1e3}] \
+    [expr {$workload_power * 1e3 * $load_factor}] $load_factor]
   foreach net_name {VDD VSS} {
     lassign [solve_rail $net_name workload] drop_mv drop_pct where
-    puts [format "%s: workload estimate drop %.2f mV (%.2f%%) at %.2f times its load, not judged" \
+    dict set workload_drop $net_name $drop_mv
+    puts [format "%s: workload drop %.2f mV (%.2f%%) at %.2f times its load, not judged" \
       $net_name $drop_mv $drop_pct $load_factor]
     puts "  worst pin $where"
+  }
+
+  # Name the heavier load of each rail
+  puts [format "Power: MBIST %.1f mW, workload %.1f mW" [expr {$mbist_power * 1e3}] [expr {$workload_power * 1e3}]]
+  foreach net_name {VDD VSS} {
+    set mbist_mv [dict get $mbist_drop $net_name]
+    set workload_mv [dict get $workload_drop $net_name]
+    if {$workload_mv > $mbist_mv} {
+      puts [format "%s: the workload is the heavier load on this layout, %.2f mV against %.2f mV in MBIST" \
+        $net_name $workload_mv $mbist_mv]
+    } else {
+      puts [format "%s: MBIST is the heavier load on this layout, %.2f mV against %.2f mV for the workload" \
+        $net_name $mbist_mv $workload_mv]
+    }
   }
 }
 

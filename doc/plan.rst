@@ -538,6 +538,10 @@ holds 1. Both ``GATE`` and ``SCE`` therefore have setup and hold to the rising e
      - 5 in the RTL (``u_front_gate``, ``g_lane[j].u_gate``, ``u_sum_gate``,
        ``u_estimate_gate``)
      - ``busy``: a bin is anywhere in the loop
+   * - F-test regression, amplitude, square, power and left-hand side stages
+     - 1 in the RTL (``u_ftest.u_data_gate``)
+     - a bin is at the input of any of these stages (``ft_valid``, ``s1_enter`` or ``s1_valid`` to
+       ``s4_valid``)
    * - Data stages inside each weighting lane
      - 1 a lane (``u_lane.u_gate``)
      - a value is at the lane's input or in any of its first six stages, which are the inputs of
@@ -745,9 +749,10 @@ the south edge, at one sixth, one half and five sixths of the width. These are t
 The load is estimated from the placed netlist at the typical corner with an activity of 0.15 on every
 net and the macros' own power tables: about 160 mW, of which the macros take 64 mW and the register
 clock pins most of the rest. MBIST on all 15 macros at once takes about 15 x 5.2 mW for the macros
-(37.7 uW/MHz each at 137.5 MHz) and the idle clock load of the registers, about 140 mW, so the
-sustained workload is the heavier load. At 1.25 times 160 mW and 1.2 V, each rail carries about
-170 mA, and the allowed drop is 2% (24 mV), or 1.6% (19.2 mV) at the load itself.
+(37.7 uW/MHz each at 137.5 MHz) and the idle clock load of the registers, about 140 mW. These
+estimates sized the grid. The own drop check now prices both loads from simulation, and on release 1.1
+MBIST came to 160.8 mW and the workload's busy window to 144.9 mW (run P2). At 1.25 times 160 mW and
+1.2 V, each rail carries about 170 mA, and the drop at that current must stay within 2% (24 mV).
 
 Current enters at the north and south edges and flows toward the middle of the core on the TopMetal1
 straps. A strap loaded evenly over its length l from one end drops I R / 2, so with straps of width w
@@ -764,14 +769,14 @@ um and W = 2,345 um. Along the edges, each feed pin serves about 390 um of TopMe
      - Total
    * - 4 um
      - 7.3 mV
-     - 8.4 mV
-     - 15.7 mV
+     - 10.0 mV
+     - 17.3 mV
    * - 8 um
      - 3.6 mV
-     - 4.2 mV
-     - 7.8 mV
+     - 5.0 mV
+     - 8.6 mV
 
-The 8 um straps leave more than half of the 19.2 mV for the via stacks and the Metal1 rails, and they
+The 8 um straps leave 15.4 mV of the 24 mV for the via stacks and the Metal1 rails, and they
 are above every signal layer, so they cost no routing tracks but the via stacks at their crossings with
 the followpins. The grid therefore uses 8 um straps at a 100 um pitch on both top layers. The
 sign-off drop at the workload and the project's own MBIST drop at 1.25 times its load are measured on
@@ -1120,10 +1125,11 @@ loop's data stages, load in every cycle with no enable, so synthesis has nothing
    * - Unit
      - Change
      - Reason
-   * - ``sse_fft``, ``sse_weight_loop``, ``sse_weight_lane``, ``sse``
+   * - ``sse_fft``, ``sse_weight_loop``, ``sse_weight_lane``, ``sse_ftest``, ``sse``
      - The FFT's data stages are clocked through one gate enabled by ``running``, the loop's data
-       stages through four gates enabled by ``busy``, and each lane's data stages through a gate
-       enabled by its input and first six valid bits. Each gate's test enable is ``scan_en``, brought
+       stages through four gates enabled by ``busy``, each lane's data stages through a gate
+       enabled by its input and first six valid bits, and the F-test's stages through a gate
+       enabled by the valid bits at their inputs. Each gate's test enable is ``scan_en``, brought
        in by a new ``test_enable`` port. Control registers, the capture bus and the B\ :sub:`k` chain
        are unchanged.
      - Run P2: the FFT runs in about a third of the workload's cycles and the loop in under half,
@@ -1134,4 +1140,5 @@ loop's data stages, load in every cycle with no enable, so synthesis has nothing
        109,000 um\ :sup:`2`. The gates are therefore placed in the RTL, as the collars' are. One gate
        serves all FFT stages, because the stage registers are one array and the mutant check's
        prover cannot model an array written under several clocks. The locked bench, coverage and
-       the mutant check pass (run X2).
+       the mutant check pass (runs X2 and X3). The F-test's gate followed when the MBIST load of
+       the first gated layout (run G2) was 121.3 mW, just over the release's 120 mW.

@@ -613,6 +613,7 @@ module sse #(
     .clk          (clk),
     .rst_n_clk    (rst_n_clk),
     .flush        (flush),
+    .test_enable  (scan_en),
     .ft_valid     (ft_valid),
     .ft_bin       (ft_bin),
     .ft_re        (ft_re),

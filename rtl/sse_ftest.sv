@@ -8,6 +8,7 @@ module sse_ftest
   input  logic             clk,
   input  logic             rst_n_clk,
   input  logic             flush,
+  input  logic             test_enable,
   input  logic             ft_valid,
   input  logic [7:0]       ft_bin,
   input  logic [3:0][15:0] ft_re,
@@ -30,6 +31,8 @@ module sse_ftest
   localparam int DEPTH = 8 * LANES;
   localparam int PTR_BITS = $clog2(DEPTH);
 
+  logic                 data_enable;
+  logic                 data_clk;
   logic                 s1_enter;
   logic                 s1_valid;
   logic                 s1_bin_last;
@@ -74,8 +77,20 @@ module sse_ftest
          + 35'(signed'(u[3]) * signed'(y[3]));
   endfunction
 
+  // Gate the data stages' clock while no bin is in the pipeline
+  // The enable holds the valid bit at the input of every gated stage, and a stage's contents
+  // matter only beside its valid bit. The flag queue and the valid bits keep the free clock.
+  assign data_enable = ft_valid || s1_enter || s1_valid || s2_valid || s3_valid || s4_valid;
+
+  sse_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (test_enable),
+    .gclk        (data_clk)
+  );
+
   // Regression sums and right-hand side
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (ft_valid) begin
       s1_right <= mul(ft_sum_s, ft_right);
       s1_bin_last <= ft_bin == 8'd255;
@@ -85,7 +100,7 @@ module sse_ftest
   if (LANES == 4) begin : g_full_rate
     assign s1_enter = ft_valid;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       s1_dot_re <= regression(ft_u, ft_re);
       s1_dot_im <= regression(ft_u, ft_im);
     end
@@ -109,7 +124,7 @@ module sse_ftest
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       if (ft_valid) begin
         im_hold <= ft_im;
         s1_dot_re <= product;
@@ -132,7 +147,7 @@ module sse_ftest
   assign magnitude_re = 33'(s1_dot_re[34] ? -s1_dot_re : s1_dot_re);
   assign magnitude_im = 33'(s1_dot_im[34] ? -s1_dot_im : s1_dot_im);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     s2_amp_re <= to_float(UINT_BITS'(magnitude_re));
     s2_amp_im <= to_float(UINT_BITS'(magnitude_im));
     s2_right <= s1_right;
@@ -140,7 +155,7 @@ module sse_ftest
   end
 
   // Square
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     s3_square_re <= mul(s2_amp_re, s2_amp_re);
     s3_square_im <= mul(s2_amp_im, s2_amp_im);
     s3_right <= s2_right;
@@ -148,14 +163,14 @@ module sse_ftest
   end
 
   // Line power
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     s4_power <= sum2(s3_square_re, s3_square_im);
     s4_right <= s3_right;
     s4_bin_last <= s3_bin_last;
   end
 
   // Left-hand side
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     s5_left <= mul(s4_power, ft_left);
     s5_right <= s4_right;
     s5_bin_last <= s4_bin_last;

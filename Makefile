@@ -76,12 +76,13 @@ FLOORPLAN_SETTINGS := NUM_CORES PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLO
                       MACRO_CHANNEL MACRO_HALO MIN_EDGE_ROW NORTH_BAND CENTRE_CHANNEL \
                       CENTRE_EAST_BAND CAPTURE_DENSITY IO_PLACER_H IO_PLACER_V PIN_PITCH_TRACKS \
                       MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_TM1_WIDTH PDN_TM1_PITCH PDN_TM2_WIDTH \
-                      PDN_TM2_PITCH PDN_M5_WIDTH PDN_M5_PITCH PDN_PIN_LENGTH SCAN_EXCLUDE SCAN_CELL_MAP
+                      PDN_TM2_PITCH PDN_M5_WIDTH PDN_M5_PITCH PDN_RAIL_REACH GRID_PIN_WIDTH \
+                      GRID_PIN_CLEARANCE GRID_PIN_PAIR GRID_PIN_FRACTIONS SCAN_EXCLUDE SCAN_CELL_MAP
 floorplan: $(FLOORPLAN_DB)
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(NETLIST) FORCE
 	@$(STAMP) $@ $(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl \
-	  flow/pdn.tcl -- $(call settings,$(FLOORPLAN_SETTINGS))
+	  flow/pdn.tcl flow/supply_pins.tcl -- $(call settings,$(FLOORPLAN_SETTINGS))
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
 	@echo "== floorplan of $(DESIGN_NAME)"
@@ -93,6 +94,7 @@ $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
 PLACE_SETTINGS := NUM_CORES PLATFORM_DIR SLOW_LIB_FILES DONT_USE_CELLS PLACE_DENSITY TIMING_DERATE \
                   SCAN_CHAINS SCAN_CELL_MAP SCAN_LOCKUP_CELL SCAN_TIE_CELL SYNC_FIRST_STAGE \
                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_BUFFER
+PLACE_SETTINGS += CORNER_CAP_SCALE TECH_LEF
 place: $(PLACE_DB)
 
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
@@ -109,7 +111,7 @@ $(PLACE_DB): $(PLACE_DIR)/inputs.sha256
 # Later stages time both corners
 TIMING_SETTINGS := NUM_CORES PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS TIMING_DERATE \
                    MIN_ROUTING_LAYER MAX_ROUTING_LAYER TIMING_MODES SRAM_CLOCK_PINS \
-                   HOLD_SLACK_MARGIN SRAM_HOLD_UNCERTAINTY
+                   HOLD_SLACK_MARGIN SRAM_HOLD_UNCERTAINTY CORNER_CAP_SCALE TECH_LEF
 TIMING_SCRIPTS  := $(SDC_FILES) flow/setup.tcl flow/report.tcl $(PNR_HOOKS)
 
 # Clock trees and timing repair
@@ -129,7 +131,7 @@ $(CTS_DB): $(CTS_DIR)/inputs.sha256
 
 # Global route, repair and antennas
 GRT_SETTINGS := $(TIMING_SETTINGS) GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER \
-                GRT_SETUP_MARGIN ANTENNA_CELL ANTENNA_MARGIN
+                GRT_SETUP_MARGIN GRT_RECOVER_POWER ANTENNA_CELL ANTENNA_MARGIN
 grt: $(GRT_DB)
 
 $(GRT_DIR)/inputs.sha256: $(CTS_DB) FORCE
@@ -159,7 +161,7 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 # Repair on the routed layout, with the changes listed
 ECO_DIR      := $(BUILD)/eco
 ECO_DB       := $(ECO_DIR)/$(DESIGN_NAME).odb
-ECO_SETTINGS := $(TIMING_SETTINGS) ECO_SETUP_MARGIN ECO_ANTENNA_ROUNDS ANTENNA_CELL ANTENNA_MARGIN \
+ECO_SETTINGS := $(TIMING_SETTINGS) ECO_SETUP_MARGIN ECO_RECOVER_POWER ECO_ANTENNA_ROUNDS ANTENNA_CELL ANTENNA_MARGIN \
                 FILL_CELLS RCX_RULES
 export ROUTE_DB ECO_DIR
 .PHONY: eco
@@ -175,35 +177,17 @@ $(ECO_DB): $(ECO_DIR)/inputs.sha256
 	$(CHECK_PNR_LOG) $(ECO_DIR)/eco.log
 	@cat $(ECO_DIR)/summary.txt
 
-# Grid ECO: every supply pin on TopMetal2 at its die edge, by supply shapes on the top metals alone
-GRID_DIR      := $(BUILD)/eco_grid
-GRID_DB       := $(GRID_DIR)/$(DESIGN_NAME).odb
-GRID_SETTINGS := DESIGN_NAME GRID_PIN_WIDTH GRID_PIN_CLEARANCE GRID_PIN_PAIR GRID_PIN_FRACTIONS
-export ECO_DB GRID_DIR
-.PHONY: eco-grid
-eco-grid: $(GRID_DB)
-
-$(GRID_DIR)/inputs.sha256: $(ECO_DB) FORCE
-	@$(STAMP) $@ $(ECO_DB) flow/eco_grid.tcl -- $(call settings,$(GRID_SETTINGS))
-
-$(GRID_DB): $(GRID_DIR)/inputs.sha256
-	@echo "== grid ECO of $(DESIGN_NAME)"
-	rm -f $@
-	$(RUN_PNR) flow/eco_grid.tcl 2>&1 | tee $(GRID_DIR)/eco_grid.log
-	$(CHECK_PNR_LOG) $(GRID_DIR)/eco_grid.log
-	@cat $(GRID_DIR)/summary.txt
-
 # Final layout: database, DEF and the stream with the cells' and memories' layouts
 final: $(FINAL_GDS)
 
-$(FINAL_DIR)/inputs.sha256: $(GRID_DB) FORCE
-	@$(STAMP) $@ $(GRID_DB) $(GRID_DIR)/$(DESIGN_NAME).def scripts/stream.py \
+$(FINAL_DIR)/inputs.sha256: $(ECO_DB) FORCE
+	@$(STAMP) $@ $(ECO_DB) $(ECO_DIR)/$(DESIGN_NAME).def scripts/stream.py \
 	  -- $(call settings,TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES GDS_LAYER_MAP)
 
 $(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
 	@echo "== layout stream of $(DESIGN_NAME)"
 	rm -f $@
-	cp $(GRID_DB) $(GRID_DIR)/$(DESIGN_NAME).def $(GRID_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/
+	cp $(ECO_DB) $(ECO_DIR)/$(DESIGN_NAME).def $(ECO_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/
 	$(PYTHON_EXE) scripts/stream.py $(FINAL_DIR)/$(DESIGN_NAME).def $@ 2>&1 | tee $(FINAL_DIR)/stream.log
 
 # Whole sign-off from the sources
@@ -217,9 +201,10 @@ signoff: final views
 	  || status=1; \
 	$(MAKE) --no-print-directory netlist-sim SIM_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v \
 	  SIM_SCANDEF=$(PLACE_SCANDEF) || status=1; \
+	$(MAKE) --no-print-directory power-sim POWER_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || status=1; \
 	$(MAKE) --no-print-directory layout-checks DEF=$(FINAL_DIR)/$(DESIGN_NAME).def || status=1; \
 	$(MAKE) --no-print-directory check CHECK_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def CHECK_LOG=check_final.log \
-	  CHECK_STAGE=final || status=1; \
+	  || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some checks failed"; fi; \
@@ -301,16 +286,14 @@ check-views:
 	$(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) --def $(FINAL_DIR)/$(DESIGN_NAME).def \
 	  --run "$(RUN_PNR)" --work $(CHECK_DIR)/views 2>&1 | tee $(CHECK_DIR)/check_views.log
 
-# Floorplan and scan targets of the placed design, or of the layout that CHECK_DEF names
-# CHECK_STAGE is final for a layout after the grid ECO, whose supply pins are checked too.
-CHECK_DEF   ?= $(PLACE_DEF)
-CHECK_LOG   ?= check.log
-CHECK_STAGE ?= placed
+# Floorplan, supply and scan targets of the placed design, or of the layout that CHECK_DEF names
+CHECK_DEF ?= $(PLACE_DEF)
+CHECK_LOG ?= check.log
 check: $(PLACE_DB)
 	@echo "== floorplan and scan check"
 	mkdir -p $(CHECK_DIR)
 	python3 scripts/check_floorplan.py $(CHECK_DEF) --netlist $(NETLIST) --scandef $(PLACE_SCANDEF) \
-	  --signoff $(SIGNOFF) --stage $(CHECK_STAGE) 2>&1 | tee $(CHECK_DIR)/$(CHECK_LOG)
+	  --signoff $(SIGNOFF) 2>&1 | tee $(CHECK_DIR)/$(CHECK_LOG)
 
 # Picture of the placed design
 picture: $(PLACE_DIR)/$(DESIGN_NAME).png
@@ -377,19 +360,31 @@ layout-checks:
 $(LAYOUT_CHECKS):
 	scripts/checks/run.sh $(subst -,_,$@) $(DEF) $(CHECK_DIR)
 
-# Setup correlation of the flow's timing with sign-off's on the worst func path at the slow corner,
-# under sign-off's parasitics, the flow's own extraction, that extraction scaled as the slow view, and
-# sign-off's unscaled (typical) parasitics
-CORRELATE_DIR  ?= $(BUILD)/correlate
-SIGNOFF_SPEF   ?= build/signoff/$(DESIGN_NAME)/parasitics/slow_1p08V_125C.spef
+# The drop check prices the workload by the activity of make power-sim, and inferred clock gates in
+# MBIST by the gate states of the MBIST simulation, each of the netlist of DEF
+IR_ACTIVITY    ?= $(POWER_DIR)/workload.saif
+IR_GATE_STATES ?= $(BUILD)/netlist_sim/$(notdir $(patsubst %/,%,$(dir $(DEF))))/mbist_clock_gates.tsv
+export IR_ACTIVITY IR_GATE_STATES
+
+# Timing correlation of the ECO stage's layout with a sign-off run of it (CORRELATE_SIGNOFF): the
+# worst func endpoints of sign-off, setup at the slow corner and hold at the fast, under the flow's own
+# parasitics of each corner; then the worst func setup path at the slow corner under each file of
+# CORRELATE_SPEFS (label and file pairs, which may be left empty)
+CORRELATE_DIR        ?= $(BUILD)/correlate
+CORRELATE_DB         ?= $(ECO_DB)
+CORRELATE_SIGNOFF    ?= build/signoff/$(DESIGN_NAME)
+CORRELATE_ENDPOINTS  ?= 20
+CORRELATE_FLOW_SPEFS ?= slow $(ECO_DIR)/$(DESIGN_NAME)_slow.spef fast $(ECO_DIR)/$(DESIGN_NAME)_fast.spef
+SIGNOFF_SPEF         ?= $(CORRELATE_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 SIGNOFF_TYPICAL_SPEF ?= $(dir $(SIGNOFF_SPEF))typ_1p20V_25C.spef
-CORRELATE_SPEFS ?= signoff $(SIGNOFF_SPEF) flow $(ECO_DIR)/$(DESIGN_NAME).spef \
-                   flow_scaled $(VIEWS_DIR)/spef/$(DESIGN_NAME)_slow.spef signoff_nominal $(SIGNOFF_TYPICAL_SPEF)
+CORRELATE_SPEFS      ?= signoff $(SIGNOFF_SPEF) flow $(ECO_DIR)/$(DESIGN_NAME)_slow.spef \
+                        signoff_nominal $(SIGNOFF_TYPICAL_SPEF) flow_nominal $(ECO_DIR)/$(DESIGN_NAME).spef
 .PHONY: correlate
 correlate:
-	@echo "== setup correlation with sign-off"
+	@echo "== timing correlation with sign-off"
 	mkdir -p $(CORRELATE_DIR)
-	CORRELATE_DB=$(FINAL_DIR)/$(DESIGN_NAME).odb CORRELATE_DIR=$(CORRELATE_DIR) \
+	CORRELATE_DB=$(CORRELATE_DB) CORRELATE_DIR=$(CORRELATE_DIR) CORRELATE_SIGNOFF=$(CORRELATE_SIGNOFF) \
+	  CORRELATE_ENDPOINTS=$(CORRELATE_ENDPOINTS) CORRELATE_FLOW_SPEFS="$(CORRELATE_FLOW_SPEFS)" \
 	  CORRELATE_SPEFS="$(CORRELATE_SPEFS)" $(RUN_PNR) scripts/correlate.tcl 2>&1 \
 	  | tee $(CORRELATE_DIR)/correlate.log
 
@@ -410,3 +405,27 @@ BUILT_CHECKS := check-built scan-sim-built xcheck-built mbist-sim-built
 .PHONY: $(BUILT_CHECKS)
 $(BUILT_CHECKS):
 	@$(MAKE) --no-print-directory $(@:-built=) -o $(PLACE_DB)
+
+# Power by group and by unit, of the workload test's steady window and of the MBIST load as the drop
+# check prices it, on the final netlist and layout unless POWER_NETLIST and POWER_DEF name others
+POWER_DIR     ?= $(BUILD)/power
+POWER_DEF     ?= $(FINAL_DIR)/$(DESIGN_NAME).def
+POWER_NETLIST ?= $(FINAL_DIR)/$(DESIGN_NAME).v
+POWER_SIM_DIR  = $(POWER_DIR)/sim
+.PHONY: power-sim power-breakdown
+power-sim:
+	@echo "== workload simulation of $(POWER_NETLIST)"
+	NETLIST_SIM_TESTS=workload $(RUN_NETLIST_SIM) $(POWER_NETLIST) $(SIM_SCANDEF) $(POWER_SIM_DIR)
+	for name in workload workload_run; do \
+	  $(PYTHON_EXE) scripts/power/saif_pins.py $(POWER_SIM_DIR)/$$name.saif $(POWER_NETLIST) \
+	    $(POWER_DIR)/$$name.saif || exit 1; \
+	done
+power-breakdown: power-sim
+	@echo "== power breakdown of $(POWER_DEF)"
+	CORNER=typical DEF=$(POWER_DEF) OUT=$(POWER_DIR) POWER_DIR=$(POWER_DIR) \
+	  POWER_ACTIVITY=$(POWER_DIR)/workload.saif POWER_RUN_ACTIVITY=$(POWER_DIR)/workload_run.saif \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/power/breakdown.tcl 2>&1 \
+	  | tee $(POWER_DIR)/breakdown.log
+	$(PYTHON_EXE) scripts/power/breakdown.py $(POWER_DIR) --netlist $(POWER_NETLIST) \
+	  --liberty $(TYPICAL_LIB_FILES) --registers $(POWER_SIM_DIR)/workload_registers.tsv \
+	  --saif $(POWER_SIM_DIR)/workload.saif 2>&1 | tee $(POWER_DIR)/breakdown.txt

@@ -23,8 +23,9 @@ export TYPICAL_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib 
                            $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 
 # Synthesis
-# Scan flops are kept for the swap after the floorplan, and delay cells for hold repair.
-export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+# Scan flops are kept for the swap after the floorplan, and delay cells for hold repair. The clock
+# gate with a test enable stays free for clock gating.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
                         sg13g2_sdf* sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_* \
                         sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 export TIEHI_CELL_AND_PORT = sg13g2_tiehi L_HI
@@ -51,13 +52,24 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Power grid
+# No point of a Metal1 rail lies farther than PDN_RAIL_REACH from a via stack to the top grid, so that
+# the rail of a dense row drops at most 6 mV at 1.25 times the MBIST load.
 export PDN_TM1_WIDTH  = 8.0
 export PDN_TM1_PITCH  = 100.0
 export PDN_TM2_WIDTH  = 8.0
 export PDN_TM2_PITCH  = 100.0
 export PDN_M5_WIDTH   = 2.0
 export PDN_M5_PITCH   = 20.0
-export PDN_PIN_LENGTH = 20.0
+export PDN_RAIL_REACH = 60.0
+
+# Each supply pin is a TopMetal2 stub as wide as the 1.0 pins, from its die edge to its rail's strap.
+# The inner rail's stub passes the outer strap in a gap with the recommended spacing of wide
+# TopMetal2 lines (5 um) to both ends, and each pair of pins, 50 um apart, straddles one sixth, one
+# half or five sixths of the core width.
+export GRID_PIN_WIDTH     = 20.0
+export GRID_PIN_CLEARANCE = 5.0
+export GRID_PIN_PAIR      = 50.0
+export GRID_PIN_FRACTIONS = 0.1667 0.5 0.8333
 
 # Scan
 export SCAN_CHAINS       = 8
@@ -67,6 +79,12 @@ export SCAN_CELL_MAP     = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_
 export SCAN_LOCKUP_CELL  = sg13g2_dllrq_1
 export SCAN_TIE_CELL     = sg13g2_tiehi
 export SYNC_FIRST_STAGE  = *.meta*
+
+# Wire capacitance by corner
+# The kit has one set of extraction rules, at nominal. Sign-off scales each corner's capacitance by the
+# spread of the kit's other rule sets, and every stage from placement on times with the same factors,
+# on estimated and extracted wires alike.
+export CORNER_CAP_SCALE = slow 1.12 typical 1.0 fast 0.88
 
 # Placement
 export PLACE_DENSITY          = 0.62
@@ -98,6 +116,7 @@ export TIMING_MODES = func shift
 # are repaired to 0.2 ns of hold slack. Extraction and sign-off take about 0.1 ns of it.
 export CTS_SETUP_MARGIN      = 0.15
 export GRT_SETUP_MARGIN      = 0.05
+export GRT_RECOVER_POWER     = 100
 export HOLD_SLACK_MARGIN     = 0.05
 export SRAM_HOLD_UNCERTAINTY = 0.20
 
@@ -115,21 +134,14 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ECO
-# Sign-off reads setup 0.15 to 0.17 ns worse than the flow's extraction (runs F1 and T1), so repair on
-# extracted wires keeps 0.35 ns to leave about 0.2 ns at sign-off. Hold keeps HOLD_SLACK_MARGIN and the
-# memories' uncertainty.
-export ECO_SETUP_MARGIN   = 0.35
+# With each corner's extraction scaled as sign-off scales it, the flow reads setup at most 0.015 ns
+# better than sign-off. Repair and the recovery of spare slack keep 0.08 ns, so that sign-off reads
+# at least the release's 0.05 ns with room to spare (runs/eco.rst, Correlation by corner). Hold keeps
+# HOLD_SLACK_MARGIN and the memories' uncertainty.
+export ECO_SETUP_MARGIN   = 0.08
 export ECO_ANTENNA_ROUNDS = 3
-
-# Grid ECO
-# Each supply pin is a TopMetal2 stub as wide as the 1.0 pins, from its die edge to its rail's strap.
-# The inner rail's stub passes the outer strap in a gap with the recommended spacing of wide
-# TopMetal2 lines (5 um) to both ends, and each pair of pins, 50 um apart, straddles one sixth, one
-# half or five sixths of the core width.
-export GRID_PIN_WIDTH     = 20.0
-export GRID_PIN_CLEARANCE = 5.0
-export GRID_PIN_PAIR      = 50.0
-export GRID_PIN_FRACTIONS = 0.1667 0.5 0.8333
+# Share of the paths with slack to spare whose cells are made smaller, in percent
+export ECO_RECOVER_POWER  = 100
 
 # Hand-off views
 # The kit has one set of extraction rules, at nominal. Each corner's parasitics scale its capacitance

@@ -7,9 +7,13 @@ source flow/setup.tcl
 source flow/report.tcl
 set out $::env(CTS_DIR)
 
-# Build the trees
+# Build the trees on nominal wires
 # The memories' clock pins stay connected. The builder makes them leaves of the register tree, each
-# on a buffer of its own, so they need no tree of their own.
+# on a buffer of its own, so they need no tree of their own. It sizes the leaves for a slew at the
+# registers, which sign-off limits at the typical corner, so the wires are unscaled meanwhile. On the
+# slow corner's wires it gave 4 or 5 registers a leaf for 8, 1.7 times the buffers and 0.2 ns more
+# latency.
+set_corner_wire_rc nominal
 tool_hook cts
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   {*}[tool_options clock_tree_synthesis]
@@ -32,6 +36,7 @@ foreach clock_port {clk pclk tck} {
 }
 
 # Time with the tree
+set_corner_wire_rc
 set ::clock_tree_built 1
 read_constraints
 

@@ -136,9 +136,7 @@ proc change_count {changes} {
 }
 
 # Time the routed layout on extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/$design.spef
-read_spef $out/$design.spef
+read_extraction $out
 set slacks_before [corner_slacks]
 print_slacks before $slacks_before
 
@@ -152,6 +150,11 @@ set wires_before [wire_state]
 tool_hook eco
 global_route -start_incremental
 repair_design
+if {$::env(ECO_RECOVER_POWER) > 0} {
+  # Give the slack beyond the margin back as smaller cells
+  # The routed parasitics of each corner are read now, so the slack that is left is sign-off's.
+  repair_timing -recover_power $::env(ECO_RECOVER_POWER) -setup_margin $::env(ECO_SETUP_MARGIN)
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}[tool_options repair_timing]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}[tool_options repair_timing]
 set changes [compare_states $cells_before $nets_before [cell_state] [net_pins]]
@@ -234,9 +237,7 @@ if {[change_count $changes] == 0} {
   write_verilog $out/$design.v
 
   # Report timing on extracted wires
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $out/$design.spef
-  read_spef $out/$design.spef
+  read_extraction $out
   write_reports $out
 }
 

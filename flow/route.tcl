@@ -30,9 +30,7 @@ write_def $out/$design.def
 write_verilog $out/$design.v
 
 # Report timing on extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/$design.spef
-read_spef $out/$design.spef
+read_extraction $out
 write_reports $out
 
 # Count the router's violations

@@ -62,6 +62,109 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use {sg13g2_dlygate*}
 
+# Put the kit's via resistances back in the database
+# The platform's wire values also overwrite the cut layers' resistances in the database (2 ohm a cut
+# on Via1 to Via4 for the technology LEF's 20), and extraction reads them from there. Sign-off extracts
+# with the LEF's, and the repairs' estimate of the rails' drop reads them too. Wire estimates keep the
+# platform's values.
+set handle [open $::env(TECH_LEF)]
+set lef_lines [split [read $handle] "\n"]
+close $handle
+set layer ""
+set cut 0
+set vias {}
+foreach line $lef_lines {
+  set line [regsub {#.*} $line ""]
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+    set layer $name
+    set cut 0
+  } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+    set cut 1
+  } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+(\S+)\s*;} $line -> ohms]} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    lappend vias $layer $ohms
+  } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+    set layer ""
+  }
+}
+if {[llength $vias] == 0} {
+  error "no via resistance in $::env(TECH_LEF)"
+}
+puts "Via resistances of the kit (ohm): $vias"
+
+# Scenes of one corner
+proc corner_scenes {corner} {
+  if {!$::scenes} {
+    return default
+  }
+  return [lmap mode $::timing_modes { string cat ${mode}_$corner }]
+}
+
+# Scale the wire capacitance of each corner
+# Sign-off scales each corner's extracted capacitance by a factor (CORNER_CAP_SCALE), so each scene
+# takes the platform's wire values with its corner's factor. Values set for a scene stay out of the
+# database, which keeps the platform's own.
+proc set_corner_wire_rc {{kind scaled}} {
+  set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach corner $::timing_corners {
+    set scale [expr {$kind eq "nominal" ? 1.0 : [dict get $::env(CORNER_CAP_SCALE) $corner]}]
+    foreach line $lines {
+      if {[regexp {^\s*(#.*)?$} $line]} {
+        continue
+      }
+      set words [regexp -all -inline {\S+} $line]
+      if {[lindex $words 0] ni {set_layer_rc set_wire_rc}} {
+        error "unexpected line in the platform's wire values: $line"
+      }
+      foreach option {-capacitance -h_capacitance -v_capacitance} {
+        set index [lsearch -exact $words $option]
+        if {$index >= 0} {
+          lset words $index+1 [expr {[lindex $words $index+1] * $scale}]
+        }
+      }
+      foreach scene [corner_scenes $corner] {
+        {*}$words -corner $scene
+      }
+    }
+    puts "Wire capacitance at the $corner corner: platform's times $scale"
+  }
+}
+set_corner_wire_rc
+
+# Extract the routed wires and read them at each corner
+# Each corner reads a copy of the extraction whose capacitance unit is scaled by its factor, as
+# sign-off's files are.
+proc read_extraction {out} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set nominal $out/$::design.spef
+  write_spef $nominal
+
+  foreach corner $::timing_corners {
+    set scale [dict get $::env(CORNER_CAP_SCALE) $corner]
+    set scaled $out/${::design}_$corner.spef
+    set input [open $nominal]
+    set output [open $scaled w]
+    fconfigure $input -translation binary
+    fconfigure $output -translation binary
+    while {[gets $input line] >= 0 && ![string match {\*C_UNIT *} $line]} {
+      puts $output $line
+    }
+    if {$line ne "*C_UNIT 1 PF"} {
+      error "no capacitance unit of 1 PF in the header of $nominal"
+    }
+    puts $output "*C_UNIT $scale PF"
+    fcopy $input $output
+    close $input
+    close $output
+    foreach scene [corner_scenes $corner] {
+      read_spef -corner $scene $scaled
+    }
+    puts "Read $scaled at the $corner corner, capacitance x$scale"
+  }
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 if {[llength [$block getTrackGrids]] > 0} {

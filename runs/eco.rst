@@ -167,3 +167,211 @@ scales it (as ``make views`` already writes the corners' SPEF files), and then k
 about 0.05 ns instead of 0.35 ns. The same cause makes the flow's fast-corner hold figures optimistic,
 since it times hold on nominal capacitance where sign-off reads 0.88 of it; that was not measured
 here. Release 1.1 changes no cell, so the flow is left as it is.
+
+Correlation by corner
+=====================
+
+From placement on, the flow times each corner with the parasitics that sign-off uses there. Sign-off
+extracts the routed wires once with the kit's rules, which are nominal only, and scales all
+capacitance by 1.12 at the slow corner and 0.88 at the fast one (``CORNER_CAP_SCALE``). The flow's
+stages follow it:
+
+- Placement, the clock-tree stage and global route estimate each scene's wires from the platform's
+  wire values, their capacitance times the factor of the scene's corner.
+- The route and ECO stages extract once, write ``sse.spef``, and read ``sse_slow.spef`` and
+  ``sse_fast.spef`` at their corners. These are copies of the extraction whose capacitance unit is
+  scaled, as sign-off's files are.
+- Every stage puts the technology LEF's via resistances back into the database (22 ohm a contact,
+  20 ohm a cut on Via1 to Via4). The platform's wire script writes its own estimate values there
+  (2 ohm a cut), and the flow's extraction read those until now (run C1 took the two as equal),
+  while sign-off sets the LEF's. The parasitics of the hand-off views, which are extracted from the
+  final database, change with them, and so does the repairs' own estimate of the rails' drop.
+
+The clock trees are the one exception. The tree builder sizes each leaf for a slew at the registers,
+and on the slow corner's scaled wires it put 4 or 5 registers on a leaf where it had put 8. It built
+2,932 buffers instead of 1,713, and the ``clk`` latency grew by 0.2 ns. Sign-off limits clock slew at
+the typical corner, where capacitance is not scaled, so the trees are built on unscaled wires. The
+repair after them uses the scaled ones.
+
+``make correlate`` compares the flow with a sign-off timing run of the same layout. You name the run's
+output folder with ``CORRELATE_SIGNOFF``. The target takes sign-off's 20 worst ``func`` endpoints
+(``CORRELATE_ENDPOINTS``), setup at the slow corner and hold at the fast one. It times them with the
+flow's own set-up and the ECO stage's parasitics of each corner, and prints the two slacks of each
+endpoint, their difference (flow minus sign-off) and the mean and largest difference. It also writes
+the tables as ``endpoints_setup.tsv`` and ``endpoints_hold.tsv``. The path comparison of run C1
+follows under ``CORRELATE_SPEFS``, which may be left empty. The target stops with an error if sign-off's
+timing table is missing, ends early or has fewer endpoints than asked, or if an endpoint is not in
+the layout.
+
+Run C2
+------
+
+Run C2 measures the release 1.1 layout as the 1.1 flow read it, with one nominal extraction at both
+corners. Sign-off's timing group ran on the layout into a folder of its own (``--only timing``) and
+read setup +0.244 ns and hold +0.066 ns, as in run F3.
+
+.. code-block:: text
+
+   setup, func, slow corner: the 20 worst endpoints of sign-off (ns)
+   endpoint                                  flow  sign-off   flow-so
+   u_ftest.s1_dot_im[23]$_DFFE_PP_/D      +0.3509   +0.2442   +0.1067
+   u_loop.entry_num[12]$_DFFE_PP_/D       +0.3919   +0.2517   +0.1401
+   u_loop.entry_num[3]$_DFFE_PP_/D        +0.4743   +0.3230   +0.1514
+   setup: mean +0.1003 ns, max abs 0.1514 ns, from +0.0631 to +0.1514 ns
+   hold, func, fast corner: the 20 worst endpoints of sign-off (ns)
+   u_input.din_q[0][6]$_DFF_P_/D          +0.0995   +0.0759   +0.0236
+   hold: mean +0.0090 ns, max abs 0.0236 ns, from +0.0002 to +0.0236 ns
+
+The same layout was then timed with the parasitics that the flow now extracts. The trial layout
+below was measured the same way against a sign-off timing run of its own.
+
+.. list-table:: Flow minus sign-off on sign-off's 20 worst endpoints (ns)
+   :header-rows: 1
+
+   * - Layout and flow parasitics
+     - Setup, mean
+     - Setup, range
+     - Hold, mean
+     - Hold, range
+   * - 1.1, one nominal extraction (C2)
+     - +0.1003
+     - +0.0631 to +0.1514
+     - +0.0090
+     - +0.0002 to +0.0236
+   * - 1.1, scaled by corner, vias at 2 ohm
+     - -0.0488
+     - -0.0823 to +0.0189
+     - +0.0097
+     - +0.0001 to +0.0167
+   * - 1.1, scaled by corner, vias at the LEF's
+     - -0.0784
+     - -0.1066 to -0.0159
+     - +0.0025
+     - +0.0001 to +0.0068
+   * - Trial layout of the new flow
+     - -0.0234
+     - -0.1041 to +0.0112
+     - -0.0011
+     - -0.0023 to +0.0012
+
+Before the change the flow read every one of the 20 setup endpoints 0.06 to 0.15 ns above sign-off,
+and hold at the fast corner up to 0.024 ns above it. The scaling removes most of that. What is left
+comes from the extraction tools and the timers, not from the set-up. From the same rules and via
+resistances, sign-off's extraction of the 1.1 layout holds 3.1% less capacitance than the flow's (6.5%
+less on clock nets), with resistance within 0.4%. The timers also differ at some memory outputs: on
+one with 18 fF of load the flow's timer read 0.104 ns of slew where sign-off's read 0.085 ns, with
+sign-off's own parasitics in both. Over sign-off's 1,000 worst endpoints the flow reads setup at most
+0.013 ns (1.1 layout) and 0.014 ns (trial layout) above sign-off, and hold at most 0.013 ns and
+0.005 ns above it.
+
+The margins follow from these figures. ``ECO_SETUP_MARGIN`` is 0.05 ns, which leaves at least 0.036 ns
+of setup slack at sign-off wherever the ECO stage repairs to it. The ECO stage repairs hold to
+``HOLD_SLACK_MARGIN``, which stays at 0.05 ns and leaves at least 0.037 ns. The memories keep their
+0.2 ns of hold uncertainty.
+
+Trial layout
+------------
+
+The flow ran from the floorplan through the ECO stage on the synthesized netlist of release 1.1, with
+``NUM_CORES`` = 4 and synthesis taken as built (``make eco`` with ``-o`` on the netlist). It took 5
+minutes. A second run from the floorplan wrote the same databases, DEF files, netlist and parasitics
+at every stage (SHA-256 compared). The flow's slacks of the two differ in kind, because 1.1 timed
+nominal wires and the trial scaled ones. The last row is sign-off's ``func`` timing of each layout.
+Over all modes sign-off read the trial at setup +0.257 ns and hold +0.057 ns (``shift`` at the fast
+corner, which was not correlated), and 1.1 at +0.244 and +0.066 ns.
+
+.. list-table:: Stages of release 1.1 and of the trial
+   :header-rows: 1
+
+   * - Stage
+     - WNS 1.1 (ns)
+     - WNS trial (ns)
+     - Hold 1.1 (ns)
+     - Hold trial (ns)
+     - Cell area 1.1 (um\ :sup:`2`)
+     - Cell area trial (um\ :sup:`2`)
+   * - placement
+     - -0.619
+     - -0.690
+     - ideal clocks
+     - ideal clocks
+     - 1,301,211
+     - 1,304,996
+   * - clock trees
+     - +0.457
+     - +0.395
+     - +0.051
+     - +0.050
+     - 1,344,822
+     - 1,351,670
+   * - global route
+     - +0.268
+     - +0.044
+     - +0.054
+     - +0.067
+     - 1,350,913
+     - 1,380,401
+   * - detailed route, extracted
+     - +0.314
+     - -0.013
+     - +0.045
+     - +0.011
+     - 1,350,913
+     - 1,380,401
+   * - ECO
+     - +0.351
+     - +0.251
+     - +0.052
+     - +0.051
+     - 1,351,020
+     - 1,380,483
+   * - sign-off, ``func``
+     - +0.244
+     - +0.257
+     - +0.066
+     - +0.070
+     - 
+     - 
+
+The trial has 2.2% more cell area than 1.1 for about the same sign-off slack. The added area comes
+before routing, where the repairs now see the heavier wires of the slow corner. At global route the
+limit repair resized 1,299 cells and added 723 buffers (126 and 352 in 1.1), and setup repair began at
+-0.65 ns on 554 endpoints, where 1.1's began at +0.02 ns on one, and added 2,402 buffers and removed
+778. Hold repair there added 160 buffers (294 in 1.1). The ECO stage changed 15 cells: 8 hold buffers
+and one load buffer added, 6 cells resized. One of the resized cells took setup from -0.013 to
++0.251 ns. Routing ended with 0 router and 0 antenna violations.
+
+The global-route margin (``GRT_SETUP_MARGIN``, 0.05 ns) was left as it is. It was also tried lower on
+the same placement:
+
+.. list-table:: Global-route setup margin, trial placement
+   :header-rows: 1
+
+   * - ``GRT_SETUP_MARGIN`` (ns)
+     - Flow's setup, routed (ns)
+     - Flow's setup after the ECO stage (ns)
+     - Cells changed by the ECO stage
+     - Cell area after the ECO stage (um\ :sup:`2`)
+   * - +0.05
+     - -0.013
+     - +0.251
+     - 15
+     - 1,380,483
+   * - -0.15
+     - +0.026
+     - +0.100
+     - 19
+     - 1,363,995
+   * - -0.30
+     - -0.300
+     - +0.053
+     - 34
+     - 1,358,093
+
+A margin of -0.15 ns saves 16,500 um\ :sup:`2` and leaves the routed layout about where the trial's
+is. At -0.30 ns the saving grows to 22,400 um\ :sup:`2`, but the ECO stage then repairs setup on
+the routed layout. Each run routed with 0 violations. Neither was timed by sign-off.
+
+Not covered: run C3, the same measurement on the first 1.2 layout, waits for that layout. Only the
+``func`` mode was correlated, and the trial was judged by sign-off's timing group alone. The area
+that the repairs before routing add on the scaled wires is not yet won back.

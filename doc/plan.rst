@@ -538,6 +538,9 @@ holds 1. Both ``GATE`` and ``SCE`` therefore have setup and hold to the rising e
      - 5 in the RTL (``u_front_gate``, ``g_lane[j].u_gate``, ``u_sum_gate``,
        ``u_estimate_gate``)
      - ``busy``: a bin is anywhere in the loop
+   * - Window's taper, product, energy and output registers
+     - 1 in the RTL (``u_window.u_data_gate``)
+     - a block is being read or is in the window's pipeline (``active`` or any ``valid`` bit)
    * - F-test regression, amplitude, square, power and left-hand side stages
      - 1 in the RTL (``u_ftest.u_data_gate``)
      - a bin is at the input of any of these stages (``ft_valid``, ``s1_enter`` or ``s1_valid`` to
@@ -1125,11 +1128,13 @@ loop's data stages, load in every cycle with no enable, so synthesis has nothing
    * - Unit
      - Change
      - Reason
-   * - ``sse_fft``, ``sse_weight_loop``, ``sse_weight_lane``, ``sse_ftest``, ``sse``
+   * - ``sse_fft``, ``sse_weight_loop``, ``sse_weight_lane``, ``sse_ftest``, ``sse_window``,
+       ``sse``
      - The FFT's data stages are clocked through one gate enabled by ``running``, the loop's data
        stages through four gates enabled by ``busy``, each lane's data stages through a gate
-       enabled by its input and first six valid bits, and the F-test's stages through a gate
-       enabled by the valid bits at their inputs. Each gate's test enable is ``scan_en``, brought
+       enabled by its input and first six valid bits, the F-test's stages through a gate
+       enabled by the valid bits at their inputs, and the window's data registers through a gate
+       enabled while a block is read or in its pipeline. Each gate's test enable is ``scan_en``, brought
        in by a new ``test_enable`` port. Control registers, the capture bus and the B\ :sub:`k` chain
        are unchanged.
      - Run P2: the FFT runs in about a third of the workload's cycles and the loop in under half,
@@ -1140,5 +1145,6 @@ loop's data stages, load in every cycle with no enable, so synthesis has nothing
        109,000 um\ :sup:`2`. The gates are therefore placed in the RTL, as the collars' are. One gate
        serves all FFT stages, because the stage registers are one array and the mutant check's
        prover cannot model an array written under several clocks. The locked bench, coverage and
-       the mutant check pass (runs X2 and X3). The F-test's gate followed when the MBIST load of
-       the first gated layout (run G2) was 121.3 mW, just over the release's 120 mW.
+       the mutant check pass (runs X2 to X4). The F-test's gate followed when the MBIST load of
+       the first gated layout (run G2) was 121.3 mW, just over the release's 120 mW, and the
+       window's when it was still 120.1 mW (run R5).

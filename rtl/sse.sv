@@ -477,6 +477,7 @@ module sse #(
     .rst_n_clk       (rst_n_clk),
     .run             (run),
     .flush           (flush),
+    .test_enable     (scan_en),
     .blk_valid       (blk_valid),
     .rd_en           (blk_rd_en),
     .rd_addr         (blk_rd_addr),

@@ -5,6 +5,7 @@ module sse_window (
   input  logic        rst_n_clk,
   input  logic        run,
   input  logic        flush,
+  input  logic        test_enable,
 
   // input banks
   input  logic        blk_valid,
@@ -68,6 +69,8 @@ module sse_window (
   logic        table_done;
 
   logic [DEPTH-1:1] valid;
+  logic             data_enable;
+  logic             data_clk;
   logic [1:0]       pass_delay [1:DEPTH-1];
   logic [DEPTH-1:1] first;
   logic [DEPTH-1:1] last;
@@ -178,8 +181,21 @@ module sse_window (
     endcase
   end
 
+  // Gate the data stages' clock while no block passes through
+  // The enable holds every valid bit of the pipeline and the read that feeds it, and a stage's
+  // contents matter only beside its valid bit. The taper word stays on the free clock, because table
+  // reads over APB use it while the window is idle.
+  assign data_enable = active || valid != '0;
+
+  sse_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (test_enable),
+    .gclk        (data_clk)
+  );
+
   // Hold the taper until the sample arrives
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     tap_early <= tap_select;
     tap <= tap_early;
   end
@@ -188,13 +204,13 @@ module sse_window (
   assign sample_i = rd_data[23:12];
   assign sample_q = rd_data[11:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     product_i <= sample_i * tap;
     product_q <= sample_q * tap;
     energy <= 24'(sample_i * sample_i) + 24'(sample_q * sample_q);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     fft_in_re <= clip(17'(product_i >>> 11));
     fft_in_im <= clip(17'(product_q >>> 11));
   end

@@ -161,7 +161,7 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 # Repair on the routed layout, with the changes listed
 ECO_DIR      := $(BUILD)/eco
 ECO_DB       := $(ECO_DIR)/$(DESIGN_NAME).odb
-ECO_SETTINGS := $(TIMING_SETTINGS) ECO_SETUP_MARGIN ECO_RECOVER_POWER ECO_ANTENNA_ROUNDS ANTENNA_CELL ANTENNA_MARGIN \
+ECO_SETTINGS := $(TIMING_SETTINGS) ECO_SETUP_MARGIN ECO_RECOVER_POWER ECO_RECOVER_MARGIN ECO_ANTENNA_ROUNDS ANTENNA_CELL ANTENNA_MARGIN \
                 FILL_CELLS RCX_RULES
 export ROUTE_DB ECO_DIR
 .PHONY: eco
@@ -209,6 +209,15 @@ signoff: final views
 	$(MAKE) --no-print-directory check-views || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some checks failed"; fi; \
 	exit $$status
+
+# The drc check with the kit's extra rules, which release runs leave out on a block of this size
+# The configuration differs from the release's only in that one key.
+EXTRA_RULES_TOML := $(BUILD)/$(DESIGN_NAME)_extra_rules.toml
+.PHONY: drc-extra
+drc-extra: $(FINAL_GDS)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF) > $(EXTRA_RULES_TOML)
+	test "$$(diff $(SIGNOFF) $(EXTRA_RULES_TOML) | grep -c '^[<>]')" -eq 2
+	signoff run $(EXTRA_RULES_TOML) --only drc --out build/signoff/$(DESIGN_NAME)_extra_rules
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(EQUIV_DIR)/passed

@@ -140,8 +140,11 @@ export RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
 # HOLD_SLACK_MARGIN and the memories' uncertainty.
 export ECO_SETUP_MARGIN   = 0.08
 export ECO_ANTENNA_ROUNDS = 3
-# Share of the paths with slack to spare whose cells are made smaller, in percent
+# Share of the paths with slack to spare whose cells are made smaller, in percent, and the slack
+# that this recovery keeps. The repair takes the whole recovery back if it ends under its margin, so
+# the recovery keeps more than the setup repair that follows it.
 export ECO_RECOVER_POWER  = 100
+export ECO_RECOVER_MARGIN = 0.11
 
 # Hand-off views
 # The kit has one set of extraction rules, at nominal. Each corner's parasitics scale its capacitance

@@ -153,7 +153,7 @@ repair_design
 if {$::env(ECO_RECOVER_POWER) > 0} {
   # Give the slack beyond the margin back as smaller cells
   # The routed parasitics of each corner are read now, so the slack that is left is sign-off's.
-  repair_timing -recover_power $::env(ECO_RECOVER_POWER) -setup_margin $::env(ECO_SETUP_MARGIN)
+  repair_timing -recover_power $::env(ECO_RECOVER_POWER) -setup_margin $::env(ECO_RECOVER_MARGIN)
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}[tool_options repair_timing]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}[tool_options repair_timing]

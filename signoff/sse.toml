@@ -151,6 +151,19 @@ sources.VDD = [["TopMetal2", 366.08, 10.0], ["TopMetal2", 1204.08, 10.0], ["TopM
 sources.VSS = [["TopMetal2", 416.08, 10.0], ["TopMetal2", 1154.08, 10.0], ["TopMetal2", 1954.08, 10.0],
                ["TopMetal2", 416.08, 1573.82], ["TopMetal2", 1154.08, 1573.82], ["TopMetal2", 1954.08, 1573.82]]
 
+# Goals of release 1.2 against release 1.1 (109.5 mW, 1,351,020 um2, +0.244 ns in runs F3 and L3)
+[[goal]]
+figure = "power_mw"
+max = 98.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1283000
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.05
+
 # Leave out the kit's extra rules on this block of over 10,000 cells, as a release does
 [decks]
 extra_rules = false
@@ -182,7 +195,7 @@ name = "cut_straps"
 build = "python3 tests/faults/plant.py cut_straps"
 command = "IR_WORKLOAD=0 make ir-mbist"
 says = "limit 24.0 mV (2% of 1.2 V): FAIL"
-needs = ["build/sse/final/sse.def"]
+needs = ["build/sse/final/sse.def", "build/sse/netlist_sim/final/mbist_clock_gates.tsv"]
 
 [[fault]]
 name = "hold_excess"

@@ -166,3 +166,86 @@ that shows the check failing.
        TopMetal2 way in crosses the other rail (fault ``pins_behind``: the 1.0 pins); ``make
        check-views`` fails when an obstruction on a supply pin's layer lies between the pin and its
        edge of the abstract (fault ``obs_band``: the 1.0 obstruction band).
+
+Review of the release 1.2 plan
+------------------------------
+
+Clock gating changes the clock structure, so the clocking and power sections of the release 1.2
+plan were reviewed as the first plan was: by one reviewer who had only the requirements and the
+plan, and who worked scan shift and capture through gated clocks, MBIST with the data-path gates
+closed, a reset of each domain with the gates closed, the enable's timing into each gate at both
+corners, hold on gated branches and skew between gated and free-running leaves. The reviewer reported
+seven faults. Each is listed with its fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan gave each lane gate's enable as "a value in the lane's first six stages". A stage
+       loads at the edge when its input is valid, so seven loads need seven valid positions, and
+       read literally the rule would lose the lane's first or last load of a bank.
+     - high
+     - The enable is the OR of the valid bits at the inputs of the stages that the gate drives:
+       the lane's input and its first six stages, as the RTL writes it. The plan states the rule
+       for every gate.
+     - The locked bench, whose cases compare every report word with the reference model, bins 0
+       and 255 included (run X2), and the netlist simulations of the workload and MBIST.
+   * - E2
+     - The FFT gate stays open while ``running``, so a gap between two blocks shorter than the
+       drain would advance the stages and counters with no input and misalign the next taper.
+     - high
+     - None needed in the RTL: the window starts a block only while the FFT is idle or in the
+       cycle after the previous taper's last sample, which the plan now states. The behaviour
+       while ``running`` is the same as in release 1.1, where every stage loaded in every cycle.
+     - The FFT's assertion that a taper enters whole from position zero, active in every bench
+       run (run X2).
+   * - E3
+     - The plan said ``scan_en`` is held at 1 by case analysis in shift, so nothing would time it,
+       and it described the gate's test enable as acting after the latch, where a change while
+       ``clk`` is high would glitch the gated clock.
+     - high
+     - The description was wrong on both counts: ``constraints/shift.sdc`` holds only
+       ``scan_mode``, so ``scan_en`` is timed in shift with its 16 ns budget, and the kit's gate
+       latches ``GATE`` or ``SCE`` (``latch_posedge_precontrol``), so ``SCE`` has setup and hold to
+       the rising clock edge. The plan now says so, and states that the tester changes ``scan_en``
+       only while the clocks are low.
+     - Sign-off timing of the ``shift`` mode at every corner, which checks ``SCE`` of every scan
+       flop and clock gate; the netlist scan simulation.
+   * - E4
+     - The drop check priced the workload at a flat 0.15 activity and MBIST by hand, which says
+       nothing about the gates' enable duty, so gating could swap which load is heavier.
+     - medium
+     - Both loads are priced from simulation of the 1.2 netlist: the workload from its activity
+       over the steady window, MBIST with each gate's state over the march from the MBIST netlist
+       simulation. The check prints both drops and names the heavier load on each rail.
+     - ``make ir-mbist`` (scripts/checks/README.rst), run P2 and the release 1.2 runs.
+   * - E5
+     - The grid ECO's frozen check of release 1.1 holds cells and lower layers to release 1.0, so
+       no gated layout could pass it, and the RTL freeze record did not list the gating.
+     - medium
+     - Release 1.2 is a new layout: the grid script draws the supply pins from the floorplan on,
+       the grid ECO stage and the ``[frozen]`` table are gone, and the RTL freeze section lists the
+       change with its reason.
+     - The whole sign-off runs of release 1.2.
+   * - E6
+     - The east-edge ``VDD`` spot of release 1.1 came from Metal1 rails 86 um from a via stack, and
+       the plan carried no rule into the 1.2 layout that would keep it from coming back.
+     - medium
+     - Every Metal1 rail lies within 60 um of a stack to the top grid (derived in the plan, Via
+       stacks on the rails), on added TopMetal1 pieces where the straps leave a gap.
+     - ``make check`` fails on a rail farther than that (fault ``stack_missing``); the drop maps
+       of run G2.
+   * - E7
+     - The strap-sizing table gave 8.4 and 4.2 mV along the edge where its own formula gives 10.0
+       and 5.0 mV, and it compared a current that includes the factor 1.25 with the budget at the
+       unscaled load.
+     - low
+     - The table is corrected (17.3 and 8.6 mV in total), and the 8 um straps are judged against
+       the 24 mV at 1.25 times the load, of which they leave 15.4 mV.
+     - The own drop check on the routed layout.

@@ -117,6 +117,7 @@ export TIMING_MODES = func shift
 export CTS_SETUP_MARGIN      = 0.15
 export GRT_SETUP_MARGIN      = 0.05
 export GRT_RECOVER_POWER     = 100
+export GRT_RECOVER_MARGINS   = 0.08 0.11 0.14 0.17
 export HOLD_SLACK_MARGIN     = 0.05
 export SRAM_HOLD_UNCERTAINTY = 0.20
 
@@ -140,11 +141,11 @@ export RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
 # HOLD_SLACK_MARGIN and the memories' uncertainty.
 export ECO_SETUP_MARGIN   = 0.08
 export ECO_ANTENNA_ROUNDS = 3
-# Share of the paths with slack to spare whose cells are made smaller, in percent, and the slack
-# that this recovery keeps. The repair takes the whole recovery back if it ends under its margin, so
-# the recovery keeps more than the setup repair that follows it.
-export ECO_RECOVER_POWER  = 100
-export ECO_RECOVER_MARGIN = 0.11
+# Share of the paths with slack to spare whose cells are made smaller, in percent, and the margins
+# that this recovery tries in turn. The repair takes a recovery back whole if it ends under its
+# margin, so the first margin lies above the setup repair's.
+export ECO_RECOVER_POWER   = 100
+export ECO_RECOVER_MARGINS = 0.11 0.14 0.17 0.20
 
 # Hand-off views
 # The kit has one set of extraction rules, at nominal. Each corner's parasitics scale its capacitance

@@ -150,12 +150,11 @@ set wires_before [wire_state]
 tool_hook eco
 global_route -start_incremental
 repair_design
-if {$::env(ECO_RECOVER_POWER) > 0} {
-  # Give the slack beyond the margin back as smaller cells
-  # The routed parasitics of each corner are read now, so the slack that is left is sign-off's.
-  repair_timing -recover_power $::env(ECO_RECOVER_POWER) -setup_margin $::env(ECO_RECOVER_MARGIN)
-}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}[tool_options repair_timing]
+if {$::env(ECO_RECOVER_POWER) > 0} {
+  # The routed parasitics of each corner are read now, so the slack that is left is sign-off's.
+  recover_area $::env(ECO_RECOVER_POWER) $::env(ECO_RECOVER_MARGINS)
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}[tool_options repair_timing]
 set changes [compare_states $cells_before $nets_before [cell_state] [net_pins]]
 

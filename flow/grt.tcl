@@ -23,11 +23,10 @@ report_worst_slack -min
 # Repair on the global routes
 global_route -start_incremental
 repair_design
-if {$::env(GRT_RECOVER_POWER) > 0} {
-  # Give the slack beyond the margin back as smaller cells before the wires are drawn
-  repair_timing -recover_power $::env(GRT_RECOVER_POWER) -setup_margin $::env(GRT_SETUP_MARGIN)
-}
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
+if {$::env(GRT_RECOVER_POWER) > 0} {
+  recover_area $::env(GRT_RECOVER_POWER) $::env(GRT_RECOVER_MARGINS)
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -208,3 +208,21 @@ if {[file extension $design_input] eq ".odb"} {
   read_constraints
 }
 tool_hook setup
+
+# Give spare setup slack back as smaller cells, trying each margin in turn
+# The repair takes a recovery back whole when it ends under its margin, so a higher margin is tried
+# until one stands or the list ends.
+proc recover_area {percent margins} {
+  foreach margin $margins {
+    set before [rsz::design_area]
+    repair_timing -recover_power $percent -setup_margin $margin
+    set after [rsz::design_area]
+    if {$after < $before} {
+      puts [format "Recovery with %.2f ns kept: %.0f um2 less" $margin [expr {($before - $after) * 1e12}]]
+      return $margin
+    }
+    puts [format "Recovery with %.2f ns taken back" $margin]
+  }
+  puts "Recovery: no margin stood"
+  return ""
+}

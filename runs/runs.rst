@@ -300,6 +300,138 @@ measure that figure. The commit is the one whose sources the run read.
      - 0 (KLayout deck)
      - 1,351,020
      - `release.rst`_
+   * - P2
+     - 1932797
+     - power by group and unit on release 1.1's final layout: the workload test simulated on the
+       routed netlist, its steady window 144.9 mW and the MBIST load 160.8 mW at the typical corner;
+       drop check with the simulated workload, VDD 17.25 mV and VSS 10.74 mV at 1.25 times
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,351,020
+     - `power.rst`_
+   * - C2
+     - 8792feb
+     - timing correlation of release 1.1's layout with its own sign-off timing run, as the 1.1 flow
+       read it: flow minus sign-off on the 20 worst func endpoints, setup +0.063 to +0.151, hold at
+       the fast corner +0.000 to +0.024
+     - +0.351 (flow's extraction), +0.244 (sign-off)
+     - 0
+     - +0.052 (flow), +0.066 (sign-off)
+     - 
+     - 
+     - 1,351,020
+     - `eco.rst`_
+   * - C2, trial
+     - 8792feb
+     - floorplan to ECO on release 1.1's netlist, each corner timed on sign-off's scaling; sign-off
+       timing group: flow minus sign-off on the 20 worst func endpoints, setup -0.104 to +0.011, hold
+       -0.002 to +0.001
+     - +0.251 (flow, slow corner x 1.12), +0.257 (sign-off, all modes)
+     - 0
+     - +0.051 (flow), +0.057 (sign-off, all modes)
+     - 1,989 tracks over the adjusted capacity at global route (0.0% of the die over 100%)
+     - 0 (router)
+     - 1,380,483
+     - `eco.rst`_
+   * - X2
+     - fee4416
+     - RTL with the data path's clock gates: design, bench, coverage and mutants; lines 99.04%,
+       branches 98.80%, mutants 26 of 30, control 16 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `recovery.rst`_
+   * - G2
+     - 1932797
+     - floorplan to final with the supply pins and rail stacks drawn by the grid script, on the 1.1
+       netlist and on the clock-gated netlist; MBIST 161.0 and 121.3 mW, drop at 1.25 times VDD
+       8.96 mV and 7.53 mV (0.63%), VSS 9.54 mV and 7.07 mV (0.59%)
+     - 
+     - 
+     - 
+     - 468 gcell edges over the adjusted capacity, all with free tracks
+     - 0 (router)
+     - 
+     - `recovery.rst`_
+   * - R2
+     - 1626f38 with the correlation by corner
+     - layout with the FFT, loop and lane gates, every repair stage on sign-off's parasitics, ECO
+       margin 0.05 ns; sign-off power 86.0 mW
+     - +0.394 (flow), +0.378 (sign-off)
+     - 0
+     - +0.050 (flow), +0.058 (sign-off)
+     - 
+     - 0 (router)
+     - 1,378,144
+     - `recovery.rst`_
+   * - R3
+     - R2 with ECO_RECOVER_POWER
+     - spare slack given back after detailed routing; MBIST 121.3 mW
+     - +0.076 (flow)
+     - 0
+     - +0.050 (flow)
+     - 
+     - 0 (router)
+     - 1,361,123
+     - `recovery.rst`_
+   * - R4
+     - R3 with GRT_RECOVER_POWER
+     - spare slack given back after global routing too
+     - +0.048 (flow)
+     - 0
+     - +0.049 (flow)
+     - 
+     - 0 (router)
+     - 1,353,847
+     - `recovery.rst`_
+   * - X3
+     - 5700ef2
+     - RTL with the F-test's gate: design, bench, coverage and mutants, figures as X2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `recovery.rst`_
+   * - R5
+     - 233aa5f on 5700ef2's RTL
+     - F-test gate, ECO margin 0.08 ns, recovery margin 0.11 ns; MBIST 120.1 mW, workload window
+       143.4 mW, drop at 1.25 times the heavier (workload) VDD 8.75 mV (0.73%), VSS 10.23 mV (0.85%)
+     - +0.144 (flow)
+     - 0
+     - +0.037 (flow)
+     - 
+     - 0 (router)
+     - 1,358,663
+     - `recovery.rst`_
+   * - X4
+     - 835af71
+     - RTL with the window's gate: design, bench, coverage and mutants, figures as X2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `recovery.rst`_
+   * - R6
+     - 835af71
+     - window gate; both recoveries taken back whole (global route ended at -1.179 ns, the ECO at
+       0.097 ns under its 0.11 ns)
+     - +0.238 (flow)
+     - 0
+     - +0.041 (flow)
+     - 
+     - 0 (router)
+     - 1,380,938
+     - `recovery.rst`_
 
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst
@@ -310,3 +442,5 @@ measure that figure. The commit is the one whose sources the run read.
 .. _eco.rst: eco.rst
 .. _mbist_tap.rst: mbist_tap.rst
 .. _release.rst: release.rst
+.. _power.rst: power.rst
+.. _recovery.rst: recovery.rst

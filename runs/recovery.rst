@@ -1,0 +1,101 @@
+Power and area recovery of release 1.2
+======================================
+
+Release 1.2 is a new layout of the 1.1 outline with the data path's clock gated, every repair stage
+timed on sign-off's parasitics, spare slack given back as smaller cells, and the supply pins and
+rail stacks drawn by the grid script. This record covers the layouts that led to it. The release
+runs themselves are in signoff.rst and release.rst.
+
+Clock gating
+------------
+
+Run P2 (power.rst) found 73.7 mW of the workload's 144.9 mW in the clock tree and the register clock
+pins, with the FFT and the weighting loop clocked in every cycle although they run in about a third
+and under half of the workload's cycles, and 47.3 mW of clock-pin power outside the MBIST collars
+during the march. Synthesis was first given the RTL's enables (``set_clock_gating`` with sets of at
+least eight bits, the kit's ``sg13g2_slgcp_1``). On the whole design it gated 76 bits of the loop's
+B\ :sub:`k` array and no other register:
+
+.. code-block:: text
+
+   Note: [SEQ-011] module sse: 12 clock gates for 76 bits, of which 0 keep a multiplexer; no gate
+   for 0 bits in small sets and 76 with a late or untimed enable
+
+Written as enables on the FFT's and the loop's data registers, the change passed the bench, but
+synthesis still took none of them on the whole design (it gated 3,197 bits of the FFT built alone),
+and their multiplexers added 109,000 um\ :sup:`2`. The gates were therefore placed in the RTL
+(implementation plan, Clock gating): one for the FFT's data stages, four for the loop's, one in each
+lane, and one for the F-test's, each with ``scan_en`` on its test enable. Synthesis keeps inferring
+gates on the RTL's own enables, and the floorplan stage joins their test enables to ``scan_en``.
+
+Runs X2 (commit fee4416) and X3 (commit 5700ef2) are ``signoff run signoff/sse.toml --only
+design,bench,coverage,mutants`` on the gated RTL:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        17 of 17 items passed, 47 s
+   PASS  coverage     3 of 3 items passed, 56 s
+   PASS  mutants      2 of 2 items passed, 242 s
+   figures: lines 99.04%, branches 98.80%, mutants 86.67% (26 of 30), control mutants 80% (16 of 20)
+
+A first version gave each of the FFT's nine stages a gate of its own. The mutant check then failed
+(24 of 30): its prover cannot model the FFT's stage array written under nine clocks, so it could not
+set aside the mutants that change nothing. One gate for all stages passes.
+
+Layouts
+-------
+
+Each run is ``make final`` (or ``make eco``) from synthesis at ``NUM_CORES`` = 4 in a build folder of
+its own. The flow's setup slack is the ECO stage's, on its own per-corner extraction; the sign-off
+figures come from ``--only`` runs of the sign-off command on the same files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change over the run before
+     - Cell area (um\ :sup:`2`)
+     - Setup, flow (ns)
+     - Sign-off
+   * - L3
+     - release 1.1
+     - 1,351,020
+     - +0.351
+     - 109.5 mW, setup +0.244 ns
+   * - R2
+     - clock gates (FFT, loop, lanes), grid pins and rail stacks in the floorplan, every repair
+       stage on sign-off's parasitics, ECO margin 0.05 ns
+     - 1,378,144
+     - +0.394
+     - 86.0 mW, setup +0.378 ns, hold +0.058 ns
+   * - R3
+     - spare slack given back after detailed routing (``ECO_RECOVER_POWER``)
+     - 1,361,123
+     - +0.076
+     - 
+   * - R4
+     - spare slack given back after global routing too (``GRT_RECOVER_POWER``)
+     - 1,353,847
+     - +0.048
+     - 
+   * - R5
+     - F-test gate; ECO margin 0.08 ns for the release's 0.05 ns goal, recovery margin 0.11 ns
+     - 1,358,663
+     - +0.144
+     - see below
+
+Timing on sign-off's parasitics made the repairs before routing work harder: on the trial of run C2
+the setup repair at global route started at -0.65 ns where that of 1.1 started at +0.02 ns
+(eco.rst), and R2 ended 27,000 um\ :sup:`2` above 1.1. Giving spare slack back took 17,000 um\ :sup:`2` after detailed routing (R3)
+and another 7,000 after global routing (R4). R4 left the flow's setup at +0.048 ns, which could fall
+under the release's 0.05 ns at sign-off, so R5 repairs to 0.08 ns. The recovery after detailed routing
+is taken back whole when it ends under its margin: with the margin at 0.08 ns it ended at 0.078 ns and
+saved nothing, at 0.14 ns it ended at 0.138 ns, and at 0.11 ns it stood.
+
+The area goal of 1,283,000 um\ :sup:`2` is not met, and it cannot be met by repair alone. In R5
+synthesis gives 1,087,910 um\ :sup:`2`, every flop's scan twin adds 155,545 um\ :sup:`2`, and the
+clock trees and gates (36,376 um\ :sup:`2`) and the hold buffers (17,516 um\ :sup:`2`) bring the
+floor to 1,297,347 um\ :sup:`2` before any slew, fanout or timing repair. The remaining 61,000
+um\ :sup:`2` are port buffers, the ``scan_en`` tree of 1,943 repeaters, which the fanout limit of 8
+needs, and the repairs. The goal is listed in ``signoff/pending``.

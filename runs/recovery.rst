@@ -83,7 +83,17 @@ figures come from ``--only`` runs of the sign-off command on the same files.
      - F-test gate; ECO margin 0.08 ns for the release's 0.05 ns goal, recovery margin 0.11 ns
      - 1,358,663
      - +0.144
-     - see below
+     - MBIST 120.1 mW (own check)
+   * - R6
+     - window gate; both recoveries taken back whole
+     - 1,380,938
+     - +0.238
+     - 
+   * - R7
+     - each recovery after the setup repair, trying its margins in turn
+     - 1,363,297
+     - +0.074
+     - MBIST 118.3 mW (own check)
 
 Timing on sign-off's parasitics made the repairs before routing work harder: on the trial of run C2
 the setup repair at global route started at -0.65 ns where that of 1.1 started at +0.02 ns
@@ -91,11 +101,16 @@ the setup repair at global route started at -0.65 ns where that of 1.1 started a
 and another 7,000 after global routing (R4). R4 left the flow's setup at +0.048 ns, which could fall
 under the release's 0.05 ns at sign-off, so R5 repairs to 0.08 ns. The recovery after detailed routing
 is taken back whole when it ends under its margin: with the margin at 0.08 ns it ended at 0.078 ns and
-saved nothing, at 0.14 ns it ended at 0.138 ns, and at 0.11 ns it stood.
+saved nothing, at 0.14 ns it ended at 0.138 ns, and at 0.11 ns it stood. With the window's gate (R6)
+both recoveries were taken back, the one after global routing because it ran before the setup repair
+on a layout at -1.179 ns. In R7 each recovery follows the setup repair and tries rising margins until
+one stands (``GRT_RECOVER_MARGINS``, ``ECO_RECOVER_MARGINS``): 0.08 ns stood after global routing and
+saved 5,911 um\ :sup:`2`, 0.11 ns after detailed routing and saved 13,982 um\ :sup:`2`. R7 is the
+layout of the release runs, which rebuilt it byte for byte.
 
-The area goal of 1,283,000 um\ :sup:`2` is not met, and it cannot be met by repair alone. In R5
-synthesis gives 1,087,910 um\ :sup:`2`, every flop's scan twin adds 155,545 um\ :sup:`2`, and the
-clock trees and gates (36,376 um\ :sup:`2`) and the hold buffers (17,516 um\ :sup:`2`) bring the
-floor to 1,297,347 um\ :sup:`2` before any slew, fanout or timing repair. The remaining 61,000
-um\ :sup:`2` are port buffers, the ``scan_en`` tree of 1,943 repeaters, which the fanout limit of 8
-needs, and the repairs. The goal is listed in ``signoff/pending``.
+The area goal of 1,283,000 um\ :sup:`2` is not met, and it cannot be met by repair alone. In R7
+synthesis gives 1,081,525 um\ :sup:`2`, every flop's scan twin adds 155,617 um\ :sup:`2`, and the
+clock trees and gates (35,268 um\ :sup:`2`) and the hold buffers (18,213 um\ :sup:`2`) bring the
+floor to 1,290,623 um\ :sup:`2` before any slew, fanout or timing repair. The remaining 72,674
+um\ :sup:`2` are port buffers, the ``scan_en`` tree, which the fanout limit of 8 needs, and the
+repairs. The goal is listed in ``signoff/pending``.

@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_floorplan import Layout, Netlist, env_list, read_lef, read_scandef  # noqa: E402
+from check_floorplan import Layout, Netlist, env_list, read_lef, read_lef_vias, read_scandef  # noqa: E402
 
 FIELDS = ["chain", "scan_in", "scan_out", "length", "first_flop", "last_flop", "clock_domains",
           "domain_changes", "lockup_latches"]
@@ -68,7 +68,7 @@ def main():
     # Read the layout's connectivity
     lef = read_lef([os.environ["TECH_LEF"], os.environ["SC_LEF"]] + env_list("ADDITIONAL_LEFS"))
     print(f"scan_table: reading {args.def_file}")
-    layout = Layout(args.def_file, lef)
+    layout = Layout(args.def_file, lef, read_lef_vias(os.environ["TECH_LEF"]))
     netlist = Netlist(layout, lef)
     chains = read_scandef(args.scandef)
     if not chains:

@@ -135,41 +135,11 @@ proc change_count {changes} {
   return $count
 }
 
-# Time the routed layout on extracted wires
-read_extraction $out
-set slacks_before [corner_slacks]
-print_slacks before $slacks_before
+# Legalize the new and resized cells, and route the nets that they touch
+proc place_and_route_changes {cells_before nets_before} {
+  global block out
 
-# Take the fill out and note the layout
-remove_fillers
-set cells_before [cell_state]
-set nets_before [net_pins]
-set wires_before [wire_state]
-
-# Repair limits, setup and hold
-tool_hook eco
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}[tool_options repair_timing]
-if {$::env(ECO_RECOVER_POWER) > 0} {
-  # The routed parasitics of each corner are read now, so the slack that is left is sign-off's.
-  recover_area $::env(ECO_RECOVER_POWER) $::env(ECO_RECOVER_MARGINS)
-}
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}[tool_options repair_timing]
-set changes [compare_states $cells_before $nets_before [cell_state] [net_pins]]
-
-# Keep the routed files when the repair changed nothing
-if {[change_count $changes] == 0} {
-  puts "ECO: no change, the routed layout is kept"
-  check_antennas -report_file $out/antennas.txt
-  set antenna_violations [ant::antenna_violation_count]
-  write_reports $out
-  foreach file [list $design.odb $design.def $design.v drc.rpt] {
-    file copy -force $route_dir/$file $out/$file
-  }
-} else {
-  # Legalize the new and resized cells
-  # The cells that the repair left alone are locked meanwhile, so that the placer moves none of them.
+  # Lock the cells that the repair left alone, so that the placer moves none of them
   set held {}
   dict for {name state} $cells_before {
     if {[lindex $state 3] ne "PLACED"} {
@@ -207,6 +177,54 @@ if {[change_count $changes] == 0} {
     detailed_route -output_drc $out/drc.rpt \
       -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
       -verbose 1 {*}[tool_options detailed_route]
+  }
+}
+
+# Time the routed layout on extracted wires
+read_extraction $out
+set slacks_before [corner_slacks]
+print_slacks before $slacks_before
+
+# Take the fill out and note the layout
+remove_fillers
+set cells_before [cell_state]
+set nets_before [net_pins]
+set wires_before [wire_state]
+
+# Repair limits, setup and hold
+tool_hook eco
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}[tool_options repair_timing]
+if {$::env(ECO_RECOVER_POWER) > 0} {
+  # The routed parasitics of each corner are read now, so the slack that is left is sign-off's.
+  recover_area $::env(ECO_RECOVER_POWER) $::env(ECO_RECOVER_MARGINS)
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}[tool_options repair_timing]
+set changes [compare_states $cells_before $nets_before [cell_state] [net_pins]]
+
+# Keep the routed files when the repair changed nothing
+if {[change_count $changes] == 0} {
+  puts "ECO: no change, the routed layout is kept"
+  check_antennas -report_file $out/antennas.txt
+  set antenna_violations [ant::antenna_violation_count]
+  write_reports $out
+  foreach file [list $design.odb $design.def $design.v drc.rpt] {
+    file copy -force $route_dir/$file $out/$file
+  }
+} else {
+  place_and_route_changes $cells_before $nets_before
+
+  # Repair hold again on the extracted wires
+  # Rerouting thousands of nets after the recovery moves hold by a few tens of ps, so hold is
+  # repaired once more where the routed wires fall under the margin.
+  read_extraction $out
+  if {[lindex [dict get [corner_slacks] fast] 1] < $::env(HOLD_SLACK_MARGIN)} {
+    set cells_routed [cell_state]
+    set nets_routed [net_pins]
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}[tool_options repair_timing]
+    place_and_route_changes $cells_routed $nets_routed
   }
   set changes [compare_states $cells_before $nets_before [cell_state] [net_pins]]
 

@@ -191,17 +191,18 @@ $(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
 	$(PYTHON_EXE) scripts/stream.py $(FINAL_DIR)/$(DESIGN_NAME).def $@ 2>&1 | tee $(FINAL_DIR)/stream.log
 
 # Whole sign-off from the sources
-# Every check runs, and the target fails at the end if any of them failed. The views are written
-# first, because the faults check plants a fault in them.
+# Every check runs, and the target fails at the end if any of them failed. The views and the netlist
+# simulations come first, because the faults check plants faults in them and the drop check's fault
+# reads the MBIST simulation's gate states.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 4
 signoff: final views
 	status=0; \
-	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_NAME) \
-	  || status=1; \
 	$(MAKE) --no-print-directory netlist-sim SIM_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v \
 	  SIM_SCANDEF=$(PLACE_SCANDEF) || status=1; \
 	$(MAKE) --no-print-directory power-sim POWER_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || status=1; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_NAME) \
+	  || status=1; \
 	$(MAKE) --no-print-directory layout-checks DEF=$(FINAL_DIR)/$(DESIGN_NAME).def || status=1; \
 	$(MAKE) --no-print-directory check CHECK_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def CHECK_LOG=check_final.log \
 	  || status=1; \

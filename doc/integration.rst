@@ -8,10 +8,33 @@ gives what you need for each step. The ports, registers and TAP are specified in
 document (vantaa-sse interface), and the floorplan, clocking and power grid in the implementation
 plan (vantaa-sse implementation plan).
 
-Every figure below names the run that measured it (Runs). This guide describes release 1.1. The
-signal pins were read from the final layout of runs R3 and E3, which is rebuilt byte for byte from
-commit ae44e3d, and which release 1.1 keeps unchanged below the top metals; the supply pins were read
-from the layout after the grid ECO (run G1).
+Every figure below names the run that measured it (Runs). This guide describes release 1.2. Its
+pins, signal and supply, are those of release 1.1 to the database unit (the final layouts of runs F4
+and L3 compared); the signal pins were first read from runs R3 and E3 and the supply pins from run
+G1.
+
+Changes since release 1.1
+-------------------------
+
+Release 1.2 is a new layout of the same outline and pins. The data path's clock is gated (the
+implementation plan, Clock gating), so every cell, wire and view changes, and the block draws less
+power. Take every view again:
+
+- ``sse.v``, ``sse_pg.v``: a new netlist with 37 clock gates, 22 of them new in the RTL or inferred
+  by synthesis, each with ``scan_en`` on its test enable. Simulate it with the kit's model of
+  ``sg13g2_slgcp_1``.
+- ``lib/*.lib``: new timing and power. The pins, their directions and the clock ports are as in
+  1.1, so your top's connections stay.
+- ``spef/*.spef``: new wiring. The via resistances now come from the technology LEF (20 ohm a cut on
+  Via1 to Via4), as sign-off reads them, where 1.1 wrote the platform's estimate of 2 ohm.
+- ``sse.lef`` and ``sse.gds``: the same outline, signal pins and twelve supply pins, now drawn by
+  the grid script, and TopMetal1 pieces with via stacks that keep every Metal1 rail within 60 um of
+  the top grid. The obstructions are drawn as in 1.1.
+- ``sdc/*.sdc`` and ``scan/*``: resolved again from the new clock trees; the chains keep their
+  length and ports, in a new order.
+
+Your drop budget gains room on ``VDD`` (Power, below). The MBIST load falls from 160.8 to 118.3 mW,
+and in release 1.2 the sustained workload is the heavier load on both rails.
 
 Changes since release 1.0
 -------------------------
@@ -202,8 +225,8 @@ side of its rail's strap, so a TopMetal2 wire of yours meets it at the edge with
 rail. The pins come in pairs 50 um apart, one of each rail, that straddle one sixth, one half and
 five sixths of the core width.
 
-.. list-table:: Supply pins, read from the final layout (run G1); x is the pin's span, y its extent
-   from the die edge
+.. list-table:: Supply pins, read from the final layouts of runs G1 and F4, which agree; x is the
+   pin's span, y its extent from the die edge
    :header-rows: 1
 
    * - Net
@@ -239,37 +262,33 @@ configuration's sources lie 10 um inside the edge on each pin, and the own MBIST
 pin's outermost 20 x 20 um square.
 
 The drop budget is 2% of 1.2 V (24 mV) at 1.25 times the block's heavier load, for the whole path
-from the chip's supply to every cell. The block's own share, from its pins inward, was measured on
-the final layout (run N4).
+from the chip's supply to every cell. In release 1.2 the clock gates hold the data path still during
+MBIST, so the busy window of the sustained workload is the heavier load on both rails. The block's own
+share, from its pins inward, was measured on the release layout.
 
-.. list-table:: Block's own static drop at 1.25 times the MBIST load (201 mW), fed at the twelve
-   edge pins, run N4
+.. list-table:: Block's own static drop at 1.25 times each load, fed at the twelve edge pins
    :header-rows: 1
 
    * - Rail
-     - Worst drop
-     - Share of 1.2 V
+     - Workload window, 143.4 mW (run R5)
+     - MBIST, 118.3 mW (run R7)
      - Left for the top
    * - ``VDD``
-     - 17.80 mV
-     - 1.48%
-     - 0.52% (6.2 mV)
+     - 8.75 mV (0.73%)
+     - 8.48 mV (0.71%)
+     - 1.27% (15.2 mV)
    * - ``VSS``
-     - 9.44 mV
-     - 0.79%
-     - 1.21% (14.6 mV)
+     - 10.23 mV (0.85%)
+     - 7.21 mV (0.60%)
+     - 1.15% (13.8 mV)
 
-Each rail draws 167.5 mA at that load, 20.6 to 36.6 mA a pin (the implementation plan gives each
-pin's current). Your grid must bring ``VDD`` to the six ``VDD`` pins within 6.2 mV of the chip's
-supply, and ``VSS`` within 14.6 mV, at 1.25 times these currents. The ``VDD`` figure is set by one spot
-by the east edge, three clock buffers at the end of long Metal1 rails east of ``u_eig_ram_1_3``;
-elsewhere the block drops under 8.3 mV (0.69%) on ``VDD``. The block does not reach the plan's aim of
-1.0% a rail for its own share on ``VDD``, and the spot lies in Metal1 and the placement, which a
-change of the top metals cannot reach.
+At 1.25 times the MBIST load each rail draws 123.3 mA, 15.7 to 26.5 mA a pin (run R7); the workload
+window draws about a fifth more. Your grid must bring ``VDD`` to the six ``VDD`` pins within 15.2 mV of
+the chip's supply, and ``VSS`` within 13.8 mV, at 1.25 times the workload's currents. The east-edge
+spot of release 1.1 is gone: every Metal1 rail now lies within 60 um of a via stack to the top grid.
 
-The MBIST load prices every macro cycle at its heavier march cycle and is the upper bound the project
-checks. The sign-off command's drop at the bench's sustained workload, fed at the twelve edge pins,
-is 4.30 mV (0.36%) on ``VDD`` and 4.66 mV (0.39%) on ``VSS`` at the load itself (run F3).
+The sign-off command's drop at the bench's sustained workload, averaged over the whole test and fed at
+the twelve edge pins, is 0.32% on the worse rail at the load itself (run F4).
 
 Clocks and resets
 -----------------

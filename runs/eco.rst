@@ -375,3 +375,43 @@ the routed layout. Each run routed with 0 violations. Neither was timed by sign-
 Not covered: run C3, the same measurement on the first 1.2 layout, waits for that layout. Only the
 ``func`` mode was correlated, and the trial was judged by sign-off's timing group alone. The area
 that the repairs before routing add on the scaled wires is not yet won back.
+
+Run C3
+------
+
+Run C3 is ``make correlate`` on the ECO stage's layout of run F4 (commit e785234, the flow correlated
+by corner), against F4's own sign-off timing (``CORRELATE_SIGNOFF``):
+
+.. code-block:: text
+
+   setup: mean -0.0219 ns, max abs 0.1552 ns, from -0.1552 to +0.0186 ns
+   setup: worst slack, flow +0.0743 ns, sign-off +0.1453 ns
+   hold: mean +0.0012 ns, max abs 0.0029 ns, from -0.0010 to +0.0029 ns
+   hold: worst slack, flow -0.0123 ns, sign-off -0.0151 ns
+
+.. list-table:: Flow minus sign-off on sign-off's 20 worst func endpoints (ns)
+   :header-rows: 1
+
+   * - Layout
+     - Setup, mean
+     - Setup, range
+     - Hold, mean
+     - Hold, range
+   * - 1.1, one nominal extraction (C2)
+     - +0.1003
+     - +0.0631 to +0.1514
+     - +0.0090
+     - +0.0002 to +0.0236
+   * - 1.2, F4 (C3)
+     - -0.0219
+     - -0.1552 to +0.0186
+     - +0.0012
+     - -0.0010 to +0.0029
+
+Hold at the fast corner and 16 of the 20 setup endpoints, the memory reads into ``u_eigen``, lie
+within 0.03 ns of sign-off, and the flow never reads setup more than 0.019 ns better than sign-off.
+Four setup endpoints lie outside: two of the FFT's twiddle products behind the FFT's clock gate, which
+the flow reads 0.155 ns worse than sign-off, and two of the F-test's products, 0.07 ns worse. The
+flow is pessimistic there, so it repairs more than sign-off needs, but the setup goal of 0.03 ns
+between the two is not met on those four, and their cause was not traced. The ECO margin of 0.08 ns rests on
+the optimistic side, which stays under 0.019 ns.

@@ -432,6 +432,61 @@ measure that figure. The commit is the one whose sources the run read.
      - 0 (router)
      - 1,380,938
      - `recovery.rst`_
+   * - R7
+     - 00f2656 on 835af71's RTL
+     - each recovery after the setup repair, trying its margins in turn; MBIST 118.3 mW, MBIST drop at
+       1.25 times VDD 8.48 mV (0.71%), VSS 7.21 mV (0.60%)
+     - +0.074 (flow)
+     - 0
+     - -0.012 (flow)
+     - 
+     - 0 (router)
+     - 1,363,297
+     - `recovery.rst`_
+   * - F4
+     - e785234
+     - release 1.2 record: make signoff with --record on a clean checkout (R7 rebuilt byte for byte);
+       SIGNOFF FAIL, 27 passed, failed slack (one hold path) and faults (cut_straps without its fault),
+       the area goal open; power 83.7 mW
+     - +0.145 (all modes)
+     - 0
+     - -0.015
+     - 2,274 tracks over the adjusted capacity, none short of real tracks
+     - 0 (KLayout deck), LVS 13 of 13
+     - 1,363,297
+     - `signoff.rst`_
+   * - C3
+     - e785234
+     - correlation of F4's ECO layout with F4's sign-off timing: flow minus sign-off on the 20 worst
+       func endpoints, setup -0.155 to +0.019, hold -0.001 to +0.003
+     - +0.074 (flow), +0.145 (sign-off)
+     - 
+     - -0.012 (flow), -0.015 (sign-off)
+     - 
+     - 
+     - 1,363,297
+     - `eco.rst`_
+   * - K1
+     - e785234
+     - drc check with the kit's extra rules on F4's GDS; ended in an error, four of six decks' reports
+       lost, the other two without a marker
+     - 
+     - 
+     - 
+     - 
+     - error
+     - 
+     - `signoff.rst`_
+   * - R8
+     - 1075008
+     - ECO stage with the second hold round on F4's routed layout; sign-off --only slack 99 of 99
+     - +0.145 (sign-off)
+     - 0
+     - +0.065 (sign-off)
+     - 
+     - 0 (router)
+     - 1,363,304
+     - `signoff.rst`_
 
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst

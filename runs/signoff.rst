@@ -235,3 +235,67 @@ dynamic drop, and a top's grid feeding the twelve pins. Found weak: the own MBIS
 stays at 1.48%, over the plan's aim of 1.0% for the block's share, because of three clock buffers on
 long Metal1 rails by the east edge (doc/plan.rst, The drop by the east edge); the flow reads setup
 0.1 ns better than sign-off (runs/eco.rst, Setup correlation).
+
+Release 1.2
+-----------
+
+Run F4 is ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` on a clean checkout of commit
+e785234, the clock-gated layout R7 rebuilt from the sources (its DEF equals R7's byte for byte). The
+sign-off command took 41 minutes after the flow:
+
+.. code-block:: text
+
+   FAIL  slack        94 of 99 items passed
+         fail hold/func/fast_1p32V_m40C: -0.015102 ns (at least 0),
+         u_loop.g_lane[0].spectrum_line[6][13]$_DFF_P_/Q to u_collar_eig_ram_0_2.addr_q[1]$_DFF_P_/SCD;
+         1 of 22818 endpoints miss (the same in the other four modes)
+   PASS  power        5 of 5 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          13 of 13 items passed
+   OPEN  goals        4 of 5 items passed
+         fail cell_area_um2: 1.3633e+06 (at most 1.283e+06) [open: ...]
+   ERROR faults       10 of 11 items passed
+         error cut_straps: the command fails without the fault: Error: ir_mbist.tcl, 97 no clock gate
+         states from the MBIST netlist simulation: 'build/sse/netlist_sim/final/mbist_clock_gates.tsv'
+         cannot be read
+   figures: power_mw=83.70 setup_slack_ns=0.145288 hold_slack_ns=-0.015124 cell_area_um2=1363296.6
+            ir_drop_pct=0.3196 drc_violations=0
+   SIGNOFF FAIL sse (not signed off): 27 passed; failed: slack, faults; open: goals;
+   not applicable: frozen, rebuilt, levels, record
+
+Every other check passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners,
+parasitics, clocks, electrical, sdc, constrained and exceptions. The power goal (83.7 against at most
+98.5 mW) and the setup goal (+0.145 against at least +0.05 ns) are met. ``--record`` wrote nothing,
+because the run failed, so ``runs/signoff.csv`` still holds release 1.1's figures.
+
+* slack: the ECO stage repairs hold on global-route estimates, and the reroute of some 7,600 nets
+  after the area recovery took 0.065 ns from one scan hop. Commit 1075008 extracts the routed layout
+  and, where hold at the fast corner lies under the margin, repairs hold again and routes the touched
+  nets. Run R8 is that ECO stage on F4's routed layout: two hold buffers and one resized cell, and
+  ``signoff run`` with ``--only slack`` on its files passed 99 of 99 items (setup +0.145 ns, hold
+  +0.065 ns).
+* faults: the drop check reads the clock-gate states that the MBIST netlist simulation writes, and
+  ``make signoff`` ran that simulation only after the sign-off command, so the fault's clean run
+  failed. Commit 4ef9b38 runs the netlist simulations and the workload activity before the sign-off
+  command.
+* goals: the area goal is listed in ``signoff/pending`` (runs/recovery.rst).
+
+A first attempt at F4 on commit 71a62e4 stopped before the sign-off command, in ``make views``: the
+scan table of the views shares the floorplan check's layout reader, which had gained an argument for
+the rail-stack check. Commit e785234 passes it.
+
+Run K1 is ``make drc-extra`` on F4's GDS, the drc check from a configuration that differs from
+``signoff/sse.toml`` only in ``[decks] extra_rules = true``, with its own ``--out``. It ended in an
+error after 100 minutes:
+
+.. code-block:: text
+
+   ERROR drc          2 of 3 items passed, 5972 s
+         error run: signoff itself failed (FileNotFoundError(2, 'No such file or directory'))
+
+The project folder of the run was renamed while it ran, so four of the six extra decks wrote their
+reports into a folder that no longer existed. The two reports that were written, of the second and
+third deck, hold no marker. The extra rules are therefore still unchecked on the block; a rerun
+takes about 100 minutes, because the largest deck runs on one core for 90 minutes.

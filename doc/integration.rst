@@ -266,25 +266,25 @@ from the chip's supply to every cell. In release 1.2 the clock gates hold the da
 MBIST, so the busy window of the sustained workload is the heavier load on both rails. The block's own
 share, from its pins inward, was measured on the release layout.
 
-.. list-table:: Block's own static drop at 1.25 times each load, fed at the twelve edge pins
+.. list-table:: Block's own static drop at 1.25 times each load, fed at the twelve edge pins, run N5
    :header-rows: 1
 
    * - Rail
-     - Workload window, 143.4 mW (run R5)
-     - MBIST, 118.3 mW (run R7)
+     - Workload window, 142.1 mW
+     - MBIST, 118.3 mW
      - Left for the top
    * - ``VDD``
-     - 8.75 mV (0.73%)
+     - 9.72 mV (0.81%)
      - 8.48 mV (0.71%)
-     - 1.27% (15.2 mV)
+     - 1.19% (14.3 mV)
    * - ``VSS``
-     - 10.23 mV (0.85%)
+     - 8.62 mV (0.72%)
      - 7.21 mV (0.60%)
-     - 1.15% (13.8 mV)
+     - 1.28% (15.4 mV)
 
 At 1.25 times the MBIST load each rail draws 123.3 mA, 15.7 to 26.5 mA a pin (run R7); the workload
-window draws about a fifth more. Your grid must bring ``VDD`` to the six ``VDD`` pins within 15.2 mV of
-the chip's supply, and ``VSS`` within 13.8 mV, at 1.25 times the workload's currents. The east-edge
+window draws about a fifth more. Your grid must bring ``VDD`` to the six ``VDD`` pins within 14.3 mV of
+the chip's supply, and ``VSS`` within 15.4 mV, at 1.25 times the workload's currents. The east-edge
 spot of release 1.1 is gone: every Metal1 rail now lies within 60 um of a via stack to the top grid.
 
 The sign-off command's drop at the bench's sustained workload, averaged over the whole test and fed at
@@ -528,12 +528,12 @@ What was checked
      - all 15 macros pass, ``DONE`` read by 2,661 ``clk`` cycles; a faulty ``u_eig_ram_1_2`` sets its
        own ``FAIL`` bit alone
      - N3
-   * - Block's static drop at 1.25 times the MBIST load, fed at the twelve edge pins
-     - ``VDD`` 1.48%, ``VSS`` 0.79% of 1.2 V
-     - N4
+   * - Block's static drop at 1.25 times the heavier load (the workload), fed at the twelve edge pins
+     - ``VDD`` 0.81%, ``VSS`` 0.72% of 1.2 V
+     - N5
    * - Sign-off drop at the sustained workload, fed at the twelve edge pins
-     - ``VDD`` 0.36%, ``VSS`` 0.39% (limit 1.6% at the load itself)
-     - F3
+     - 0.32% on the worse rail (limit 1.6% at the load itself)
+     - F4
    * - Supply pins at the die edge, reached on TopMetal2 without crossing the other rail
      - all twelve, in the final layout and in the abstract
      - F3

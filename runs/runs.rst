@@ -487,6 +487,29 @@ measure that figure. The commit is the one whose sources the run read.
      - 0 (router)
      - 1,363,304
      - `signoff.rst`_
+   * - N5
+     - e785234
+     - own checks of F4 in the same make signoff: netlist simulations pass (MBIST DONE after 2,661
+       cycles), MBIST 118.3 mW, drop at 1.25 times the heavier load (the workload, 142.1 mW) VDD
+       9.72 mV (0.81%), VSS 8.62 mV (0.72%); hold buffers 1.69%; clk skew 0.459 ns (slow); capture
+       bus and floorplan and scan checks pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,363,297
+     - `signoff.rst`_
+   * - N6
+     - 4ef9b38
+     - sign-off faults check on R8's layout after the netlist simulations: 11 of 11
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,363,304
+     - `signoff.rst`_
 
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst

@@ -299,3 +299,10 @@ The project folder of the run was renamed while it ran, so four of the six extra
 reports into a folder that no longer existed. The two reports that were written, of the second and
 third deck, hold no marker. The extra rules are therefore still unchecked on the block; a rerun
 takes about 100 minutes, because the largest deck runs on one core for 90 minutes.
+
+The own checks in the same invocation (run N5) passed: the netlist simulations, the drop check
+(MBIST 118.3 mW; the workload's window, 142.1 mW, is the heavier load on both rails, ``VDD`` 9.72 mV
+and ``VSS`` 8.62 mV at 1.25 times), hold buffers at 1.69% of the cell area, the clock and
+capture-bus checks, and the floorplan and scan check of the final layout. Run N6 is ``signoff run
+--only faults`` on R8's layout with the netlist simulations run first, as commit 4ef9b38 orders them:
+11 of 11 faults caught.

@@ -88,6 +88,7 @@ export CORNER_CAP_SCALE = slow 1.12 typical 1.0 fast 0.88
 
 # Placement
 export PLACE_DENSITY          = 0.62
+export PLACE_KEEP_REPAIR      = 1
 export TIMING_DERATE          = 0.05
 export MAX_PLACED_UTILIZATION = 70
 export PORT_BUFFER            = sg13g2_buf_4

@@ -7,7 +7,9 @@ set out $::env(PLACE_DIR)
 set core [$block getCoreArea]
 
 # Place globally, timing-driven
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# The placer's own timing repairs are kept only at or under this overflow (0: none are kept).
+global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+  -keep_resize_below_overflow $::env(PLACE_KEEP_REPAIR)
 
 # Stitch the scan chains
 # The constraints are read again, because their lockup-latch bounds need the new latches.

@@ -114,3 +114,79 @@ clock trees and gates (35,268 um\ :sup:`2`) and the hold buffers (18,213 um\ :su
 floor to 1,290,623 um\ :sup:`2` before any slew, fanout or timing repair. The remaining 72,674
 um\ :sup:`2` are port buffers, the ``scan_en`` tree, which the fanout limit of 8 needs, and the
 repairs. The goal is listed in ``signoff/pending``.
+
+A fourth attempt
+----------------
+
+Where the area comes from. The stage reports of run R8, the layout of the release runs, give the cell
+area after each stage (run F5 rebuilt the same figures to placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell area (um\ :sup:`2`)
+     - What the stage added
+   * - synthesis
+     - 1,081,525
+     - 
+   * - floorplan
+     - 1,081,827
+     - nothing: the same netlist as the layout tools read it (302 um\ :sup:`2` above the synthesis
+       report; the difference was not traced)
+   * - placement
+     - 1,302,957
+     - scan twins; 63,197 um\ :sup:`2` of buffers that the timing-driven placement kept from its
+       own repairs (about 9,300 cells); 1,275 buffers behind the 1,143 tie-high and tie-low cells
+   * - clock trees
+     - 1,350,521
+     - the trees and gates (about 35,000 um\ :sup:`2`) and hold buffers (0.8%), 939 of whose ends
+       are SRAM inputs
+   * - global route
+     - 1,376,988
+     - setup repair: the estimate starts at -1.179 ns where the clock-tree stage read +0.474 ns
+   * - detailed route
+     - 1,376,988
+     - extracted setup +0.287 ns
+   * - ECO stage
+     - 1,363,304
+     - spare slack given back
+
+Four trials, each ``make eco`` from synthesis at ``NUM_CORES`` = 4 in a build folder of its own on
+commit fde86b2, changed one of these in turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change over R8
+     - Cell area (um\ :sup:`2`)
+     - Setup, flow (ns)
+   * - T1
+     - ``PLACE_KEEP_REPAIR`` = 0: placement keeps none of its timing repairs
+     - 1,360,339 placed, 1,414,116 after the trees, 1,454,031 after global route; stopped there
+     - +0.178 (global route)
+   * - T2
+     - T1 and ``GRT_SETUP_MARGIN`` = -0.15 ns
+     - 1,419,209
+     - +0.071
+   * - T3
+     - ``GRT_SETUP_MARGIN`` = -0.15 ns alone: global route repairs to -0.15 ns and leaves the rest to
+       the repairs on extracted wires
+     - 1,366,833 after global route (-0.170 ns), 1,359,417 after the ECO stage
+     - +0.002
+   * - T4
+     - synthesis at its highest effort (a scratch copy of the synthesis script, not committed)
+     - 1,929,577.7 at synthesis against 1,939,738.6 (the synthesis report's total, which counts the
+       macros), 10,161 less
+     - estimate -1.68 against -1.45
+
+Without its own repairs (T1) the placement's slew, capacitance and fanout repair needs 2.8% more
+area, and the trees and the setup repair after global routing then add more than the kept repairs
+ever cost: T1 ends 90,000 um\ :sup:`2` above R8 at global route. T2 shows the same with a looser
+margin. T3 saves 3,887 um\ :sup:`2` (0.3%) and leaves the flow's setup at +0.002 ns, under the ECO
+stage's 0.08 ns margin and so under the release's 0.05 ns goal at sign-off. T4 saves 10,161
+um\ :sup:`2` (0.9% of the logic) at five times the synthesis time and a worse timing estimate. Of
+the 1,766 hold buffers only 107 feed an SRAM input. No trial comes within 70,000 um\ :sup:`2` of the
+goal, and none was taken into the flow: the release layout stays R8's, and the goal stays in
+``signoff/pending`` with R8's figure.

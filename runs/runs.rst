@@ -510,6 +510,46 @@ measure that figure. The commit is the one whose sources the run read.
      - 
      - 1,363,304
      - `signoff.rst`_
+   * - T1
+     - fde86b2
+     - trial to global route, ``PLACE_KEEP_REPAIR`` = 0
+     - +0.178 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 1,454,031
+     - `recovery.rst`_
+   * - T2
+     - fde86b2
+     - trial to the ECO stage, T1 and ``GRT_SETUP_MARGIN`` = -0.15 ns
+     - +0.071 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 1,419,209
+     - `recovery.rst`_
+   * - T3
+     - fde86b2
+     - trial to the ECO stage, ``GRT_SETUP_MARGIN`` = -0.15 ns
+     - +0.002 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 1,359,417
+     - `recovery.rst`_
+   * - T4
+     - fde86b2
+     - synthesis at its highest effort, scratch script: 10,161 um\ :sup:`2` less than R8's synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `recovery.rst`_
 
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst

@@ -415,3 +415,46 @@ the flow reads 0.155 ns worse than sign-off, and two of the F-test's products, 0
 flow is pessimistic there, so it repairs more than sign-off needs, but the setup goal of 0.03 ns
 between the two is not met on those four, and their cause was not traced. The ECO margin of 0.08 ns rests on
 the optimistic side, which stays under 0.019 ns.
+
+Run C4
+------
+
+Run C4 is ``make correlate`` on the ECO stage's layout of run F5 (commit fde86b2, the layout of R8),
+against F5's own sign-off timing. ``scripts/correlate.tcl`` now also reports, under each parasitics
+file, the worst path to the setup endpoint that lies farthest from sign-off (``outlier_*.rpt``). The 20 endpoints and their differences equal C3's to 0.1 ps in setup (R8 changed only hold):
+
+.. code-block:: text
+
+   setup: mean -0.0219 ns, max abs 0.1552 ns, from -0.1552 to +0.0186 ns
+   setup: worst slack, flow +0.0743 ns, sign-off +0.1453 ns
+   hold: mean +0.0012 ns, max abs 0.0028 ns, from -0.0010 to +0.0028 ns
+   hold: worst slack, flow +0.0512 ns, sign-off +0.0646 ns
+
+   worst path to u_fft.g_stage[5].g_twiddle.product_shared[0][25]$_DFF_P_/D, the setup endpoint
+   farthest from sign-off
+   signoff         path arrival 8.0449 ns, required 8.2310 ns, slack 0.1860 ns
+   flow            path arrival 8.1618 ns, required 8.2361 ns, slack 0.0743 ns
+   signoff_nominal path arrival 7.8825 ns, required 8.1844 ns, slack 0.3018 ns
+   flow_nominal    path arrival 7.9864 ns, required 8.1889 ns, slack 0.2026 ns
+
+Two causes share the 0.155 ns of the worst outlier, and C4 separates them on the twiddle endpoint,
+whose worst path starts at ``u_fft.g_stage[5].g_twiddle.weight_re[2]`` in both timers:
+
+- The flow's extraction, 0.112 ns. Read into the flow's timer, sign-off's slow-corner parasitics give
+  that path +0.186 ns where the flow's own give +0.074 ns, and the design's worst setup slack becomes
+  +0.1439 ns against sign-off's +0.1453 ns. The launch and capture clock paths differ by under
+  5 ps; the data path of 45 stages, a multiplier of single-drive cells on short local nets, carries
+  the rest: the flow's extraction gives each of its nets 2 to 5% more capacitance than sign-off's
+  (0.0173 against 0.0165 pF at the first XOR), each stage is 2 to 10 ps slower, and the sum is
+  0.117 ns of arrival. The nominal files differ by as much (0.104 ns of arrival), so it is the
+  extraction itself and not the corner scaling. The memory-read paths of the other 16 endpoints are
+  set by the SRAM's clock-to-output and long routed wires, where the two extractions agree within
+  0.019 ns.
+- The timers, 0.043 ns. With the same parasitics the flow's timer reads +0.186 ns and sign-off's
+  +0.2295 ns (its timing table) on the same endpoint and start point, where on the memory-read path
+  the two agree within 1.4 ps. The cause of this part was not traced; the path's library setup time
+  of 0.351 ns at a data slew of 0.144 ns is the largest single term it could lie in.
+
+Both parts make the flow pessimistic, so it repairs these short-net logic paths for slack that
+sign-off does not need. The 0.03 ns goal stays unmet on these four endpoints, and no change to the
+flow's extraction or timing was made in this release.

@@ -117,6 +117,10 @@ foreach {check side corner} {setup max slow hold min fast} {
     set difference [expr {$flow - $signoff_slack}]
     lappend differences $difference
     lappend lines [format "%-60s %+9.4f %+9.4f %+9.4f" $endpoint $flow $signoff_slack $difference]
+    if {$check eq "setup" && (![info exists outlier] || abs($difference) > $outlier_difference)} {
+      set outlier $endpoint
+      set outlier_difference [expr {abs($difference)}]
+    }
     puts $table [format "%s\t%.4f\t%.4f\t%.4f" $endpoint $flow $signoff_slack $difference]
   }
   close $table
@@ -179,6 +183,25 @@ foreach {label spef} $spefs {
   }
   set line [format "%-15s path arrival %s ns, required %s ns, slack %s ns; design worst setup slack %.4f ns" \
     $label $arrival $required $slack $worst]
+  puts "correlate: $line"
+  puts $summary $line
+  # The setup endpoint that lies farthest from sign-off, under the same file
+  with_output_to_variable text {
+    report_checks -path_delay max -scenes $scene -to [get_pins $outlier] \
+      -fields {slew cap} -digits 4 -format full_clock_expanded
+  }
+  set handle [open $out/outlier_$label.rpt w]
+  puts $handle $text
+  close $handle
+  lassign [path_sums $text] arrival required slack
+  if {$slack eq ""} {
+    error "no slack in the report of the path to $outlier under $label"
+  }
+  lappend outlier_lines [format "%-15s path arrival %s ns, required %s ns, slack %s ns" \
+    $label $arrival $required $slack]
+}
+puts $summary "\nworst path to $outlier, the setup endpoint farthest from sign-off"
+foreach line $outlier_lines {
   puts "correlate: $line"
   puts $summary $line
 }

@@ -306,3 +306,81 @@ and ``VSS`` 8.62 mV at 1.25 times), hold buffers at 1.69% of the cell area, the 
 capture-bus checks, and the floorplan and scan check of the final layout. Run N6 is ``signoff run
 --only faults`` on R8's layout with the netlist simulations run first, as commit 4ef9b38 orders them:
 11 of 11 faults caught.
+
+Run F5: record of release 1.2
+-----------------------------
+
+Run F5 is ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` on a clean checkout of commit
+fde86b2, started at 14:10 and ended with status 0 after 42 minutes. The flow rebuilt the layout from
+the sources: synthesis to the hand-off views took 5 minutes, the netlist simulations and the
+workload's activity 3, and the sign-off command the rest. The placed cell area (1,302,957
+um\ :sup:`2`) and the final figures equal those of R8.
+
+.. code-block:: text
+
+   PASS  slack        99 of 99 items passed, 330 s
+   PASS  power        5 of 5 items passed, 483 s
+         total: 83.7 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   PASS  ir           2 of 2 items passed, 753 s
+         drop/VDD 0.26975 % (at most 1.6), 3.24 mV; drop/VSS 0.31958 % (at most 1.6), 3.83 mV
+   PASS  lvs          13 of 13 items passed, 768 s
+   PASS  drc          3 of 3 items passed, 841 s        (590 rules, no marker)
+   OPEN  goals        4 of 5 items passed, 0 s
+         fail cell_area_um2: 1.3633e+06 (at most 1.283e+06) [open: ...]
+   PASS  faults       11 of 11 items passed, 366 s
+   figures: power_mw=83.696 setup_slack_ns=0.145288 hold_slack_ns=0.064545
+            cell_area_um2=1363303.9 placed_cells=84072 synth_cells=69750 drc_violations=0
+   SIGNOFF OPEN sse (not signed off): 29 passed; open: goals;
+   not applicable: frozen, rebuilt, levels, record
+
+Every other check passed too: lock, design, size, bench, structure, placement, grid, antenna, equiv,
+crossings, coverage, parasitics, electrical, corners, routing, constrained, clocks, exceptions, sdc,
+macros, gatesim, mutants and rtl. Only the area goal stands open, as ``signoff/pending`` lists it.
+``--record`` rewrote ``runs/signoff.csv`` with F5's figures, which the release run compares against
+(commit 3367b55).
+
+The own checks in the same invocation (run N7) passed on F5's layout:
+
+.. code-block:: text
+
+   netlist_sim: scan_shift, reset_xcheck, mbist, mbist_fault, workload_run, workload: PASS
+   mbist: DONE read 2661 clk cycles after the START update
+   MBIST power 118.3 mW, of which the 15 memories 79.4 mW, 147.9 mW at 1.25 times
+   VDD: worst drop 8.48 mV (0.71%) at 1.25 times the MBIST load, limit 24.0 mV (2% of 1.2 V): pass
+   VSS: worst drop 7.21 mV (0.60%) at 1.25 times the MBIST load, limit 24.0 mV (2% of 1.2 V): pass
+   Workload power 142.1 mW, 177.6 mW at 1.25 times
+   VDD: workload drop 9.72 mV (0.81%) at 1.25 times its load, not judged
+   VSS: workload drop 8.62 mV (0.72%) at 1.25 times its load, not judged
+   VDD: the workload is the heavier load on this layout, 9.72 mV against 8.48 mV in MBIST
+   VSS: the workload is the heavier load on this layout, 8.62 mV against 7.21 mV in MBIST
+   hold_share: 1.70% of the cell area, limit under 10%: pass    (1,792 buffers, 23,121 um2)
+   clk   registers  10635  1.345 / 1.444 / 1.804 ns  skew 0.459 ns   (slow corner)
+   capture_bus: pass, 129 bits through exactly two register stages
+   check_floorplan: PASS
+   equiv: PASS                                                  (final netlist against the RTL)
+   check_views: PASS
+
+The drop check's 1.25 times the heavier load is judged against the 2% limit; the workload's drop is
+printed beside it, and on this layout it is the heavier on both rails.
+
+Run K2: the kit's extra DRC rules
+---------------------------------
+
+Run K2 repeats K1 on F5's GDS: the drc check from a configuration that differs from
+``signoff/sse.toml`` only in ``[decks] extra_rules = true`` (the recipe of ``make drc-extra``, whose
+sed line and difference test were run as they stand, on the finished GDS so that make did not stamp
+the flow again while F5's own checks ran), ``-j 2``, with its own ``--out``. It took 99 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5924 s
+         deck: ran 862 KLayout rules; markers in build/signoff/sse_extra_rules/drc
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist,
+               RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist,
+               RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+         note: density was not checked
+   SIGNOFF PARTIAL sse_extra_rules (not signed off): 1 passed; not run: ...
+
+With the extra rules the deck runs 862 rules where the release's runs 590, and none marks a shape
+of the block, so there is nothing in the block's own shapes to fix. Still not checked: the inside of
+the kit's SRAMs and metal density.

@@ -33,7 +33,8 @@ power. Take every view again:
 - ``sdc/*.sdc`` and ``scan/*``: resolved again from the new clock trees; the chains keep their
   length and ports, in a new order.
 
-Your drop budget gains room on ``VDD`` (Power, below). The MBIST load falls from 160.8 to 118.3 mW,
+Your drop budget gains room on ``VDD`` (Power, below). The clock insertion changes (Clocks and
+resets, below), so balance your trees to the new figures. The MBIST load falls from 160.8 to 118.3 mW,
 and in release 1.2 the sustained workload is the heavier load on both rails.
 
 Changes since release 1.0
@@ -266,7 +267,7 @@ from the chip's supply to every cell. In release 1.2 the clock gates hold the da
 MBIST, so the busy window of the sustained workload is the heavier load on both rails. The block's own
 share, from its pins inward, was measured on the release layout.
 
-.. list-table:: Block's own static drop at 1.25 times each load, fed at the twelve edge pins, run N5
+.. list-table:: Block's own static drop at 1.25 times each load, fed at the twelve edge pins, run N7
    :header-rows: 1
 
    * - Rail
@@ -282,13 +283,13 @@ share, from its pins inward, was measured on the release layout.
      - 7.21 mV (0.60%)
      - 1.28% (15.4 mV)
 
-At 1.25 times the MBIST load each rail draws 123.3 mA, 15.7 to 26.5 mA a pin (run R7); the workload
-window draws about a fifth more. Your grid must bring ``VDD`` to the six ``VDD`` pins within 14.3 mV of
+At 1.25 times the MBIST load each rail draws 123.3 mA, 15.7 to 26.5 mA a pin (run N7); the workload
+window draws 148.0 mA a rail (N7). Your grid must bring ``VDD`` to the six ``VDD`` pins within 14.3 mV of
 the chip's supply, and ``VSS`` within 15.4 mV, at 1.25 times the workload's currents. The east-edge
 spot of release 1.1 is gone: every Metal1 rail now lies within 60 um of a via stack to the top grid.
 
 The sign-off command's drop at the bench's sustained workload, averaged over the whole test and fed at
-the twelve edge pins, is 0.32% on the worse rail at the load itself (run F4).
+the twelve edge pins, is 0.27% on ``VDD`` and 0.32% on ``VSS`` at the load itself (run F5).
 
 Clocks and resets
 -----------------
@@ -298,7 +299,7 @@ in every mode but ``shift``. Each has its own tree inside the block. The timing 
 budgets assume the insertion delays below, from the clock pin to the register clock pins, without
 derates.
 
-.. list-table:: Clock insertion, run N2
+.. list-table:: Clock insertion of release 1.2, run N7 (release 1.1: run N2)
    :header-rows: 1
 
    * - Clock
@@ -306,34 +307,37 @@ derates.
      - Slow corner, min / mean / max (ns)
      - Fast corner, min / mean / max (ns)
    * - ``clk``
-     - 10,629 registers
-     - 1.388 / 1.459 / 1.604
-     - 0.666 / 0.716 / 0.807
+     - 10,635 registers
+     - 1.345 / 1.444 / 1.804
+     - 0.657 / 0.723 / 1.045
    * - ``clk``
      - 34 memory clock pins
-     - 1.361 / 1.407 / 1.465
-     - 0.652 / 0.692 / 0.765
+     - 1.362 / 1.426 / 1.725
+     - 0.675 / 0.724 / 0.998
    * - ``pclk``
      - 84 registers
-     - 1.538 / 1.542 / 1.545
-     - 0.665 / 0.671 / 0.673
+     - 1.631 / 1.635 / 1.638
+     - 0.702 / 0.711 / 0.715
    * - ``tck``
      - 56 registers
-     - 0.465 / 0.473 / 0.477
-     - 0.223 / 0.233 / 0.237
+     - 0.689 / 0.707 / 0.710
+     - 0.333 / 0.358 / 0.364
+
+The ``clk`` registers behind the clock gates are reached later than the others, which widens the
+``clk`` spread from 0.216 ns in 1.1 to 0.459 ns at the slow corner; the block's own timing includes it.
 
 The port budgets count from the mean clock arrival at the block's registers, not from the clock
 pin. Balance your trees so that each clock pin of the block is reached earlier than your own
-registers that talk to it by the block's mean insertion (about 1.46 ns for ``clk``, 1.54 ns for
-``pclk`` and 0.47 ns for ``tck`` at the slow corner). Your registers and the block's are then clocked
+registers that talk to it by the block's mean insertion (about 1.44 ns for ``clk``, 1.64 ns for
+``pclk`` and 0.71 ns for ``tck`` at the slow corner in release 1.2). Your registers and the block's are then clocked
 together, and the budgets below apply as they stand. For your clock tree tool, treat each clock pin
 as a sink that carries this insertion delay. The timing views contain the insertion in their arcs,
 so timing with them stays correct however you balance, and only the slack moves.
 
 In ``shift`` the tester drives ``clk`` and ``pclk`` from one 25 MHz source, and the block times
 the paths between its two trees, the lockup latch among them, as synchronous paths from one edge
-at both pins. Inside the block the ``pclk`` tree is built to arrive with the ``clk`` tree (mean 1.542
-against 1.459 ns at the slow corner). Deliver both clocks to the block's pins with the same
+at both pins. Inside the block the ``pclk`` tree is built to arrive with the ``clk`` tree (in release 1.2
+mean 1.635 against 1.444 ns at the slow corner; the ``shift`` mode's timing passes with it). Deliver both clocks to the block's pins with the same
 arrival in ``shift``. The timing views model ``func`` alone, so time ``shift`` with the netlist, the
 parasitics and the ``shift`` constraints.
 
@@ -527,16 +531,19 @@ What was checked
    * - MBIST through the TAP on the routed netlist, with ``IDCODE`` and ``BYPASS``
      - all 15 macros pass, ``DONE`` read by 2,661 ``clk`` cycles; a faulty ``u_eig_ram_1_2`` sets its
        own ``FAIL`` bit alone
-     - N3
+     - N7
    * - Block's static drop at 1.25 times the heavier load (the workload), fed at the twelve edge pins
      - ``VDD`` 0.81%, ``VSS`` 0.72% of 1.2 V
-     - N5
+     - N7
    * - Sign-off drop at the sustained workload, fed at the twelve edge pins
      - 0.32% on the worse rail (limit 1.6% at the load itself)
-     - F4
+     - F5
+   * - DRC with the kit's extra rules (862 rules, the release runs 590)
+     - no marker; the inside of the kit's SRAMs and metal density not checked
+     - K2
    * - Supply pins at the die edge, reached on TopMetal2 without crossing the other rail
      - all twelve, in the final layout and in the abstract
-     - F3
+     - F5
    * - Clock insertion and skew
      - as in the table above
      - N2
@@ -545,7 +552,7 @@ What was checked
        obstruction on the way in, no obstruction over a pin), the Liberty pins of both modes against
        the netlist, every SDC read back alone, the slow ``func`` view within 20 ps of the block's flat
        timing on 28 ports, and the slow ``shift`` view on 5 scan ports
-     - F3
+     - F5
 
 Not run: timing of a top with the timing views, and a flat timing of the top with the netlist and
 parasitics against the views. The top's drop with the block's current at the twelve pins, DRC and

@@ -1,18 +1,18 @@
 Closing record
 ==============
 
-The timing and routing state of the release 1.2 layout, from run F4 (``make signoff
-SIGNOFF_FLAGS=--record`` on a clean checkout of commit e785234), whose sign-off timing reports lie in
-``build/signoff/sse/timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``. The reports hold the five worst
-paths of each path group; the tables take the worst of them over the groups. Slacks are in ns, with
-5% OCV, 0.22 ns setup uncertainty and 50 ps hold uncertainty. Commit 1075008 repairs F4's one hold miss
-(run R8): a second hold round on the routed wires adds two hold buffers and resizes one cell, and
-sign-off timing of R8 reads setup +0.145 ns and hold +0.065 ns.
+The timing and routing state of the release 1.2 layout, from run F5 (``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit fde86b2, the layout of R8), whose sign-off
+timing reports lie in ``build/signoff/sse/timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``. The
+reports hold the five worst paths of each path group; the tables take the worst of them over the
+groups. Slacks are in ns, with 5% OCV, 0.22 ns setup uncertainty and 50 ps hold uncertainty. The
+first record run, F4, missed hold by 0.015 ns on one scan hop; commit 1075008 repairs it with a
+second hold round on the routed wires (run R8), and F5 rebuilt that layout.
 
 Setup
 -----
 
-.. list-table:: Five worst setup paths, ``func``, slow corner (1.08 V, 125 C), run F4
+.. list-table:: Five worst setup paths, ``func``, slow corner (1.08 V, 125 C), run F5
    :header-rows: 1
    :widths: 28 34 8 30
 
@@ -49,7 +49,7 @@ The F-test's complex product and the loop's numerator update, the worst paths of
 Hold
 ----
 
-.. list-table:: Worst hold paths, fast corner (1.32 V, -40 C), every mode alike, run F4
+.. list-table:: Worst hold paths, fast corner (1.32 V, -40 C), every mode alike, run F5
    :header-rows: 1
    :widths: 30 34 8 28
 
@@ -59,10 +59,10 @@ Hold
      - What limits it
    * - ``u_loop.g_lane[0].spectrum_line[6][13]``
      - ``u_collar_eig_ram_0_2.addr_q[1]`` (scan input)
-     - -0.015
+     - +0.065
      - A scan hop with no logic from a gated lane register to a collar register on the free-running
-       tree. The ECO stage repaired hold on global-route estimates, and the reroute of some 7,600
-       nets after the area recovery took 0.065 ns from it. Repaired by commit 1075008 (run R8).
+       tree. In F4 it read -0.015 ns, after the reroute of some 7,600 nets by the area recovery; the
+       second hold round on routed wires (commit 1075008) brought it to its margin.
    * - ``u_tap.u_ack_sync.meta``
      - ``u_tap.u_ack_sync.q``
      - +0.067
@@ -83,7 +83,7 @@ Hold
 Global routing
 --------------
 
-From the global route stage of the same build (``build/sse/grt/grt.log``):
+From the global route stage of the same build (``build/sse/grt/grt.log``; F4 and F5 read alike):
 
 .. code-block:: text
 
@@ -101,7 +101,7 @@ The demand grew by 5.7% over 1.1 (597,955), with the clock gates' trees and the 
 columns. The overflow is again demand above the adjusted capacity, mostly on Metal2, and no edge is
 short of real tracks. The tightest spot moved to the east edge beside ``u_eig_ram_1_3``, where the
 new rail stacks stand. Detailed routing ended with no violation, and the sign-off routing check found
-no open net and no violation (F4).
+no open net and no violation (F5, as in F4).
 
 What to try next
 ----------------

@@ -183,3 +183,110 @@ Not covered by the release: the kit's extra DRC rules and metal density, the str
 dynamic drop, a top's grid feeding the twelve pins, and any timing of a top with the views. The
 block's own MBIST drop on ``VDD`` misses the plan's aim of 1.0% for its share (doc/plan.rst, The drop
 by the east edge).
+
+Release 1.2
+===========
+
+Release 1.2 is a new layout of the 1.1 outline and pins (runs/recovery.rst). Its record was rewritten
+by run F5 (runs/signoff.rst), ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+fde86b2, which ended ``SIGNOFF OPEN`` with the cell area goal as the only open item; commit 3367b55
+holds the figures that it wrote.
+
+Run L4: release run before the record was committed
+---------------------------------------------------
+
+Run L4 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` on a clean checkout of commit
+bb5b840, started at 15:50 and ended after 48 minutes with ``SIGNOFF FAIL sse (not signed off): 29
+passed; failed: goals, record``. The commit still held release 1.1's record, so the record check
+compared 1.2's figures against 1.1's:
+
+.. code-block:: text
+
+   FAIL  record       14 of 17 items passed, 0 s
+         fail excepted_endpoints: 9362, recorded as 9338 (within 0.02)
+         fail power_mw: 83.696, recorded as 109.5 (within 2.19)
+         fail wire_length_um: 4.5334e+06, recorded as 4.397e+06 (within 8.79e+04)
+
+The release run was started before F5's record was committed. The run stands as a failed release
+run; L5 repeats it on the commit with the record.
+
+Run L5: release 1.2
+-------------------
+
+Run L5 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` on a clean checkout of commit
+3367b55 beside the locked limits, started at 16:40 and ended after 48 minutes with status 2 (the
+make target's status 1 for a failed check). The flow rebuilt the layout from the sources; the final
+DEF is byte for byte that of F5 (and so of R8).
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        99 of 99 items passed, 352 s
+   PASS  power        5 of 5 items passed, 514 s
+   PASS  ir           2 of 2 items passed, 758 s
+   PASS  lvs          13 of 13 items passed, 836 s
+   PASS  drc          3 of 3 items passed, 1003 s
+   FAIL  goals        4 of 5 items passed, 0 s
+         fail cell_area_um2: 1.3633e+06 (at most 1.283e+06) [open: 1,363,304 um2 against 1,283,000
+         (6.3% over) after four attempts ...]
+   PASS  faults       11 of 11 items passed, 505 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_estimate_cycles=1536 bench_mbist_cycles=2612 synth_cells=69750
+            cell_area_um2=1.3633e+06 power_mw=83.696 setup_slack_ns=0.14529 hold_slack_ns=0.064545
+   SIGNOFF FAIL sse (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, levels
+
+Every check of sign-off passed but the area goal, which ``--release`` does not excuse although it
+is listed in ``signoff/pending``: with the release bars nothing may be open. The other four goals
+pass: power 83.7 against at most 98.5 mW, die area, the bench's estimate, and setup +0.145 against at
+least +0.05 ns. The record check passed 17 of 17 against F5's figures.
+
+The make target then ran the own checks on the same layout, and all passed:
+
+.. code-block:: text
+
+   netlist_sim: all passed       (scan shift, four-state reset, MBIST with DONE after 2,661 cycles,
+                                  MBIST with a faulty macro, the workload)
+   VDD: worst drop 8.48 mV (0.71%) at 1.25 times the MBIST load, limit 24.0 mV (2% of 1.2 V): pass
+   VSS: worst drop 7.21 mV (0.60%) at 1.25 times the MBIST load, limit 24.0 mV (2% of 1.2 V): pass
+   VDD: the workload is the heavier load on this layout, 9.72 mV against 8.48 mV in MBIST
+   VSS: the workload is the heavier load on this layout, 8.62 mV against 7.21 mV in MBIST
+   hold_share: 1.70% of the cell area, limit under 10%: pass
+   capture_bus: pass, 129 bits through exactly two register stages
+   check_floorplan: PASS
+   equiv: PASS
+   check_views: PASS
+
+.. list-table:: Release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (L3)
+     - 1.2 (L5)
+   * - Power at the sustained workload, typical corner
+     - 109.5 mW
+     - 83.7 mW
+   * - MBIST load at 1x, own drop check
+     - 160.8 mW
+     - 118.3 mW
+   * - Cell area
+     - 1,351,020 um\ :sup:`2`
+     - 1,363,304 um\ :sup:`2` (goal 1,283,000: missed)
+   * - Cells, synthesized and placed
+     - 69,697 and 81,695
+     - 69,750 and 84,072 (F5)
+   * - Setup and hold slack, all modes
+     - +0.244 ns, +0.066 ns
+     - +0.145 ns, +0.065 ns
+   * - Own drop at 1.25 times the heavier load, twelve edge pins
+     - ``VDD`` 1.48%, ``VSS`` 0.79% (MBIST)
+     - ``VDD`` 0.81%, ``VSS`` 0.72% (the workload)
+   * - Hold buffers
+     - 1.51% of the cell area
+     - 1.70%
+   * - DRC, LVS
+     - no marker in 590 rules; 13 of 13
+     - no marker in 590 rules (862 with the kit's extra rules, run K2); 13 of 13
+
+Release 1.2 is therefore not signed off: SIGNOFF FAIL on the cell area goal alone. Not covered by
+the release besides: metal density, the stricter antenna deck, dynamic drop, a top's grid feeding
+the twelve pins, and any timing of a top with the views.

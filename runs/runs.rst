@@ -550,6 +550,67 @@ measure that figure. The commit is the one whose sources the run read.
      - 
      - 
      - `recovery.rst`_
+   * - F5
+     - fde86b2
+     - ``make signoff --record`` on a clean checkout: SIGNOFF OPEN, 29 passed, only the area goal open; power 83.7 mW; record written
+     - +0.145 (sign-off)
+     - 0
+     - +0.065 (sign-off)
+     - 
+     - 0 (590 rules)
+     - 1,363,304
+     - `signoff.rst`_
+   * - N7
+     - fde86b2
+     - own checks of F5: netlist simulations pass (MBIST DONE after 2,661 cycles), MBIST 118.3 mW, drop at 1.25 times the heavier load (the workload) VDD 0.81%, VSS 0.72%; hold buffers 1.70%; clk skew 0.459 ns; final netlist equal to the RTL; views check passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,363,304
+     - `signoff.rst`_
+   * - K2
+     - fde86b2
+     - drc check with the kit's extra rules on F5's GDS, 99 minutes
+     - 
+     - 
+     - 
+     - 
+     - 0 (862 rules)
+     - 
+     - `signoff.rst`_
+   * - C4
+     - fde86b2
+     - correlation of F5's ECO layout with its sign-off: setup -0.155 to +0.019 ns, hold -0.001 to +0.003 ns; outlier traced to the flow's extraction (0.112 ns) and the timers (0.043 ns)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `eco.rst`_
+   * - L4
+     - bb5b840
+     - ``make signoff --release`` on a clean checkout: SIGNOFF FAIL on goals (area) and record (the record of F5 was not yet committed)
+     - +0.145 (sign-off)
+     - 0
+     - +0.065 (sign-off)
+     - 
+     - 0
+     - 1,363,304
+     - `release.rst`_
+   * - L5
+     - 3367b55
+     - ``make signoff --release`` on a clean checkout: SIGNOFF FAIL, 30 passed, failed only the area
+       goal; record 17 of 17; own checks pass
+     - +0.145 (sign-off)
+     - 0
+     - +0.065 (sign-off)
+     - 
+     - 0
+     - 1,363,304
+     - `release.rst`_
 
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst

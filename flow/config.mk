@@ -92,12 +92,18 @@ export PLACE_KEEP_REPAIR      = 1
 export TIMING_DERATE          = 0.05
 export MAX_PLACED_UTILIZATION = 70
 export PORT_BUFFER            = sg13g2_buf_4
+# Tie cells: pins a tie cell holds (0: the repair places them), and the buffers behind ties
+export TIE_GROUP_LOADS        = 8
+export TIE_BUFFER_PATTERN     = sg13g2_buf_*
+export TIE_INVERTER_PATTERN   = sg13g2_inv_*
 
 # Clock trees
 # Liberty's fanout limit of 8 binds the tree's leaves too. The skew bound keeps the builder from
 # spending skew on timing, and lies near 2% of the clk period.
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW     = 0.15
+# Slew aim at the registers' clock pins; sign-off allows 0.15 ns at the typical corner
+export CTS_MAX_SLEW     = 0.12
 export CTS_ROOT_BUFFER  = sg13g2_buf_8
 export SRAM_CLOCK_PINS  = A_CLK A_BIST_CLK B_CLK B_BIST_CLK
 

@@ -6,6 +6,13 @@ source flow/report.tcl
 set out $::env(PLACE_DIR)
 set core [$block getCoreArea]
 
+# Give out the tie cells by name (flow/tie_groups.tcl)
+if {$::env(TIE_GROUP_LOADS) > 0} {
+  source flow/tie_groups.tcl
+  regroup_ties $block $::env(TIE_GROUP_LOADS)
+  global_connect
+}
+
 # Place globally, timing-driven
 # The placer's own timing repairs are kept only at or under this overflow (0: none are kept).
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
@@ -39,9 +46,22 @@ foreach port {scan_en scan_mode scan_in*} {
 }
 
 # Repair and legalize
+# With TIE_GROUP_LOADS above 0, tie cells are given out by place before the repair, which then
+# leaves them; else the repair buffers behind them and each buffer gets a tie of its own.
+if {$::env(TIE_GROUP_LOADS) > 0} {
+  regroup_ties $block $::env(TIE_GROUP_LOADS)
+  global_connect
+}
 estimate_parasitics -placement
 repair_design
-repair_tie_fanout
+if {$::env(TIE_GROUP_LOADS) == 0} {
+  repair_tie_fanout
+} else {
+  # The repair gives each tied pin of a macro a tie of its own: group those too. The repairs of
+  # later stages give them their own ties again.
+  regroup_ties $block $::env(TIE_GROUP_LOADS)
+  global_connect
+}
 detailed_placement
 improve_placement
 check_placement -verbose

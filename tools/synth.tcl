@@ -47,7 +47,9 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # Synthesize
 # The hints tell the equivalence check which registers went behind inferred clock gates.
-synthesize -stages $out/stages
+# High effort builds the netlist a second way and keeps the better: 10,161 um2 (0.9%) less cell area
+# here (runs T4 and T9), for about five times the time (90 s).
+synthesize -effort high -stages $out/stages
 write_hints $out/stages
 
 # Write reports

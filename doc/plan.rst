@@ -593,7 +593,9 @@ The enable must settle before the rising edge at the gate's ``CLK`` pin, which c
 edge at its registers by the delay of the tree behind the gate, and must hold past that edge. Static
 timing checks both as clock gating checks on every gate in every mode and corner. The tree builder
 builds a tree behind each gate and balances the gated leaves against the free-running ones, and the
-gates are placed beside the registers that they drive.
+gates are placed beside the registers that they drive. It aims the leaves at 0.12 ns of slew at the
+registers' clock pins (slow corner, nominal wires), inside sign-off's limit of 0.15 ns at the typical
+corner; its own aim from the libraries gave 85 ps and larger leaf buffers.
 
 Crossings
 ~~~~~~~~~

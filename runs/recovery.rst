@@ -190,3 +190,163 @@ um\ :sup:`2` (0.9% of the logic) at five times the synthesis time and a worse ti
 the 1,766 hold buffers only 107 feed an SRAM input. No trial comes within 70,000 um\ :sup:`2` of the
 goal, and none was taken into the flow: the release layout stays R8's, and the goal stays in
 ``signoff/pending`` with R8's figure.
+
+A fifth attempt
+---------------
+
+Where the placement's area went. The placed netlist of R8 holds 1,279 tie cells and, behind them,
+1,815 inverters and buffers (21,600 um\ :sup:`2`) for 10,967 tied pins: the reset pins of the 8,000
+registers without a reset and the tied pins of the macros. Synthesis leaves one tie cell for each
+constant, the fanout limit of 8 then has the placement's repair build a tree of inverter pairs behind
+it, and each of the tree's buffers gets a tie of its own. Trial T5 repeats T1 (the placement keeps
+none of its own repairs) and shows why T1 placed 57,000 um\ :sup:`2` more than R8: with nothing
+kept, the tie repair gave each tied pin its own tie cell (10,789 of them, 78,300 um\ :sup:`2`).
+T1's larger placement came from the ties, not from slew and capacitance repair as read before.
+
+A tie cell is as large as the smallest buffer, so the cheapest legal form is one tie cell for each
+group of eight tied pins. ``flow/tie_groups.tcl`` takes every tie's tree apart, through its inverters,
+and gives out the pins of each constant in groups of eight: by name before global placement, so that
+the placer sees no net over the limit, and by place before and after the placement's repair, each tie
+at the middle of its pins (1,372 ties, 10,000 um\ :sup:`2`). The equivalence check proves the placed
+netlist equal to the RTL (``make equiv``).
+
+The trials T5 to T20 ran ``make eco`` from synthesis in build folders of their own at
+``NUM_CORES`` = 4, on the scripts of commit 2fbe62b with the tie script and the options below set
+from the environment (committed in e46e71d and 941c653). Setup is the flow's own, on its per-corner
+extraction after the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placed (um\ :sup:`2`)
+     - After the ECO stage (um\ :sup:`2`)
+     - Setup, flow (ns)
+   * - T5
+     - R8 with no placement repairs kept (T1 again), to global route
+     - 1,360,339
+     - 1,454,031 at global route
+     - +0.178 (global route)
+   * - T6
+     - R8 with tie cells in groups of eight
+     - 1,297,889
+     - 1,345,916
+     - +0.129
+   * - T7
+     - T6, the layout's repairs giving slack beyond the target for area (``-spend_slack``)
+     - 1,291,771
+     - 1,350,398
+     - +0.072
+   * - T8
+     - T7 and half the layout's default price of period in area (``-area_per_period`` 0.6)
+     - 1,291,495
+     - 1,356,522
+     - +0.128
+   * - T9
+     - T6 with synthesis at high effort (T4's netlist)
+     - 1,283,474
+     - 1,339,815
+     - +0.122
+   * - T10
+     - T6 with the layout steps at high effort
+     - 1,297,889
+     - 1,324,957
+     - +0.136
+   * - T11
+     - T10 with 0.10 ns of hold uncertainty at the memories' clock pins for 0.20
+     - 1,297,889
+     - 1,324,634
+     - +0.130
+   * - T12
+     - T11 with synthesis at high effort
+     - 1,283,474
+     - 1,320,724
+     - +0.191
+   * - T13
+     - T6 with the layout steps at the highest effort
+     - 1,297,889
+     - 1,318,180
+     - +0.107
+   * - T14
+     - T12 with the macros' tied pins grouped again after the placement's repair
+     - 1,274,728
+     - 1,333,941
+     - +0.134
+   * - T15
+     - T14 with the tree's slew aim at 0.12 ns
+     - 1,274,728
+     - 1,322,890
+     - +0.132
+   * - T16
+     - T15 at the highest effort
+     - 1,274,728
+     - 1,313,179
+     - +0.068
+   * - T17
+     - T16 with a hold margin of 0.02 ns for 0.05
+     - 1,274,728
+     - 1,311,940
+     - +0.128
+   * - T18
+     - T16 keeping only the placement's second repair pass (overflow 0.18)
+     - 1,278,404
+     - 1,329,184
+     - +0.099
+   * - T19
+     - T16 with the memories' hold uncertainty at 0.20 ns again, the port buffers held by
+       ``set_dont_touch`` and the layout tool's own port-buffer setting off
+     - 1,274,874
+     - 1,320,606
+     - +0.096
+   * - T20
+     - T19 with the port-buffer setting on
+     - 1,274,794
+     - 1,311,165
+     - +0.103
+
+What each change gave. The tie groups (T6) took 17,400 um\ :sup:`2` off R8. Synthesis at high
+effort (T9) takes 10,161 um\ :sup:`2` off the netlist and about 6,000 off the layout. The layout
+steps at high effort (T10) and at the highest (T13) end 21,000 and 27,700 um\ :sup:`2` under T6:
+their repairs after the tree size cells down as they go, where the default effort leaves that to
+the recoveries, which give back only what stays above their margin. The slew aim of the tree (T15
+against T14) took 5,061 um\ :sup:`2` off the stage of the trees with smaller leaf buffers, and the
+builder reads 122.7 ps as the largest slew at a register in R9, whose sign-off clocks check passes
+(55 of 55 items). Giving slack for area in every repair (T7, T8), a
+lower hold margin (T17), a smaller hold uncertainty at the memories (T11) and keeping fewer of the
+placement's repairs (T18) gained 1,300 um\ :sup:`2` or less, or lost area; none was taken. The
+hold margin and the memories' uncertainty stay as they were. T19 and T20 differ from T16 in
+details that do not explain their spread: the layouts of one flow differ by up to 15,000
+um\ :sup:`2` at global route with small changes (T14 against T12), so differences under about
+10,000 um\ :sup:`2` between trials are not read as the effect of their settings.
+
+The flow takes the tie groups, synthesis at high effort, the highest layout effort and the tree's
+slew aim, with the hold margin and the memories' uncertainty unchanged. Run R9 is ``make eco`` and
+``make final`` on commit 941c653 in the main build folder:
+
+.. code-block:: text
+
+   stage       cell area (um2)   setup, flow (ns)
+   placement   1,274,728         -0.499 (ideal clocks)
+   trees       1,320,945         +0.637
+   global      1,326,740         +0.191
+   route       1,326,740         +0.465
+   ECO stage   1,318,258         +0.039
+
+   signoff run signoff/sse.toml --only slack,electrical,clocks (own --out)
+   PASS  electrical   46 of 46 items passed
+   PASS  slack        99 of 99 items passed
+   PASS  clocks       55 of 55 items passed
+   worst setup +0.1021 ns (func, capture, mbist, tap; slow), worst hold +0.0641 ns (shift; fast)
+
+R9 is 45,046 um\ :sup:`2` (3.3%) under R8 and 35,258 um\ :sup:`2` (2.7%) over the goal. The flow's
+own setup after the ECO stage is +0.039 ns, under its 0.08 ns margin, because rerouting the nets
+that the recovery resized cost 0.07 ns; sign-off reads +0.102 ns on the same files, which meets the
+release's +0.05 ns. The goal is not met. What is left over the synthesized netlist (1,071,364
+um\ :sup:`2`) and the scan twins (155,617) is 91,277 um\ :sup:`2`: tie cells 18,703 (2,577 ties:
+the 1,372 groups, and 1,205 that the repairs after placement give the macros' tied pins again), port
+buffers 3,079, the clock trees and gates 29,919, hold buffers 18,962 (most of them at the memories'
+inputs, whose hold time at the fast corner is about 0.33 ns), and the timing repairs.
+Synthesis, scan and the clock trees alone come to about 1,257,000 um\ :sup:`2`, 26,000 under the
+goal, which leaves too little for the hold cells and the repairs of a 7.27 ns clock across the
+macros. The goal stays in ``signoff/pending`` with the figure of the release runs.

@@ -611,6 +611,176 @@ measure that figure. The commit is the one whose sources the run read.
      - 0
      - 1,363,304
      - `release.rst`_
+   * - T5
+     - 2fbe62b
+     - trial to global route: R8 with no placement repairs kept (T1 again); 10,789 tie cells
+     - +0.178 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 1,454,031
+     - `recovery.rst`_
+   * - T6
+     - 2fbe62b
+     - trial to the ECO stage: tie cells in groups of eight
+     - +0.129 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 1,345,916
+     - `recovery.rst`_
+   * - T7
+     - 2fbe62b
+     - trial: T6 with the repairs giving slack for area
+     - +0.072 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 1,350,398
+     - `recovery.rst`_
+   * - T8
+     - 2fbe62b
+     - trial: T7 with a lower price of period in area
+     - +0.128 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 1,356,522
+     - `recovery.rst`_
+   * - T9
+     - 2fbe62b
+     - trial: T6 with synthesis at high effort
+     - +0.122 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 1,339,815
+     - `recovery.rst`_
+   * - T10
+     - 2fbe62b
+     - trial: T6 with the layout at high effort
+     - +0.136 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 1,324,957
+     - `recovery.rst`_
+   * - T11
+     - 2fbe62b
+     - trial: T10 with 0.10 ns hold uncertainty at the memories
+     - +0.130 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 1,324,634
+     - `recovery.rst`_
+   * - T12
+     - 2fbe62b
+     - trial: T11 with synthesis at high effort
+     - +0.191 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 1,320,724
+     - `recovery.rst`_
+   * - T13
+     - 2fbe62b
+     - trial: T6 with the layout at the highest effort
+     - +0.107 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 1,318,180
+     - `recovery.rst`_
+   * - T14
+     - 2fbe62b
+     - trial: T12 with the macros' ties grouped after the placement's repair
+     - +0.134 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 1,333,941
+     - `recovery.rst`_
+   * - T15
+     - 2fbe62b
+     - trial: T14 with the tree's slew aim at 0.12 ns
+     - +0.132 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 1,322,890
+     - `recovery.rst`_
+   * - T16
+     - 2fbe62b
+     - trial: T15 at the highest effort
+     - +0.068 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 1,313,179
+     - `recovery.rst`_
+   * - T17
+     - 2fbe62b
+     - trial: T16 with a hold margin of 0.02 ns
+     - +0.128 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 1,311,940
+     - `recovery.rst`_
+   * - T18
+     - 2fbe62b
+     - trial: T16 keeping only the placement's second repair pass
+     - +0.099 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 1,329,184
+     - `recovery.rst`_
+   * - T19
+     - 2fbe62b
+     - trial: T16, memories' hold uncertainty 0.20 ns, port buffers held, port-buffer setting off
+     - +0.096 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 1,320,606
+     - `recovery.rst`_
+   * - T20
+     - 2fbe62b
+     - trial: T19 with the port-buffer setting on
+     - +0.103 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 1,311,165
+     - `recovery.rst`_
+   * - R9
+     - 941c653
+     - ``make final``: tie groups, synthesis at high effort, highest layout effort, slew aim; sign-off --only slack, electrical, clocks pass
+     - +0.102 (sign-off)
+     - 
+     - +0.064 (sign-off)
+     - 
+     - 
+     - 1,318,258
+     - `recovery.rst`_
 
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst

@@ -1068,11 +1068,17 @@ mbist-sim`` for the clock-gated netlist).
      - 7.53 mV (0.63%)
      - 4.43 mV
      - 7.07 mV (0.59%)
+   * - N8
+     - release 1.2, layout of run F6
+     - 116.3 mW
+     - 8.36 mV (0.70%)
+     - at most 8.36 mV (the worst pin lies elsewhere)
+     - 6.40 mV (0.53%)
 
 On the netlist of release 1.1 the ``VDD`` drop falls from 17.80 to 8.96 mV, and ``VSS``, which had no
 such spot, stays within 0.1 mV of release 1.1. Both rails now meet the aim of 1.0% for the block's own
-share. The maps come from run G2 on the clock-gated netlist (``make drop-maps``, from the pin voltages
-of the drop check; magenta squares are the feeds, the black cross the worst pin):
+share. The maps come from run N8, the drop check on the layout of run F6 (``make drop-maps``, from the
+pin voltages of the drop check; magenta squares are the feeds, the black cross the worst pin):
 
 .. image:: drop_vdd.png
    :width: 474
@@ -1082,7 +1088,9 @@ of the drop check; magenta squares are the feeds, the black cross the worst pin)
    :width: 474
    :alt: VSS drop at 1.25 times the MBIST load
 
-The worst ``VDD`` pin now lies in the rows just south of ``u_taper_ram`` (``_075980_`` at x = 790 um,
+On F6's layout the worst ``VDD`` pin is ``clkbuf_leaf_4_clk`` at x = 1,692 um, y = 945 um, and the
+worst ``VSS`` pin a register of the collar of ``u_eig_ram_0_2`` at x = 1,537 um, y = 904 um, both in
+the logic band between the two rows of eigencoefficient RAMs. In G2 the worst ``VDD`` pin lay in the rows just south of ``u_taper_ram`` (``_075980_`` at x = 790 um,
 y = 1,421 um), and the worst ``VSS`` pin just south of ``u_eig_ram_0_0`` (``load_slew12798`` at
 x = 562 um, y = 941 um). Both lie between two stacks of the regular grid, 100 um apart, where a
 cluster of cells draws its current along up to 50 um of rail. The stacks there sit at 2.6 to 3.7 mV,

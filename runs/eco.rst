@@ -458,3 +458,32 @@ whose worst path starts at ``u_fft.g_stage[5].g_twiddle.weight_re[2]`` in both t
 Both parts make the flow pessimistic, so it repairs these short-net logic paths for slack that
 sign-off does not need. The 0.03 ns goal stays unmet on these four endpoints, and no change to the
 flow's extraction or timing was made in this release.
+
+Run C5
+------
+
+Run C5 is ``make correlate`` on the ECO stage's layout of run F6 (commit 941c653, the layout of R9),
+against F6's own sign-off timing, in F6's build folder:
+
+.. code-block:: text
+
+   setup: mean -0.0725 ns, max abs 0.0899 ns, from -0.0899 to -0.0555 ns
+   setup: worst slack, flow +0.0386 ns, sign-off +0.1021 ns
+   hold: mean +0.0012 ns, max abs 0.0025 ns, from +0.0002 to +0.0025 ns
+   hold: worst slack, flow +0.0523 ns, sign-off +0.0688 ns
+
+   path from u_ftest.g_half_rate.second$_DFF_PN0_/Q to u_ftest.s1_dot_re[30]$_DFFE_PP_/D
+   (worst setup path under sign-off)
+   signoff         path arrival 8.2213 ns, required 8.3230 ns, slack 0.1017 ns
+   flow            path arrival 8.2832 ns, required 8.3294 ns, slack 0.0462 ns
+   signoff_nominal path arrival 7.9898 ns, required 8.2760 ns, slack 0.2862 ns
+   flow_nominal    path arrival 8.0450 ns, required 8.2817 ns, slack 0.2367 ns
+
+On this layout all 20 worst setup endpoints of ``func`` at the slow corner are the F-test's dot
+products behind its clock gate, a logic path of short local nets like C4's twiddle outlier, and the
+flow reads every one 0.056 to 0.090 ns worse than sign-off. The memory-read paths, on which the two
+agreed in C3 and C4, no longer reach the 20 worst. On the worst path the nominal files alone give
+0.050 ns of the 0.056 ns, so most of it is the flow's extraction again, as C4 found. Hold at the
+fast corner stays within 0.003 ns on all 20. The 0.03 ns setup goal is met on none of the 20
+endpoints of this layout, against 16 of 20 on F5's; the flow errs on the safe side, and the layout
+carries the cost as larger cells on those paths.

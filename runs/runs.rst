@@ -781,6 +781,36 @@ measure that figure. The commit is the one whose sources the run read.
      - 
      - 1,318,258
      - `recovery.rst`_
+   * - F6
+     - 941c653
+     - ``make signoff --record`` on a clean checkout: SIGNOFF OPEN, 29 passed, only the area goal open; power 80.2 mW; record written
+     - +0.102 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 
+     - 0 (590 rules)
+     - 1,318,258
+     - `signoff.rst`_
+   * - N8
+     - 941c653
+     - own checks of F6: all pass; MBIST 116.3 mW; drop at 1.25 times the heavier load (workload) VDD 0.82%, VSS 0.64%; hold buffers 1.48%; ``clk`` skew 0.173 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,318,258
+     - `signoff.rst`_
+   * - C5
+     - 941c653
+     - ``make correlate`` on F6: setup flow minus sign-off -0.090 to -0.056 ns on 20 F-test endpoints, hold +0.000 to +0.003 ns
+     - +0.039 (flow)
+     - 
+     - +0.052 (flow)
+     - 
+     - 
+     - 
+     - `eco.rst`_
 
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst

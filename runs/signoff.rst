@@ -384,3 +384,63 @@ the flow again while F5's own checks ran), ``-j 2``, with its own ``--out``. It 
 With the extra rules the deck runs 862 rules where the release's runs 590, and none marks a shape
 of the block, so there is nothing in the block's own shapes to fix. Still not checked: the inside of
 the kit's SRAMs and metal density.
+
+Run F6: record of the fifth attempt's layout
+--------------------------------------------
+
+Run F6 is ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` on a clean checkout of commit
+941c653, started at 20:16 and ended with status 0 after 43 minutes. The flow rebuilt the layout from
+the sources, with synthesis at high effort and the layout at its highest effort; its DEF and final
+netlist equal those of run R9 byte for byte (runs/recovery.rst, A fifth attempt).
+
+.. code-block:: text
+
+   PASS  slack        99 of 99 items passed, 430 s
+   PASS  power        5 of 5 items passed, 432 s
+         total: 80.23 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   PASS  lvs          13 of 13 items passed, 767 s
+   PASS  drc          3 of 3 items passed, 783 s        (590 rules, no marker)
+   PASS  ir           2 of 2 items passed, 805 s
+         drop/VDD 0.26433 % (at most 1.6), 3.17 mV; drop/VSS 0.25817 % (at most 1.6), 3.1 mV
+   PASS  clocks       55 of 55 items passed, 825 s
+         slew/func/typ_1p20V_25C 80.336 ps (at most 150)
+   OPEN  goals        4 of 5 items passed, 0 s
+         fail cell_area_um2: 1.3183e+06 (at most 1.283e+06) [open: ...]
+   PASS  faults       11 of 11 items passed, 388 s
+   figures: power_mw=80.232 setup_slack_ns=0.1021 hold_slack_ns=0.064126
+            cell_area_um2=1318257.8 placed_cells=80024 synth_cells=68381 drc_violations=0
+   SIGNOFF OPEN sse (not signed off): 29 passed; open: goals;
+   not applicable: frozen, rebuilt, levels, record
+
+Every other check passed too: lock, design, size, bench, structure, placement, grid, antenna, equiv,
+crossings, coverage, parasitics, electrical, corners, routing, constrained, exceptions, sdc, macros,
+gatesim, mutants and rtl. The pending row that F6 printed beside the area goal still gave F5's
+figure; it was brought to F6's in the commit that records F6's figures (e370e42). Against F5 the
+layout has 45,046 um\ :sup:`2` less cell area, 4,048 fewer placed cells, 3.5 mW less workload power
+and 0.043 ns less setup slack.
+
+The own checks in the same invocation (run N8) passed on F6's layout:
+
+.. code-block:: text
+
+   netlist_sim: scan_shift, reset_xcheck, mbist, mbist_fault, workload_run, workload: PASS
+   scan: chains of 1,340 (seven) and 1,339 flops, one lockup latch; flush and pattern, 0 mismatches
+   mbist: DONE read 2661 clk cycles after the START update
+   MBIST power 116.3 mW, of which the 15 memories 79.4 mW, 145.4 mW at 1.25 times
+   VDD: worst drop 8.36 mV (0.70%) at 1.25 times the MBIST load, limit 24.0 mV (2% of 1.2 V): pass
+   VSS: worst drop 6.40 mV (0.53%) at 1.25 times the MBIST load, limit 24.0 mV (2% of 1.2 V): pass
+   Workload power 137.4 mW, 171.7 mW at 1.25 times
+   VDD: workload drop 9.87 mV (0.82%) at 1.25 times its load, not judged
+   VSS: workload drop 7.65 mV (0.64%) at 1.25 times its load, not judged
+   VDD: the workload is the heavier load on this layout, 9.87 mV against 8.36 mV in MBIST
+   VSS: the workload is the heavier load on this layout, 7.65 mV against 6.40 mV in MBIST
+   hold_share: 1.48% of the cell area, limit under 10%: pass    (1,389 buffers, 19,450 um2)
+   clk   registers  10635  1.483 / 1.566 / 1.656 ns  skew 0.173 ns   (slow corner)
+   clk   memory clock pins 34  1.456 / 1.503 / 1.570 ns  skew 0.114 ns
+   capture_bus: pass, 129 bits through exactly two register stages
+   check_floorplan: PASS    (rail stacks: farthest rail 50.0 um from a stack, at most 60)
+   equiv: PASS                                                  (final netlist against the RTL)
+   check_views: PASS
+
+The tree built with the slew aim of 0.12 ns spreads the ``clk`` registers over 0.173 ns at the slow
+corner, where F5's spread over 0.459 ns.

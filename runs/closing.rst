@@ -1,18 +1,18 @@
 Closing record
 ==============
 
-The timing and routing state of the release 1.2 layout, from run F5 (``make signoff
-SIGNOFF_FLAGS=--record`` on a clean checkout of commit fde86b2, the layout of R8), whose sign-off
+The timing and routing state of the release 1.2 layout, from run F6 (``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit 941c653, the layout of R9), whose sign-off
 timing reports lie in ``build/signoff/sse/timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``. The
 reports hold the five worst paths of each path group; the tables take the worst of them over the
-groups. Slacks are in ns, with 5% OCV, 0.22 ns setup uncertainty and 50 ps hold uncertainty. The
-first record run, F4, missed hold by 0.015 ns on one scan hop; commit 1075008 repairs it with a
-second hold round on the routed wires (run R8), and F5 rebuilt that layout.
+groups. Slacks are in ns, with 5% OCV, 0.22 ns setup uncertainty and 50 ps hold uncertainty. F5,
+the layout of R8 before the fifth area attempt, had its worst setup paths on the eigencoefficient
+memories' reads at +0.145 ns.
 
 Setup
 -----
 
-.. list-table:: Five worst setup paths, ``func``, slow corner (1.08 V, 125 C), run F5
+.. list-table:: Five worst setup paths, ``func``, slow corner (1.08 V, 125 C), run F6
    :header-rows: 1
    :widths: 28 34 8 30
 
@@ -20,36 +20,37 @@ Setup
      - Endpoint
      - Slack
      - What limits it
-   * - ``u_eig_ram_0_1.u_macro``
-     - ``u_eigen.rd_data_re[21]``
-     - +0.145
-     - The eigencoefficient memory's read: its clock-to-output and the wire from the upper centre row
-       to the read register. The area recovery gave the logic paths back down to its margin, so the
-       memory reads are now the worst paths.
-   * - ``u_eig_ram_0_1.u_macro``
-     - ``u_eigen.rd_data_re[31]``
-     - +0.166
+   * - ``u_ftest.g_half_rate.second``
+     - ``u_ftest.s1_dot_re[30]``
+     - +0.102
+     - The F-test's complex product: 50 stages of a multiplier and adder on short local nets, from
+       the half-rate phase register on the free-running tree (clock at 1.715 ns) to a register
+       behind the F-test's gate (1.544 ns), so the capture comes 0.171 ns early. The highest layout
+       effort sized these paths down to the ECO stage's margin, on which the flow reads them 0.056
+       to 0.090 ns worse than sign-off (runs/eco.rst, Run C5).
+   * - ``u_ftest.g_half_rate.second``
+     - ``u_ftest.s1_dot_re[28]``
+     - +0.112
      - As above.
-   * - ``u_eig_ram_0_2.u_macro``
-     - ``u_eigen.rd_data_re[46]``
-     - +0.169
-     - As above, the next macro of the row.
-   * - ``u_eig_ram_0_2.u_macro``
-     - ``u_eigen.rd_data_im[43]``
-     - +0.175
+   * - ``u_ftest.g_half_rate.second``
+     - ``u_ftest.s1_dot_re[29]``
+     - +0.112
      - As above.
-   * - ``u_eig_ram_0_2.u_macro``
-     - ``u_eigen.rd_data_re[44]``
-     - +0.187
+   * - ``u_ftest.g_half_rate.second``
+     - ``u_ftest.s1_dot_im[30]``
+     - +0.114
+     - As above, the imaginary part.
+   * - ``u_ftest.g_half_rate.second``
+     - ``u_ftest.s1_dot_im[27]``
+     - +0.115
      - As above.
 
-The F-test's complex product and the loop's numerator update, the worst paths of 1.1 at +0.244 and
-+0.252 ns, lie above +0.15 ns after the recovery gave their spare slack back as smaller cells.
+The eigencoefficient memories' reads, F5's worst paths, no longer reach the 20 worst endpoints.
 
 Hold
 ----
 
-.. list-table:: Worst hold paths, fast corner (1.32 V, -40 C), every mode alike, run F5
+.. list-table:: Worst hold paths, fast corner (1.32 V, -40 C), run F6
    :header-rows: 1
    :widths: 30 34 8 28
 
@@ -57,58 +58,60 @@ Hold
      - Endpoint
      - Slack
      - What limits it
-   * - ``u_loop.g_lane[0].spectrum_line[6][13]``
-     - ``u_collar_eig_ram_0_2.addr_q[1]`` (scan input)
-     - +0.065
-     - A scan hop with no logic from a gated lane register to a collar register on the free-running
-       tree. In F4 it read -0.015 ns, after the reroute of some 7,600 nets by the area recovery; the
-       second hold round on routed wires (commit 1075008) brought it to its margin.
-   * - ``u_tap.u_ack_sync.meta``
-     - ``u_tap.u_ack_sync.q``
-     - +0.067
+   * - ``scan_in[3]``
+     - ``u_detect.queue[2][3]`` (scan input)
+     - +0.064
+     - ``shift`` only: the scan input's hold budget against the first flop of chain 3.
+   * - ``smp_data[8]``
+     - ``u_input.din_q[1][8]``
+     - +0.069
+     - Every mode: the sample input's hold budget of 0 ns against the ``clk`` tree.
+   * - ``apb_pwdata[1]``
+     - ``u_apb.hold_wdata[1]``
+     - +0.070
+     - The APB input's hold budget against the ``pclk`` tree.
+   * - ``smp_data[9]``
+     - ``u_input.din_q[1][9]``
+     - +0.070
+     - As the second.
+   * - ``u_tap.u_clk_alive_sync.meta``
+     - ``u_tap.u_clk_alive_sync.q``
+     - +0.074
      - A synchronizer's two flops joined directly on the ``tck`` tree.
-   * - ``apb_pwrite``
-     - ``u_apb.hold_write``
-     - +0.071
-     - The APB input's hold budget of 0 ns against the ``pclk`` tree.
-   * - ``u_tap.u_status_sync.meta[0]``
-     - ``u_tap.u_status_sync.q[0]``
-     - +0.071
-     - As the second.
-   * - ``u_tap.u_status_sync.meta[1]``
-     - ``u_tap.u_status_sync.q[1]``
-     - +0.072
-     - As the second.
 
 Global routing
 --------------
 
-From the global route stage of the same build (``build/sse/grt/grt.log``; F4 and F5 read alike):
+From the global route stage of the same build (``build/sse/grt/grt.log``, the first route before
+the repair; ``congestion_repaired.rpt`` after it lists 460 gcell edges over the adjusted capacity):
 
 .. code-block:: text
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-   Metal2          225371         88796           39.40%             0 / 10 / 1940
-   Metal3          444820        148977           33.49%             1 /  0 /  3
-   Metal4          541291        159854           29.53%             0 /  2 / 331
-   Metal5          903564        234202           25.92%             0 /  0 /  0
-   Total          2115046        631829           29.87%             1 / 12 / 2274
-   Overflow: 2274 tracks on 1000 gcell edges, 0 edges short of tracks.
-   Tightest area (2289.6, 979.2) (2318.4, 1008.0) um: 112% of what detailed routing can fill;
-   0.1% of the die is above 100%.
+   Metal2          225371         78724           34.93%             0 /  5 / 1001
+   Metal3          444820        138258           31.08%             1 /  0 /  4
+   Metal4          541291        144848           26.76%             0 /  2 / 132
+   Metal5          903564        189526           20.98%             0 /  0 /  0
+   Total          2115046        551356           26.07%             1 /  7 / 1137
+   Overflow: 1137 tracks on 574 gcell edges, 0 edges short of tracks.
+   Tightest area (1900.8, 820.8) (1929.6, 849.6) um: 106% of what detailed routing can fill;
+   0.0% of the die is above 100%.
 
-The demand grew by 5.7% over 1.1 (597,955), with the clock gates' trees and the rail stacks' via
-columns. The overflow is again demand above the adjusted capacity, mostly on Metal2, and no edge is
-short of real tracks. The tightest spot moved to the east edge beside ``u_eig_ram_1_3``, where the
-new rail stacks stand. Detailed routing ended with no violation, and the sign-off routing check found
-no open net and no violation (F5, as in F4).
+The demand fell by 12.7% from F5's (631,829) with 4,000 fewer cells and the ties in groups, and the
+overflow halved (2,274 tracks on 1,000 edges in F5). It is demand above the adjusted capacity,
+mostly on Metal2, and no edge is short of real tracks. The tightest spot lies in the logic band
+between the two rows of eigencoefficient RAMs. Detailed routing ended with no violation, and the
+sign-off routing check found no open net and no violation (F6).
 
 What to try next
 ----------------
 
-- Area: the goal lies under the floor of the netlist with scan (runs/recovery.rst). A smaller
-  flop for the 2,016 delay-line flops of the FFT, or delay lines in memory, is the only large item left.
-- Useful skew on the eigencoefficient reads: the read registers' leaves can take a buffer each, as the
-  memories' clock pins arrive up to 0.23 ns apart.
-- Repair hold on extracted wires from the start of the ECO stage, as the second round now does, so
-  that the recovery's reroute needs no extra round.
+- Area: what is left over synthesis and scan is listed in runs/recovery.rst (A fifth attempt). The
+  hold buffers at the memories' inputs (most of 18,962 um\ :sup:`2`) could go with the memories'
+  clock pins hung higher in the tree, which also gives their read paths time; the ties that the
+  repairs after placement give the macros' tied pins again (1,205, 8,700 um\ :sup:`2`) could be
+  grouped once more after each repair; a smaller flop for the 2,016 delay-line flops of the FFT,
+  or delay lines in memory, is the largest item and needs an RTL change.
+- Correlation: the flow's extraction reads short local nets 2 to 5% heavier than sign-off's (runs/eco.rst,
+  C4 and C5); an extraction that follows sign-off's would let the repairs stop earlier on the F-test
+  and twiddle paths.

@@ -10,7 +10,7 @@ plan (vantaa-sse implementation plan).
 
 Every figure below names the run that measured it (Runs). This guide describes release 1.2. Its
 pins, signal and supply, are those of release 1.1 to the database unit (the final layouts of runs F4
-and L3 compared); the signal pins were first read from runs R3 and E3 and the supply pins from run
+and L3 compared; F6 is built by the same floorplan, pin and grid scripts as F4); the signal pins were first read from runs R3 and E3 and the supply pins from run
 G1.
 
 Changes since release 1.1
@@ -22,7 +22,7 @@ power. Take every view again:
 
 - ``sse.v``, ``sse_pg.v``: a new netlist with 37 clock gates, 22 of them new in the RTL or inferred
   by synthesis, each with ``scan_en`` on its test enable. Simulate it with the kit's model of
-  ``sg13g2_slgcp_1``.
+  ``sg13g2_slgcp_1``. The constant inputs are tied in groups of up to eight pins a tie cell.
 - ``lib/*.lib``: new timing and power. The pins, their directions and the clock ports are as in
   1.1, so your top's connections stay.
 - ``spef/*.spef``: new wiring. The via resistances now come from the technology LEF (20 ohm a cut on
@@ -34,7 +34,7 @@ power. Take every view again:
   length and ports, in a new order.
 
 Your drop budget gains room on ``VDD`` (Power, below). The clock insertion changes (Clocks and
-resets, below), so balance your trees to the new figures. The MBIST load falls from 160.8 to 118.3 mW,
+resets, below), so balance your trees to the new figures. The MBIST load falls from 160.8 to 116.3 mW,
 and in release 1.2 the sustained workload is the heavier load on both rails.
 
 Changes since release 1.0
@@ -267,29 +267,30 @@ from the chip's supply to every cell. In release 1.2 the clock gates hold the da
 MBIST, so the busy window of the sustained workload is the heavier load on both rails. The block's own
 share, from its pins inward, was measured on the release layout.
 
-.. list-table:: Block's own static drop at 1.25 times each load, fed at the twelve edge pins, run N7
+.. list-table:: Block's own static drop at 1.25 times each load, fed at the twelve edge pins, run N8
    :header-rows: 1
 
    * - Rail
-     - Workload window, 142.1 mW
-     - MBIST, 118.3 mW
+     - Workload window, 137.4 mW
+     - MBIST, 116.3 mW
      - Left for the top
    * - ``VDD``
-     - 9.72 mV (0.81%)
-     - 8.48 mV (0.71%)
-     - 1.19% (14.3 mV)
+     - 9.87 mV (0.82%)
+     - 8.36 mV (0.70%)
+     - 1.18% (14.1 mV)
    * - ``VSS``
-     - 8.62 mV (0.72%)
-     - 7.21 mV (0.60%)
-     - 1.28% (15.4 mV)
+     - 7.65 mV (0.64%)
+     - 6.40 mV (0.53%)
+     - 1.36% (16.3 mV)
 
-At 1.25 times the MBIST load each rail draws 123.3 mA, 15.7 to 26.5 mA a pin (run N7); the workload
-window draws 148.0 mA a rail (N7). Your grid must bring ``VDD`` to the six ``VDD`` pins within 14.3 mV of
-the chip's supply, and ``VSS`` within 15.4 mV, at 1.25 times the workload's currents. The east-edge
+At 1.25 times the MBIST load each rail draws 121.2 mA, 14.1 to 25.7 mA a pin (run N8); the workload
+window draws 143.1 mA a rail, 17.3 to 32.6 mA a pin (N8). Your grid must bring ``VDD`` to the six
+``VDD`` pins within 14.1 mV of the chip's supply, and ``VSS`` within 16.3 mV, at 1.25 times the
+workload's currents. The east-edge
 spot of release 1.1 is gone: every Metal1 rail now lies within 60 um of a via stack to the top grid.
 
 The sign-off command's drop at the bench's sustained workload, averaged over the whole test and fed at
-the twelve edge pins, is 0.27% on ``VDD`` and 0.32% on ``VSS`` at the load itself (run F5).
+the twelve edge pins, is 0.26% on ``VDD`` and 0.26% on ``VSS`` at the load itself (run F6).
 
 Clocks and resets
 -----------------
@@ -299,7 +300,7 @@ in every mode but ``shift``. Each has its own tree inside the block. The timing 
 budgets assume the insertion delays below, from the clock pin to the register clock pins, without
 derates.
 
-.. list-table:: Clock insertion of release 1.2, run N7 (release 1.1: run N2)
+.. list-table:: Clock insertion of release 1.2, run N8 (release 1.1: run N2)
    :header-rows: 1
 
    * - Clock
@@ -308,28 +309,28 @@ derates.
      - Fast corner, min / mean / max (ns)
    * - ``clk``
      - 10,635 registers
-     - 1.345 / 1.444 / 1.804
-     - 0.657 / 0.723 / 1.045
+     - 1.483 / 1.566 / 1.656
+     - 0.683 / 0.727 / 0.775
    * - ``clk``
      - 34 memory clock pins
-     - 1.362 / 1.426 / 1.725
-     - 0.675 / 0.724 / 0.998
+     - 1.456 / 1.503 / 1.570
+     - 0.670 / 0.703 / 0.733
    * - ``pclk``
      - 84 registers
-     - 1.631 / 1.635 / 1.638
-     - 0.702 / 0.711 / 0.715
+     - 1.678 / 1.681 / 1.682
+     - 0.723 / 0.725 / 0.727
    * - ``tck``
      - 56 registers
-     - 0.689 / 0.707 / 0.710
-     - 0.333 / 0.358 / 0.364
+     - 0.692 / 0.697 / 0.707
+     - 0.307 / 0.314 / 0.326
 
-The ``clk`` registers behind the clock gates are reached later than the others, which widens the
-``clk`` spread from 0.216 ns in 1.1 to 0.459 ns at the slow corner; the block's own timing includes it.
+The ``clk`` spread at the registers is 0.173 ns at the slow corner (0.216 ns in 1.1); the block's own
+timing includes it.
 
 The port budgets count from the mean clock arrival at the block's registers, not from the clock
 pin. Balance your trees so that each clock pin of the block is reached earlier than your own
-registers that talk to it by the block's mean insertion (about 1.44 ns for ``clk``, 1.64 ns for
-``pclk`` and 0.71 ns for ``tck`` at the slow corner in release 1.2). Your registers and the block's are then clocked
+registers that talk to it by the block's mean insertion (about 1.57 ns for ``clk``, 1.68 ns for
+``pclk`` and 0.70 ns for ``tck`` at the slow corner in release 1.2). Your registers and the block's are then clocked
 together, and the budgets below apply as they stand. For your clock tree tool, treat each clock pin
 as a sink that carries this insertion delay. The timing views contain the insertion in their arcs,
 so timing with them stays correct however you balance, and only the slack moves.
@@ -337,7 +338,7 @@ so timing with them stays correct however you balance, and only the slack moves.
 In ``shift`` the tester drives ``clk`` and ``pclk`` from one 25 MHz source, and the block times
 the paths between its two trees, the lockup latch among them, as synchronous paths from one edge
 at both pins. Inside the block the ``pclk`` tree is built to arrive with the ``clk`` tree (in release 1.2
-mean 1.635 against 1.444 ns at the slow corner; the ``shift`` mode's timing passes with it). Deliver both clocks to the block's pins with the same
+mean 1.681 against 1.566 ns at the slow corner; the ``shift`` mode's timing passes with it). Deliver both clocks to the block's pins with the same
 arrival in ``shift``. The timing views model ``func`` alone, so time ``shift`` with the netlist, the
 parasitics and the ``shift`` constraints.
 
@@ -531,19 +532,19 @@ What was checked
    * - MBIST through the TAP on the routed netlist, with ``IDCODE`` and ``BYPASS``
      - all 15 macros pass, ``DONE`` read by 2,661 ``clk`` cycles; a faulty ``u_eig_ram_1_2`` sets its
        own ``FAIL`` bit alone
-     - N7
+     - N8
    * - Block's static drop at 1.25 times the heavier load (the workload), fed at the twelve edge pins
-     - ``VDD`` 0.81%, ``VSS`` 0.72% of 1.2 V
-     - N7
+     - ``VDD`` 0.82%, ``VSS`` 0.64% of 1.2 V
+     - N8
    * - Sign-off drop at the sustained workload, fed at the twelve edge pins
-     - 0.32% on the worse rail (limit 1.6% at the load itself)
-     - F5
+     - 0.26% on the worse rail (limit 1.6% at the load itself)
+     - F6
    * - DRC with the kit's extra rules (862 rules, the release runs 590)
      - no marker; the inside of the kit's SRAMs and metal density not checked
      - K2
    * - Supply pins at the die edge, reached on TopMetal2 without crossing the other rail
      - all twelve, in the final layout and in the abstract
-     - F5
+     - F6
    * - Clock insertion and skew
      - as in the table above
      - N2
@@ -552,7 +553,7 @@ What was checked
        obstruction on the way in, no obstruction over a pin), the Liberty pins of both modes against
        the netlist, every SDC read back alone, the slow ``func`` view within 20 ps of the block's flat
        timing on 28 ports, and the slow ``shift`` view on 5 scan ports
-     - F5
+     - F6
 
 Not run: timing of a top with the timing views, and a flat timing of the top with the netlist and
 parasitics against the views. The top's drop with the block's current at the twelve pins, DRC and

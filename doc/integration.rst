@@ -10,8 +10,8 @@ plan (vantaa-sse implementation plan).
 
 Every figure below names the run that measured it (Runs). This guide describes release 1.2. Its
 pins, signal and supply, are those of release 1.1 to the database unit (the final layouts of runs F4
-and L3 compared; F6 is built by the same floorplan, pin and grid scripts as F4); the signal pins were first read from runs R3 and E3 and the supply pins from run
-G1.
+and L3 compared; F6 is built by the same floorplan, pin and grid scripts as F4); the signal pins
+were first read from runs R3 and E3 and the supply pins from run G1.
 
 Changes since release 1.1
 -------------------------

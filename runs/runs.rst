@@ -811,6 +811,16 @@ measure that figure. The commit is the one whose sources the run read.
      - 
      - 
      - `eco.rst`_
+   * - L6
+     - e370e42
+     - ``make signoff --release`` on a clean checkout: SIGNOFF FAIL, 30 passed, failed only the area goal; record 17 of 17; own checks pass
+     - +0.102 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 
+     - 0
+     - 1,318,258
+     - `release.rst`_
 
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst

@@ -541,7 +541,7 @@ What was checked
      - F6
    * - DRC with the kit's extra rules (862 rules, the release runs 590)
      - no marker; the inside of the kit's SRAMs and metal density not checked
-     - K2
+     - K3
    * - Supply pins at the die edge, reached on TopMetal2 without crossing the other rail
      - all twelve, in the final layout and in the abstract
      - F6

@@ -290,3 +290,104 @@ The make target then ran the own checks on the same layout, and all passed:
 Release 1.2 is therefore not signed off: SIGNOFF FAIL on the cell area goal alone. Not covered by
 the release besides: metal density, the stricter antenna deck, dynamic drop, a top's grid feeding
 the twelve pins, and any timing of a top with the views.
+
+Run L6: release 1.2 after the fifth area attempt
+------------------------------------------------
+
+Run L6 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` on a clean checkout of commit
+e370e42 (F6's record committed) beside the locked limits, started at 21:03 and ended after 41 minutes
+with status 2 (the make target's status 1 for a failed check). The flow rebuilt the layout from the
+sources; the final DEF is byte for byte that of F6 (and so of R9). The two GDS files differ in
+2,268 bytes, about six for each of the 377 cell structures, where a GDS keeps its write dates; they
+were not compared further.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        99 of 99 items passed, 397 s
+   PASS  power        5 of 5 items passed, 432 s
+   PASS  lvs          13 of 13 items passed, 661 s
+   PASS  ir           2 of 2 items passed, 699 s
+   PASS  drc          3 of 3 items passed, 780 s
+   FAIL  goals        4 of 5 items passed, 0 s
+         fail cell_area_um2: 1.3183e+06 (at most 1.283e+06) [open: 1,318,258 um2 against 1,283,000
+         (2.7% over) after five attempts ...]
+   PASS  faults       11 of 11 items passed, 411 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: synth_cells=68381 cell_area_um2=1.3183e+06 power_mw=80.232 setup_slack_ns=0.1021
+            hold_slack_ns=0.064126
+   SIGNOFF FAIL sse (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, levels
+
+As in L5, every check of sign-off passed but the area goal, which ``--release`` does not excuse
+although it is listed in ``signoff/pending``. The other four goals pass: power 80.2 against at most
+98.5 mW, die area, the bench's estimate, and setup +0.102 against at least +0.05 ns. The record
+check passed 17 of 17 against F6's figures. The own checks on the same layout all passed:
+
+.. code-block:: text
+
+   netlist_sim: all passed       (scan shift, four-state reset, MBIST with DONE after 2,661 cycles,
+                                  MBIST with a faulty macro, the workload)
+   MBIST power 116.3 mW, of which the 15 memories 79.4 mW, 145.4 mW at 1.25 times
+   VDD: worst drop 8.36 mV (0.70%) at 1.25 times the MBIST load, limit 24.0 mV (2% of 1.2 V): pass
+   VSS: worst drop 6.40 mV (0.53%) at 1.25 times the MBIST load, limit 24.0 mV (2% of 1.2 V): pass
+   VDD: the workload is the heavier load on this layout, 9.87 mV against 8.36 mV in MBIST
+   VSS: the workload is the heavier load on this layout, 7.65 mV against 6.40 mV in MBIST
+   hold_share: 1.48% of the cell area, limit under 10%: pass
+   capture_bus: pass, 129 bits through exactly two register stages
+   check_floorplan: PASS
+   equiv: PASS
+   check_views: PASS
+
+.. list-table:: Release 1.2 (L6) against release 1.1 (L3) and the 1.2 layout before the fifth attempt (L5)
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (L3)
+     - 1.2 (L5)
+     - 1.2 (L6)
+   * - Power at the sustained workload, typical corner
+     - 109.5 mW
+     - 83.7 mW
+     - 80.2 mW
+   * - MBIST load at 1x, own drop check
+     - 160.8 mW
+     - 118.3 mW
+     - 116.3 mW
+   * - Cell area (goal 1,283,000 um\ :sup:`2`)
+     - 1,351,020 um\ :sup:`2`
+     - 1,363,304 um\ :sup:`2`
+     - 1,318,258 um\ :sup:`2`: missed by 2.7%
+   * - Cells, synthesized and placed
+     - 69,697 and 81,695
+     - 69,750 and 84,072 (F5)
+     - 68,381 and 80,024 (F6)
+   * - Setup and hold slack, all modes
+     - +0.244 ns, +0.066 ns
+     - +0.145 ns, +0.065 ns
+     - +0.102 ns, +0.064 ns
+   * - Own drop at 1.25 times the heavier load, twelve edge pins
+     - ``VDD`` 1.48%, ``VSS`` 0.79% (MBIST)
+     - ``VDD`` 0.81%, ``VSS`` 0.72% (the workload)
+     - ``VDD`` 0.82%, ``VSS`` 0.64% (the workload)
+   * - Hold buffers
+     - 1.51% of the cell area
+     - 1.70%
+     - 1.48%
+   * - DRC, LVS
+     - no marker in 590 rules; 13 of 13
+     - no marker in 590 rules (862 with the kit's extra rules, run K2); 13 of 13
+     - no marker in 590 rules (862 with the kit's extra rules, run K3); 13 of 13
+
+Release 1.2 is still not signed off: SIGNOFF FAIL on the cell area goal alone. Not covered by the
+release besides: metal density, the stricter antenna deck, dynamic drop, a top's grid feeding the
+twelve pins, and any timing of a top with the views.
+
+Runs Q1 and Q2: releases 1.1 and 1.0 rebuilt
+--------------------------------------------
+
+Runs Q1 and Q2 are ``make final`` on clean checkouts of commits 5dc4e16 (release 1.1) and 2229cf9
+(release 1.0) with the installed tools of this machine, at ``NUM_CORES`` = 4, in 2.6 and 2.9 minutes.
+Both ended with status 0 and a merged GDS. Their ECO stages give 1,351,020 um\ :sup:`2` of cells and
+the flow's setup of +0.351 ns, as L3 did, and the two ECO-stage DEFs are equal byte for byte, as
+release 1.1 changes only the top metals of 1.0's routed layout. Only the layouts were rebuilt; the
+sign-off runs of those commits (L2, L3) were not repeated.

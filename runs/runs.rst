@@ -821,6 +821,36 @@ measure that figure. The commit is the one whose sources the run read.
      - 0
      - 1,318,258
      - `release.rst`_
+   * - Q1
+     - 5dc4e16
+     - ``make final`` on a clean checkout of release 1.1: rebuilt, ECO stage as L3's
+     - +0.351 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 1,351,020
+     - `release.rst`_
+   * - Q2
+     - 2229cf9
+     - ``make final`` on a clean checkout of release 1.0: rebuilt, ECO-stage DEF equal to Q1's
+     - +0.351 (flow)
+     - 
+     - 
+     - 
+     - 
+     - 1,351,020
+     - `release.rst`_
+   * - K3
+     - 941c653
+     - drc with the kit's extra rules on F6's GDS: 862 rules, no marker
+     - 
+     - 
+     - 
+     - 
+     - 0 (862 rules)
+     - 1,318,258
+     - `signoff.rst`_
 
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst

@@ -444,3 +444,26 @@ The own checks in the same invocation (run N8) passed on F6's layout:
 
 The tree built with the slew aim of 0.12 ns spreads the ``clk`` registers over 0.173 ns at the slow
 corner, where F5's spread over 0.459 ns.
+
+Run K3: the kit's extra DRC rules on F6's GDS
+---------------------------------------------
+
+Run K3 repeats K2 on F6's GDS, in F6's build folder after F6 ended: the drc check from a
+configuration that differs from ``signoff/sse.toml`` only in ``[decks] extra_rules = true`` (the sed
+line of ``make drc-extra``, with ``diff`` showing that one line), ``-j 2``, with its own ``--out``. It
+ran beside the release run L6 and took 92 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5547 s
+         gds/wires: 0 shapes of the database are missing from the GDS
+         gds/cells: 0 cells differ between the GDS and the database
+         deck: ran 862 KLayout rules; markers in build/signoff/sse_extra_rules/drc
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist,
+               RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist,
+               RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+         note: density was not checked
+   SIGNOFF PARTIAL sse_extra_rules (not signed off): 1 passed; not run: ...
+
+As on F5's GDS, no rule of the 862 marks a shape of the block, so there is nothing in the block's own
+shapes to fix. Still not checked: the inside of the kit's SRAMs and metal density.

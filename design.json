@@ -47,9 +47,9 @@
       "+test=carrier",
       "+test=range",
       "+test=step",
-      "+test=white",
+      "+test=white,weak",
       "+test=average",
-      "+test=weak",
+      "+test=detonly_off,detonly_on,detonly_all,detonly_live",
       "+test=backpressure",
       "+test=resets",
       "+test=apb",

@@ -97,6 +97,8 @@ def write_case(directory, name, config, stream, result, blocks):
         out.write(f"samples={len(stream)}\n")
         out.write(f"avg_log2={config.avg_log2}\n")
         out.write(f"report_all={int(config.report_all)}\n")
+        if config.det_only:
+            out.write(f"det_only={int(config.det_only)}\n")
         out.write(f"words={len(result.words)}\n")
         out.write(f"spectra={len(result.spectra)}\n")
         out.write(f"noise_floor=0x{model.pack(result.noise_floor[-1]):05x}\n")
@@ -307,6 +309,62 @@ def case_weak(rng):
     return config, stream, result
 
 
+# Words that a stalled engine holds, judged but not taken: the queue and the output register
+HELD_WORDS = 17
+
+
+def line_only(word):
+    return flags(word) == (False, True)
+
+
+def check_det_only(off, on, everything):
+    """The three DET_ONLY runs of one stream: REPORT_ALL 0 with DET_ONLY 0 and 1, and both at 1."""
+    assert any(line_only(w) for w in off.words), "detonly: no bin flagged as a line and not detected"
+    assert any(w >> 31 for w in on.words), "detonly: no detected bin"
+    assert on.words == [w for w in off.words if w >> 31], "detonly: DET_ONLY 1 did not keep exactly the detected bins"
+    assert len(everything.words) == 256 * len(everything.spectra), "detonly: REPORT_ALL 1 left bins out"
+    assert [w for w in everything.words if w >> 30] == off.words, "detonly: REPORT_ALL 1 differs from DET_ONLY 0"
+    assert off.noise_floor == on.noise_floor == everything.noise_floor, "detonly: the noise floor depends on DET_ONLY"
+
+
+# REPORT_ALL and DET_ONLY of each case
+DET_ONLY_SETTINGS = {"detonly_off": (False, False), "detonly_on": (False, True), "detonly_all": (True, True)}
+
+
+def case_detonly(rng, report_all, det_only):
+    blocks = 2
+    sigma = 100.0
+    signal = (noise(rng, sigma, blocks) + tone(100, 600.0, blocks, 0.4)
+              + tone(150, 250.0, blocks, 1.1) + tone(200, 250.0, blocks, 2.3))
+    i_blocks, q_blocks = quantize(signal)
+
+    # detect a band of noise bins, and hold the tones at bins 150 and 200 below detection
+    thr = thresholds(4.0, 1.0)
+    thr[4:44] = [16] * 40
+    thr[150] = thr[200] = 0xFFFF
+
+    # run all three settings, since each case is checked against the others
+    runs = {}
+    for name, settings in DET_ONLY_SETTINGS.items():
+        config = model.standard_config(nf_init=noise_level(sigma), thr=thr, report_all=settings[0],
+                                       det_only=settings[1])
+        runs[settings] = (config, *run(name, config, i_blocks, q_blocks))
+    off, on, everything = (runs[settings][2] for settings in DET_ONLY_SETTINGS.values())
+    check_det_only(off, on, everything)
+
+    # require the tone at bin 100 detected and the two held ones flagged as lines alone
+    for t in range(len(off.spectra)):
+        found = {(w >> 16) & 255: flags(w) for w in words_of(off, t)}
+        assert found.get(100) == (True, True), f"detonly: bin 100 gives {found.get(100)} in spectrum {t}"
+        for f in (150, 200):
+            assert found.get(f) == (False, True), f"detonly: bin {f} gives {found.get(f)} in spectrum {t}"
+
+    # a line alone must follow the words that an engine stalled in spectrum 0 still holds
+    late = [n for n, w in enumerate(off.words) if line_only(w) and (w >> 24) & 63 == 0 and n > HELD_WORDS]
+    assert late, f"detonly: no line alone in spectrum 0 after word {HELD_WORDS}"
+    return runs[(report_all, det_only)]
+
+
 CASES = {
     "workload": (case_workload, 11),
     "carrier": (case_carrier, 12),
@@ -316,6 +374,8 @@ CASES = {
     "average": (case_average, 16),
     "weak": (case_weak, 17),
 }
+for _name, _settings in DET_ONLY_SETTINGS.items():
+    CASES[_name] = (lambda rng, settings=_settings: case_detonly(rng, *settings), 18)
 
 
 def generate(directory, names):

@@ -333,6 +333,7 @@ class Config:
     thr: list
     avg_log2: int = 0
     report_all: bool = True
+    det_only: bool = False
 
     def taper_words(self):
         words = []
@@ -344,7 +345,7 @@ class Config:
         return words
 
     def ctrl(self):
-        return 1 | (int(self.report_all) << 1) | ((self.avg_log2 & 7) << 4)
+        return 1 | (int(self.report_all) << 1) | (int(self.det_only) << 2) | ((self.avg_log2 & 7) << 4)
 
     def register_writes(self):
         """APB writes (byte address, data) that load this configuration and enable."""
@@ -391,7 +392,7 @@ def taper_constants(nw=2.5):
     return h, lambdas, energy, u, shift
 
 
-def standard_config(nf_init=1.0, thr=None, avg_log2=0, report_all=True, f0=F_TEST_LEVEL, nw=2.5):
+def standard_config(nf_init=1.0, thr=None, avg_log2=0, report_all=True, det_only=False, f0=F_TEST_LEVEL, nw=2.5):
     h, lambdas, energy, u, _ = taper_constants(nw)
     if thr is None:
         thr = [1024] * 256
@@ -407,6 +408,7 @@ def standard_config(nf_init=1.0, thr=None, avg_log2=0, report_all=True, f0=F_TES
         thr=list(thr),
         avg_log2=avg_log2,
         report_all=report_all,
+        det_only=det_only,
     )
 
 
@@ -530,7 +532,7 @@ def detect(averaged, lines, nf, config, seq):
         det = gt(a, mul(threshold, nf))
         total = add(total, nf if det else a)
         detections.append(det)
-        if config.report_all or det or lines[f]:
+        if config.report_all or det or (lines[f] and not config.det_only):
             words.append(report_word(det, lines[f], seq, f, a))
     nf_next = add(mul(nf, NF_DECAY), scale(total, -12))
     return words, nf_next, detections

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # vantaa-sse reference model tests
 
+import dataclasses
 import math
 import os
 import pathlib
@@ -307,6 +308,25 @@ def test_averaging_and_reports():
     for word in result.words:
         assert word >> 31 or (word >> 30) & 1
         assert (word >> 24) & 63 in (0, 1) and not (word >> 15) & 1
+
+
+def test_det_only_reports():
+    rng = np.random.default_rng(9)
+    signal = gen_cases.noise(rng, 20.0, 2) + gen_cases.tone(10, 300.0, 2) + gen_cases.tone(60, 100.0, 2)
+    i_part, q_part = gen_cases.quantize(signal)
+    stream = gen_cases.make_stream(i_part, q_part)
+    thr = [1024] * 256
+    thr[60] = 0xFFFF
+    results = []
+    for report_all, det_only in ((False, False), (False, True), (True, True)):
+        config = model.standard_config(nf_init=2.0, thr=thr, report_all=report_all, det_only=det_only)
+        assert config.ctrl() == 1 | (report_all << 1) | (det_only << 2)
+        results.append(model.run_engine(stream, config))
+    gen_cases.check_det_only(*results)
+
+    # a line alone left in the DET_ONLY stream must be refused
+    off, on, everything = results
+    must_fail(gen_cases.check_det_only, off, dataclasses.replace(on, words=off.words), everything)
 
 
 def main():

@@ -3,7 +3,7 @@
 set -uo pipefail
 
 if [ $# -lt 2 ]; then
-  echo "usage: $0 NETLIST SCANDEF [WORK_DIR]" >&2
+  echo "usage: $0 NETLIST SCANDEF [WORK_DIR]   (SCANDEF - where no test reads the chains)" >&2
   exit 2
 fi
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -11,7 +11,7 @@ tests=$root/tests/netlist
 netlist=$(realpath -m "$1")
 scandef=$(realpath -m "$2")
 work=$(realpath -m "${3:-$(dirname "$netlist")/netlist_sim}")
-tests_to_run=${NETLIST_SIM_TESTS:-scan xcheck mbist}
+tests_to_run=${NETLIST_SIM_TESTS:-scan xcheck mbist detonly}
 fault_macro=${FAULT_MACRO:-u_eig_ram_1_2}
 time_limit=${SIM_TIME_LIMIT:-300}
 kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
@@ -24,7 +24,19 @@ fail() {
   failures=$((failures + 1))
 }
 
-for file in "$netlist" "$scandef" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
+# Only the scan and reset tests read the chains
+needs_chains=0
+for test in $tests_to_run; do
+  case $test in scan|xcheck) needs_chains=1 ;; esac
+done
+if [ "$2" = - ] && [ $needs_chains -ne 0 ]; then
+  fail "setup: the scan and xcheck tests read the chains, so give a SCANDEF"
+  exit 1
+elif [ "$2" = - ]; then
+  scandef=""
+fi
+
+for file in "$netlist" ${scandef:+"$scandef"} "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
             "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
   if [ ! -s "$file" ]; then
     fail "setup: $file is missing"
@@ -33,7 +45,7 @@ for file in "$netlist" "$scandef" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v
 done
 mkdir -p "$work"
 echo "netlist_sim: $netlist"
-echo "netlist_sim: $scandef"
+echo "netlist_sim: ${scandef:-no scan chains read}"
 echo "netlist_sim: work in $work"
 
 # Copy the cell models with 100 ps on every register output. With zero-delay registers, a flop
@@ -50,7 +62,7 @@ if [ "$delayed" -eq 0 ]; then
 fi
 
 # Read the chains
-if ! python3 "$tests/scan_chains.py" "$scandef" "$netlist" "$work"; then
+if [ -n "$scandef" ] && ! python3 "$tests/scan_chains.py" "$scandef" "$netlist" "$work"; then
   fail "setup: the scan chains could not be read"
   exit 1
 fi
@@ -81,7 +93,7 @@ run() {
     -I "$tests" -I "$work" -f "$models" "$@" \
     --top "$top" --seed 1 --threads 4 > "$work/$name.log" 2>&1
   local status=$?
-  grep -E '^(scan|xcheck|mbist|tap|gates|activity|case [a-z]+):|^  chain|^FIGURE|ERROR|Error|error:' \
+  grep -E '^(scan|xcheck|mbist|tap|gates|activity|detonly_live|(case|test) [a-z_]+):|^  chain|^FIGURE|ERROR|Error|error:' \
     "$work/$name.log" | head -60
   local seconds=$((SECONDS - start))
   if [ $status -eq 0 ] && grep -qx "$pass_line" "$work/$name.log"; then
@@ -153,8 +165,13 @@ print(round(float(sys.argv[1]) * 1e-9 / (int(scale) * {"fs": 1e-15, "ps": 1e-12,
         +window_start_ns="$window_start" +window_stop_ns="$window_stop" \
         +register_table="$work/workload_registers.tsv" --activity "$work/workload.saif" --activity-from "$from"
       ;;
+    detonly)
+      # Run the top-level testbench's DET_ONLY cases
+      run detonly sse_tb "BENCH PASS" "$work/bench_models.f" "$netlist" "$root/tb/sse_tb.sv" \
+        +test=detonly_off,detonly_on,detonly_all,detonly_live +cases="$root/tests/cases"
+      ;;
     *)
-      fail "$test (no such test, choose from scan, xcheck, mbist and workload)"
+      fail "$test (no such test, choose from scan, xcheck, mbist, workload and detonly)"
       ;;
   esac
 done

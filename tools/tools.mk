@@ -25,3 +25,6 @@ RUN_SYNTH_UNITS = $(SYNTH_TOOL) tools/synth_units.tcl
 
 # Netlist simulations of scan, reset and MBIST
 RUN_NETLIST_SIM = tools/netlist_sim.sh
+
+# Bench runs on RTL mutants of tests/mutants
+RUN_BENCH_MUTANTS = tools/bench_mutants.sh

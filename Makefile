@@ -369,12 +369,19 @@ early: $(PLACE_DB)
 # Landing checks
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)
+	$(MAKE) bench-mutants
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check
 	$(MAKE) spares DEF=$(PLACE_DEF)
 	$(MAKE) spares-fault
+
+# Bench runs on the RTL mutants of tests/mutants, each of which some run must catch
+.PHONY: bench-mutants
+bench-mutants:
+	@echo "== bench mutants"
+	BENCH_MUTANTS_WORK=$(BUILD)/bench_mutants $(RUN_BENCH_MUTANTS)
 
 # The spare check's fault, planted in the placed layout in a scratch copy of the project
 SPARE_FAULT_DIR := $(BUILD)/spare_fault

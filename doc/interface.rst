@@ -215,7 +215,10 @@ low for any time; the engine stalls and drops nothing.
      - ``MANT``
      - mantissa M of the averaged power; value M x 2^(E-9), zero when all zero
 
-Reports of one spectrum leave in bin order.
+Reports of one spectrum leave in bin order. The detector queues a report for every bin when
+``CTRL.REPORT_ALL`` is 1. Otherwise it queues one for each bin that is detected or flagged as a line,
+or, with ``CTRL.DET_ONLY`` set, only for each detected bin. The word's fields are the same in every
+case, and ``LINE`` still shows the F-test's flag of a detected bin.
 
 Capture bus
 -----------
@@ -255,13 +258,14 @@ exponent in bits 18:11, mantissa in bits 10:0. Bits not listed read 0 and are ig
    * - 0x000
      - ``ID``
      - RO
-     - 0x5353_0100
-     - block identifier
+     - 0x5353_0101
+     - block identifier: bits 31:8 read 0x53_5301, and bits 7:0 are the revision, 0x01 from
+       release 1.4 (``CTRL.DET_ONLY``), 0x00 before
    * - 0x004
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``ENABLE``, bit 1 ``REPORT_ALL``, bits 6:4 ``AVG_LOG2``
+     - bit 0 ``ENABLE``, bit 1 ``REPORT_ALL``, bit 2 ``DET_ONLY``, bits 6:4 ``AVG_LOG2``
    * - 0x008
      - ``STATUS``
      - RO
@@ -336,6 +340,14 @@ word writes the whole 64-bit entry. Reads of either word read the RAM.
 Changing ``NF_INIT``, ``LAMBDA``, ``SQRT_LAMBDA``, ``BETA``, ``FT_*`` or ``AVG_LOG2`` while ``ENABLE`` is
 1 takes effect at once and may give one spectrum of mixed settings; program them while the engine is
 disabled. Setting ``ENABLE`` restarts the block count, the sequence number and the noise floor.
+
+``REPORT_ALL`` and ``DET_ONLY`` select which bins are reported (see Report stream). A write of either
+bit takes effect in the ``clk`` cycle after the write is served, before ``apb_pready`` rises. Every bin
+judged after the access completes follows the new value, and a bin judged while the access is in
+flight may follow either value. They can be changed while the engine runs, and a spectrum judged
+across the change then holds reports under both settings. Neither bit changes the noise floor,
+``SEQ``, ``SPECTRA`` or the report queue's flow control. Like the rest of ``CTRL``, ``DET_ONLY`` is
+cleared by ``rst_n`` alone, not by ``preset_n``.
 
 Shared resources
 ~~~~~~~~~~~~~~~~

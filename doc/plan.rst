@@ -435,7 +435,13 @@ Reports
 
 For each bin of an averaged spectrum, the detector queues a report word (vantaa-sse interface,
 Report stream): every bin when ``CTRL.REPORT_ALL`` is 1, otherwise only bins that are detected or
-flagged as lines. The report queue holds 16 words behind the output register. The loop starts a group
+flagged as lines. With ``CTRL.DET_ONLY`` set and ``REPORT_ALL`` clear, it queues only detected bins, so
+a bin flagged as a line but not detected gives no report. The push term is thus
+``j5_valid`` and (``REPORT_ALL`` or detected or (line and not ``DET_ONLY``)), read from the register in
+the cycle that judges the bin, so a write of either bit applies from the bin judged in the ``clk``
+cycle after the write is served. The report word's fields, the noise floor, ``SEQ``, ``SPECTRA`` and
+the queue's flow control do not depend on the bit. ``ID`` reads 0x5353_0101 from release 1.4, whose
+low byte, the revision, tells a block with ``DET_ONLY`` (0x01) from one without (0x00). The report queue holds 16 words behind the output register. The loop starts a group
 of bins only when the queue has room for every report that the groups already started can still
 produce, so back-pressure on the report stream stalls the engine at a group boundary and never drops
 a report.
@@ -1313,3 +1319,26 @@ loop's data stages, load in every cycle with no enable, so synthesis has nothing
        the mutant check pass (runs X2 to X4). The F-test's gate followed when the MBIST load of
        the first gated layout (run G2) was 121.3 mW, just over the release's 120 mW, and the
        window's when it was still 120.1 mW (run R5).
+
+Release 1.4 adds ``CTRL.DET_ONLY`` and reads ``ID`` as 0x5353_0101 (see Reports), as a change made in
+metal only on release 1.3's base layers (see Metal-only changes). The RTL change is the smallest that
+implements it, so that the change list from release 1.3's netlist stays short.
+
+.. list-table:: Changes for release 1.4
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Reason
+   * - ``sse_apb``, ``sse_detect``, ``sse``
+     - ``sse_apb`` holds ``det_only``, cleared by the ``clk`` domain's reset and loaded from write data
+       bit 2 with ``REPORT_ALL`` on every ``CTRL`` write, reads it back as ``CTRL`` bit 2, and reads
+       ``ID`` as 0x5353_0101. ``sse_detect`` takes it as an input, and its push term becomes
+       ``j5_valid`` and (``report_all`` or detected or (line and not ``det_only``)). The top wires it
+       from one to the other.
+     - Release 1.4's report mode for detected bins only, and an ``ID`` that tells the blocks apart
+       (vantaa-sse interface, Registers and Report stream). The extended bench failed on release
+       1.3's RTL (run B2, runs/bench_mutants.rst): the ``DET_ONLY`` run with 208 errors, ``apb`` and
+       ``resets`` with 5 each and ``mbist`` with 1, on the ``ID`` value, ``CTRL`` bit 2 and the reports
+       of lines that are not detected. With the change the bench passes (run B3), and the four
+       bench mutants of the new logic are killed (run M4).

@@ -49,6 +49,7 @@ module sse #(
   logic              flush;
   logic              datapath_idle;
   logic              report_all;
+  logic              det_only;
   logic [2:0]        avg_log2;
   logic [18:0]       nf_init;
   logic [3:0][18:0]  lambda;
@@ -373,6 +374,7 @@ module sse #(
     .run             (run),
     .flush           (register_flush),
     .report_all      (report_all),
+    .det_only        (det_only),
     .avg_log2        (avg_log2),
     .nf_init         (nf_init),
     .lambda          (lambda),
@@ -677,6 +679,7 @@ module sse #(
     .report_claim  (report_claim),
     .nf_init       (nf_init),
     .report_all    (report_all),
+    .det_only      (det_only),
     .thr_ram_men   (thr_ram_men),
     .thr_ram_wen   (thr_ram_wen),
     .thr_ram_ren   (thr_ram_ren),

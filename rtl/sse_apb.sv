@@ -21,6 +21,7 @@ module sse_apb (
   output logic             run,
   output logic             flush,
   output logic             report_all,
+  output logic             det_only,
   output logic [2:0]       avg_log2,
   output logic [18:0]      nf_init,
   output logic [3:0][18:0] lambda,
@@ -50,7 +51,7 @@ module sse_apb (
   input  logic             tbl_thr_ack
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5353_0100;
+  localparam logic [31:0] ID_VALUE = 32'h5353_0101;
 
   // Word addresses
   localparam logic [9:0] ADDR_ID          = 10'h000;
@@ -202,7 +203,7 @@ module sse_apb (
     register_rdata = '0;
     unique case (hold_addr[4:0])
       5'h00: register_rdata = ID_VALUE;
-      5'h01: register_rdata = {25'b0, avg_log2, 2'b0, report_all, enable};
+      5'h01: register_rdata = {25'b0, avg_log2, 1'b0, det_only, report_all, enable};
       5'h02: register_rdata = {28'b0, stopped, mbist_busy, tables_invalid, enable && !mbist_busy};
       5'h03: register_rdata = {13'b0, nf_init};
       5'h04: register_rdata = {13'b0, lambda[0]};
@@ -354,12 +355,14 @@ module sse_apb (
     if (!rst_n_clk) begin
       enable <= 1'b0;
       report_all <= 1'b0;
+      det_only <= 1'b0;
       avg_log2 <= '0;
       flush <= 1'b0;
     end else begin
       flush <= 1'b0;
       if (accept && hold_write && hold_addr == ADDR_CTRL) begin
         report_all <= hold_wdata[1];
+        det_only <= hold_wdata[2];
         avg_log2 <= hold_wdata[6:4];
       end
 

@@ -17,6 +17,7 @@ module sse_detect
   input  logic        report_claim,
   input  logic [18:0] nf_init,
   input  logic        report_all,
+  input  logic        det_only,
   output logic        thr_ram_men,
   output logic        thr_ram_wen,
   output logic        thr_ram_ren,
@@ -203,7 +204,7 @@ module sse_detect
 
   // Judge the bin
   assign detected = gt(j5_value, limit);
-  assign push = j5_valid && (report_all || detected || j5_flags[1]);
+  assign push = j5_valid && (report_all || detected || (j5_flags[1] && !det_only));
   assign report = {detected, j5_flags[1], seq, j5_bin, store(j5_value)};
 
   always_ff @(posedge clk) begin

@@ -87,3 +87,68 @@ The mutant that made every march operation a write is now caught by ``mbist_faul
 seen to fail on three bad inputs: the wrong FAIL bit expected, no fault set, and a copy of the RTL
 with that mutant, which still passes ``mbist``. The seven survivors are listed with their reasons in
 tb/README.rst.
+
+Release 1.4: the bench ahead of the RTL
+---------------------------------------
+
+The bench, model and cases for ``CTRL.DET_ONLY`` and the new ``ID`` were committed before the RTL
+(commit f60ad81). Run B2 is ``signoff run signoff/sse.toml --only design,bench`` on a clean checkout
+of that commit, whose RTL is release 1.3's. Four of the twelve runs fail, each on the new function:
+
+.. code-block:: text
+
+   FAIL  bench        13 of 17 items passed, 39 s
+   test=detonly_off,detonly_on,detonly_all,detonly_live: BENCH FAIL: 208 errors
+     test detonly_off: 0 errors
+     ERROR [clk 41432] report 0 is 40001e0e (det 0 line 1 seq 0 bin 0 exp 7 mant 526),
+                       expected 800417f0 (det 1 line 0 seq 0 bin 4 exp 5 mant 1008)
+   test=apb: BENCH FAIL: 5 errors
+     ERROR [clk 1836] APB read of 000 gave 53530100, expected 53530101 (mask ffffffff)
+     ERROR [clk 4048] APB read of 004 gave 00000072, expected 00000076 (mask ffffffff)
+     ERROR [clk 4136] APB read of 004 gave 00000000, expected 00000004 (mask ffffffff)
+   test=resets: BENCH FAIL: 5 errors
+     ERROR [clk 27777] APB read of 004 gave 00000003, expected 00000007 (mask ffffffff)
+     ERROR [clk 41487] first read after preset_n: data 00000003 pslverr 0
+   test=mbist: BENCH FAIL: 1 errors
+     ERROR [clk 24301] APB read of 000 gave 53530100, expected 53530101 (mask ffffffff)
+
+``detonly_off`` and ``detonly_all`` pass on release 1.3, as they must, because neither sets
+``DET_ONLY`` alone. ``detonly_on`` still gets a report for each line that is not detected, from bin 0
+on, and ``detonly_live`` keeps getting them after the write.
+
+Run B3 is the same check with the RTL change (``--only lock,design,bench``): lock 3 of 3, design
+14 of 14, bench 17 of 17 in 47 s, with ``bench_estimate_cycles`` 1536 and ``bench_mbist_cycles``
+2612 as before. Coverage on the same sources (``--only bench,coverage``) is 99.05% of lines and
+98.80% of branches.
+
+Run M4 is ``make bench-mutants``, the bench on four RTL mutants of the new logic
+(``tests/mutants``), in 10 s. The unmutated RTL passes the named runs first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Runs
+     - Result
+   * - ``det_only_ignored``: the push term of release 1.3
+     - ``detonly_on``, ``detonly_live``
+     - killed by both
+   * - ``det_only_inverted``: lines reported only with ``DET_ONLY`` 1
+     - ``detonly_off``, ``detonly_on``
+     - killed by both
+   * - ``det_only_masks_detected``: nothing reported with ``DET_ONLY`` 1
+     - ``detonly_on``, ``detonly_live``
+     - killed by both (no progress)
+   * - ``old_id``: ``ID`` 0x5353_0100
+     - ``apb``
+     - killed
+
+The runner was seen to fail on bad inputs: a mutant that changes only a comment survives and the
+target exits 1, a patch that does not apply is an error, and on release 1.3's RTL it stops because
+the unmutated RTL fails ``apb``, ``detonly_live`` and ``detonly_on``. ``make ci`` runs it.
+
+Left weak: ``detonly_live`` sets ``DET_ONLY`` only from 0 to 1, while the engine is stalled. The 17
+words held at the stall are all detected bins, so a filter at the queue's output in place of the
+push term would not be told apart there (the other ``DET_ONLY`` runs would still show most such
+faults). The sign-off mutant and gate-level checks were not run on this bench alone; the release
+runs make them.

@@ -16,6 +16,13 @@ SIGNOFF := signoff/$(DESIGN_NAME).toml
 PYTHON_EXE ?= python3
 STAMP   := scripts/stamp.sh
 
+# Layout of the release: metal makes the change lists of flow/changes in metal only on the base
+# release's layout, new lays the RTL out from the start
+LAYOUT ?= metal
+ifeq ($(filter $(LAYOUT),metal new),)
+$(error LAYOUT is metal or new, not $(LAYOUT))
+endif
+
 SDC_FILES := $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc))
 RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 export RTL_FILES SDC_FILE
@@ -70,6 +77,17 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	RTL_FILES="$(SYNTH_RTL)" $(RUN_SYNTH) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/results.txt
 
+# Later stages time both corners
+TIMING_SETTINGS := NUM_CORES PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS TIMING_DERATE \
+                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER TIMING_MODES SRAM_CLOCK_PINS \
+                   HOLD_SLACK_MARGIN SRAM_HOLD_UNCERTAINTY CORNER_CAP_SCALE TECH_LEF
+TIMING_SCRIPTS  := $(SDC_FILES) flow/setup.tcl flow/report.tcl $(PNR_HOOKS)
+
+# Metal-only change (below)
+ECO_METAL_DIR := $(BUILD)/eco_metal
+ECO_METAL_GDS := $(ECO_METAL_DIR)/$(DESIGN_NAME).gds
+
+ifeq ($(LAYOUT),new)
 # Floorplan, scan flops and power grid
 FLOORPLAN_SETTINGS := NUM_CORES PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES \
                       MACRO_NAMES DONT_USE_CELLS DIE_AREA CORE_AREA MAX_START_UTILIZATION \
@@ -109,12 +127,6 @@ $(PLACE_DB): $(PLACE_DIR)/inputs.sha256
 	$(RUN_PNR) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log
 	$(CHECK_PNR_LOG) $(PLACE_DIR)/place.log
 	@cat $(PLACE_DIR)/summary.txt
-
-# Later stages time both corners
-TIMING_SETTINGS := NUM_CORES PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS TIMING_DERATE \
-                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER TIMING_MODES SRAM_CLOCK_PINS \
-                   HOLD_SLACK_MARGIN SRAM_HOLD_UNCERTAINTY CORNER_CAP_SCALE TECH_LEF
-TIMING_SCRIPTS  := $(SDC_FILES) flow/setup.tcl flow/report.tcl $(PNR_HOOKS)
 
 # Clock trees and timing repair
 CTS_SETTINGS := $(TIMING_SETTINGS) CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_MAX_SLEW CTS_ROOT_BUFFER CTS_ALIGN_CLOCKS \
@@ -192,51 +204,93 @@ $(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
 	cp $(ECO_DB) $(ECO_DIR)/$(DESIGN_NAME).def $(ECO_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/
 	$(PYTHON_EXE) scripts/stream.py $(FINAL_DIR)/$(DESIGN_NAME).def $@ 2>&1 | tee $(FINAL_DIR)/stream.log
 
-# Metal-only change with spare cells, on the final layout, from the change list that ECO_CHANGE names
-# (flow/changes). The start's DEF is kept beside the results for the frozen check.
-ECO_METAL_DIR      := $(BUILD)/eco_metal
-ECO_METAL_GDS      := $(ECO_METAL_DIR)/$(DESIGN_NAME).gds
-FINAL_DB           := $(FINAL_DIR)/$(DESIGN_NAME).odb
+else
+# Base release: its sources from the repository's history, built by their own flow in a folder of
+# their own. The flow takes only the machine's settings from the environment.
+BASE_RELEASE := 1.3
+BASE_COMMIT  := 6d655e5e144f87a5a1c48cfd5690775f09a44423
+BASE_DIR     := build/base-$(BASE_RELEASE)
+BASE_BUILD   := $(BASE_DIR)/build/$(DESIGN_NAME)
+BASE_FINAL   := $(BASE_BUILD)/final
+BASE_PLACE   := $(BASE_BUILD)/place
+BASE_ENV     := PATH HOME PDK_ROOT FLOW_HOME PYTHON_EXE XDG_RUNTIME_DIR TMPDIR LANG BASE_GIT_DIR
+BASE_GIT_DIR ?= $(abspath $(shell git rev-parse --git-dir 2>/dev/null))
+export BASE_GIT_DIR
+.PHONY: base
+base:
+	@echo "== base layout of $(DESIGN_NAME): release $(BASE_RELEASE), commit $(BASE_COMMIT)"
+	@test -d "$(BASE_GIT_DIR)" || { echo "base: no repository history to take commit $(BASE_COMMIT) from" >&2; exit 1; }
+	mkdir -p $(BASE_DIR)
+	if [ "$$(cat $(BASE_DIR)/commit 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
+	  git --git-dir=$(BASE_GIT_DIR) archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR); \
+	  echo $(BASE_COMMIT) > $(BASE_DIR)/commit; \
+	fi
+	env -i $(foreach name,$(BASE_ENV),$(if $($(name)),$(name)='$($(name))')) \
+	  $(MAKE) --no-print-directory -C $(BASE_DIR) final
+
+# Placement: the base's, whose cells and scan chains the change keeps
+place: $(PLACE_DB)
+
+$(PLACE_DIR)/inputs.sha256: base FORCE
+	@$(STAMP) $@ $(addprefix $(BASE_PLACE)/$(DESIGN_NAME).,odb def v scandef)
+
+$(PLACE_DB): $(PLACE_DIR)/inputs.sha256
+	rm -f $@
+	cp $(addprefix $(BASE_PLACE)/$(DESIGN_NAME).,def v scandef) $(PLACE_DIR)/
+	cp $(BASE_PLACE)/$(DESIGN_NAME).odb $@
+
+# Final layout: the metal-only change's
+final: $(FINAL_GDS)
+
+$(FINAL_DIR)/inputs.sha256: $(ECO_METAL_GDS) FORCE
+	@$(STAMP) $@ $(addprefix $(ECO_METAL_DIR)/$(DESIGN_NAME).,odb def v gds) $(ECO_METAL_DIR)/used_spares.txt
+
+$(FINAL_GDS): $(FINAL_DIR)/inputs.sha256
+	@echo "== final layout of $(DESIGN_NAME): release $(BASE_RELEASE) with $(ECO_CHANGE)"
+	rm -f $@
+	cp $(addprefix $(ECO_METAL_DIR)/,$(DESIGN_NAME).odb $(DESIGN_NAME).def $(DESIGN_NAME).v used_spares.txt) \
+	  $(FINAL_DIR)/
+	cp $(ECO_METAL_DIR)/$(DESIGN_NAME).gds $@
+
+# The new layout's stages
+floorplan cts grt route eco:
+	@echo "$@: the layout is release $(BASE_RELEASE)'s with a metal-only change; give LAYOUT=new for a new one" >&2
+	@exit 1
+endif
+
+# Metal-only change with spare cells, from the change list that ECO_CHANGE names (flow/changes):
+# on the base release's final layout, or on the new layout's for a trial. The start's DEF is kept
+# beside the results for the frozen check.
 ECO_METAL_SETTINGS := $(TIMING_SETTINGS) SPARE_CELLS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT RCX_RULES \
                       SC_LEF ADDITIONAL_LEFS GDS_FILES GDS_LAYER_MAP ECO_CHANGE
-export ECO_METAL_DIR ECO_CHANGE FINAL_DB
-.PHONY: eco-metal eco-metal-signoff eco-metal-install
+ifeq ($(LAYOUT),metal)
+ECO_CHANGE     ?= flow/changes/det_only.txt
+ECO_START      := base
+ECO_START_DIR  := $(BASE_FINAL)
+export SPARE_USED ?= $(FINAL_DIR)/used_spares.txt
+else
+ECO_START      := $(FINAL_GDS)
+ECO_START_DIR  := $(FINAL_DIR)
+endif
+ECO_START_DB := $(ECO_START_DIR)/$(DESIGN_NAME).odb
+export ECO_METAL_DIR ECO_CHANGE ECO_START_DB
+.PHONY: eco-metal
 eco-metal: $(ECO_METAL_GDS)
 
-$(ECO_METAL_DIR)/inputs.sha256: $(FINAL_GDS) FORCE
+$(ECO_METAL_DIR)/inputs.sha256: $(ECO_START) FORCE
 	@test -n "$(ECO_CHANGE)" || { echo "eco-metal: name the change list, ECO_CHANGE=flow/changes/FILE" >&2; exit 1; }
-	@$(STAMP) $@ $(FINAL_DB) $(FINAL_DIR)/$(DESIGN_NAME).def $(ECO_CHANGE) $(TIMING_SCRIPTS) \
+	@$(STAMP) $@ $(ECO_START_DB) $(ECO_START_DIR)/$(DESIGN_NAME).def $(ECO_CHANGE) $(TIMING_SCRIPTS) \
 	  flow/eco_metal.tcl scripts/stream.py -- $(call settings,$(ECO_METAL_SETTINGS))
 
 $(ECO_METAL_GDS): $(ECO_METAL_DIR)/inputs.sha256
 	@echo "== metal-only change of $(DESIGN_NAME) from $(ECO_CHANGE)"
 	rm -f $@ $(ECO_METAL_DIR)/$(DESIGN_NAME).odb $(ECO_METAL_DIR)/changes.txt
-	cp $(FINAL_DIR)/$(DESIGN_NAME).def $(ECO_METAL_DIR)/start.def
+	cp $(ECO_START_DIR)/$(DESIGN_NAME).def $(ECO_METAL_DIR)/start.def
 	$(RUN_PNR) flow/eco_metal.tcl 2>&1 | tee $(ECO_METAL_DIR)/eco_metal.log
 	$(CHECK_PNR_LOG) $(ECO_METAL_DIR)/eco_metal.log
+	if [ -f $(ECO_START_DIR)/used_spares.txt ]; then cat $(ECO_START_DIR)/used_spares.txt >> $(ECO_METAL_DIR)/used_spares.txt; fi
 	$(PYTHON_EXE) scripts/stream.py $(ECO_METAL_DIR)/$(DESIGN_NAME).def $@ 2>&1 | tee $(ECO_METAL_DIR)/stream.log
 	@cat $(ECO_METAL_DIR)/changes.txt
-
-# Sign-off configuration of the change: the project's, with a [frozen] table against the start.
-# It reads the layout from the final paths, so eco-metal-install copies the change's files there.
-# Install only in a scratch copy of the project: the flow's final layout is overwritten, and comes
-# back only when $(FINAL_GDS) is removed and made again.
-ECO_METAL_TOML := $(ECO_METAL_DIR)/$(DESIGN_NAME).toml
-FROZEN_KEEP    := "ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"
-FROZEN_REASON  := a metal-only change on spare cells: no cell is added, moved or removed, and only the \
-                  connections of spare cells, wires and vias differ
-eco-metal-signoff: $(ECO_METAL_GDS)
-	{ cat $(SIGNOFF); printf '\n[frozen]\nstart = "%s"\nkeep = [%s]\nreason = "%s"\n' \
-	  '$(ECO_METAL_DIR)/start.def' '$(FROZEN_KEEP)' '$(FROZEN_REASON)'; } > $(ECO_METAL_TOML)
-	test "$$(diff $(SIGNOFF) $(ECO_METAL_TOML) | grep -c '^<')" -eq 0
-	test "$$(diff $(SIGNOFF) $(ECO_METAL_TOML) | grep -c '^>')" -eq 5
-	signoff validate $(ECO_METAL_TOML)
-
-eco-metal-install: eco-metal-signoff
-	@cmp -s $(ECO_METAL_DIR)/start.def $(FINAL_DIR)/$(DESIGN_NAME).def || \
-	  { echo "eco-metal-install: $(FINAL_DIR) no longer holds the change's start" >&2; exit 1; }
-	cp $(addprefix $(ECO_METAL_DIR)/$(DESIGN_NAME).,odb def v gds) $(FINAL_DIR)/
-	@echo "eco-metal-install: sign off with signoff run $(ECO_METAL_TOML)"
 
 # Whole sign-off from the sources
 # Every check runs, and the target fails at the end if any of them failed. The views and the netlist
@@ -256,6 +310,7 @@ signoff: final views
 	  || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	if [ $(LAYOUT) = metal ]; then $(MAKE) --no-print-directory mask-compare || status=1; fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: some checks failed"; fi; \
 	exit $$status
 
@@ -269,7 +324,13 @@ drc-extra: $(FINAL_GDS)
 	signoff run $(EXTRA_RULES_TOML) --only drc --out build/signoff/$(DESIGN_NAME)_extra_rules
 
 # Equivalence of the placed netlist with the RTL
+ifeq ($(LAYOUT),metal)
+equiv:
+	@echo "equiv: the placement is release $(BASE_RELEASE)'s, so only the final netlist can match the RTL: make equiv-final" >&2
+	@exit 1
+else
 equiv: $(EQUIV_DIR)/passed
+endif
 
 $(EQUIV_DIR)/inputs.sha256: $(PLACE_DB) FORCE
 	@$(STAMP) $@ $(PLACE_NETLIST) $(SYNTH_RTL) tools/equiv.sh \
@@ -367,15 +428,16 @@ early: $(PLACE_DB)
 	signoff run $(SIGNOFF) --early $(PLACE_DEF) --out $(SIGNOFF_OUT).early
 
 # Landing checks
+# The placement checks run on a new layout of the RTL.
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)
 	$(MAKE) bench-mutants
-	$(MAKE) place
-	$(MAKE) equiv
-	$(MAKE) early
-	$(MAKE) check
-	$(MAKE) spares DEF=$(PLACE_DEF)
-	$(MAKE) spares-fault
+	$(MAKE) LAYOUT=new place
+	$(MAKE) LAYOUT=new equiv
+	$(MAKE) LAYOUT=new early
+	$(MAKE) LAYOUT=new check
+	$(MAKE) LAYOUT=new spares DEF=$(PLACE_DEF)
+	$(MAKE) LAYOUT=new spares-fault
 
 # Bench runs on the RTL mutants of tests/mutants, each of which some run must catch
 .PHONY: bench-mutants
@@ -485,6 +547,25 @@ spare-map:
 	QT_QPA_PLATFORM=offscreen IMAGE=$(abspath $(CHECK_DIR))/spares_layout.png DEF=$(DEF) HIGHLIGHT='spare_*' \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl 2>&1 | tee $(CHECK_DIR)/spare_map.log
 	convert $(CHECK_DIR)/spares_layout.png -resize 800x doc/spares.png
+
+# Masks of the final layout against the base release's: only metal and via layers may differ
+.PHONY: mask-compare
+mask-compare: $(FINAL_GDS)
+	@test "$(LAYOUT)" = metal || { echo "mask-compare: a new layout has no base to compare with" >&2; exit 1; }
+	mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) scripts/mask_compare.py $(BASE_FINAL)/$(DESIGN_NAME).gds $(FINAL_GDS) --threads $(NUM_CORES) \
+	  2>&1 | tee $(CHECK_DIR)/mask_compare.log
+
+# Picture of the metal-only change over the final layout: the nets that it routed again and the
+# spares that it took, for the docs
+.PHONY: change-map
+change-map: $(FINAL_GDS)
+	mkdir -p $(CHECK_DIR)
+	QT_QPA_PLATFORM=offscreen IMAGE=$(abspath $(CHECK_DIR))/change_layout.png DEF=$(FINAL_DIR)/$(DESIGN_NAME).def \
+	  HIGHLIGHT="$$(cut -d' ' -f1 $(FINAL_DIR)/used_spares.txt)" \
+	  HIGHLIGHT_NETS="$$(sed -n 's/^rerouted //p' $(ECO_METAL_DIR)/changes.txt | grep -v '^tie_')" \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl 2>&1 | tee $(CHECK_DIR)/change_map.log
+	convert $(CHECK_DIR)/change_layout.png -resize 1000x doc/change.png
 
 # Own checks on the files as built, taking the placement as done
 # The faults check runs these in copies of the project that lack the stage databases, where make

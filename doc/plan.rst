@@ -1202,10 +1202,16 @@ scan stitching and the tie groups clear that mark only for their own connections
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A metal-only change is written as a change list in ``flow/changes/`` and applied to the final
-layout with ``make eco-metal ECO_CHANGE=flow/changes/FILE``. Each new gate is made from the nearest
-free spare of its function, only the nets whose pins change are routed again, and the database,
-DEF, netlist and GDS are written to ``build/sse/eco_metal/``. No cell is added, moved or removed.
+From release 1.4 the block's layout is release 1.3's base layers with a change made in metal only.
+``make final`` takes the base release's sources from the repository's history (commit 6d655e5,
+``BASE_COMMIT`` in the Makefile) into ``build/base-1.3``, builds them there with their own flow, and
+applies the change list that ``ECO_CHANGE`` names (``flow/changes/det_only.txt``) to that final layout
+with ``make eco-metal``. The results go to ``build/sse/eco_metal/`` and are copied to
+``build/sse/final/``, and ``build/sse/place/`` holds the base's placement and scan chains, which the
+change keeps. Synthesis still reads the current RTL, so ``build/sse/synth/`` is the netlist that the
+sign-off ``equiv`` check proves the changed layout against, and the ``rtl`` check compares that
+layout with the current RTL. To lay the current RTL out from the start, give ``LAYOUT=new``, as the
+landing checks do for their placement.
 
 A change list is plain text with one item a line. A ``#`` starts a comment.
 
@@ -1216,10 +1222,11 @@ A change list is plain text with one item a line. A ``#`` starts a comment.
      - Meaning
    * - ``net NAME ...``
      - Declares new nets. Every other net that the list names must exist in the layout.
-   * - ``gate LABEL FUNCTION PIN=NET ...``
+   * - ``gate LABEL FUNCTION PIN=NET ... [at=SPARE]``
      - Takes a free spare of FUNCTION (a function of SPARE_CELLS, such as ``inv`` or ``nand2``)
        and puts each named pin, by the kit cell's pin name, on NET. Inputs that you leave out stay
-       tied and outputs stay open. LABEL names the gate in the log.
+       tied and outputs stay open. ``at=`` names the spare instance to take. LABEL names the gate in
+       the log.
    * - ``cut NET INSTANCE/PIN NEW_NET``
      - Moves the load pin INSTANCE/PIN off NET onto NEW_NET. The pin must be on NET.
 
@@ -1233,29 +1240,82 @@ This list puts an inverter pair between the driver of ``_008630_`` and its load 
    cut _008630_ _112432_/A eco_pair_out
 
 A spare is free while every pin that the unused spares of its function hold open is still open,
-an input on a tie net or an output on no net. A flop spare keeps its clock, scan enable, scan input
-and scan output, so you can use only its tied inputs, such as ``D``. Each gate
-takes the free spare whose centre lies nearest the mean of the pins that it joins. These are the
-pins on its nets now (tie nets aside), the pins cut onto them and the spares taken for earlier gates,
-so list the gates from driver to load.
+an input on a tie net or an output on no net. A flop spare keeps its clock, reset, scan enable,
+scan input and scan output, so you can use only its tied input ``D``, and its output net is the scan
+net to the next register of its chain. A gate without ``at=`` takes the free spare whose centre lies
+nearest the mean of the pins that it joins. These are the pins on its nets now (tie nets aside),
+the pins cut onto them and the spares taken for earlier gates, so list the gates from driver to load.
+Name the spare where a net of high fanout would pull that mean away from the logic that the gate
+joins.
 
-The stage stops and writes no layout if a line can't be read, a function, pin or net is unknown, a
-cut pin is not a load on the named net, no free spare is left, a net ends with two drivers or with
-loads and no driver, or a new net has no load. It also stops on a router violation, an antenna
-violation, an open net among the rerouted nets and those that the router moved, or an instance whose
-master, place, orientation or status changed. ``changes.txt`` lists the spare that served each gate,
-the old and new net of each pin, the rerouted nets, and the slack through each named net before and
-after, in func mode at the slow and fast corners. ``used_spares.txt`` lists the spares taken, which
-the spare check reads from ``SPARE_USED`` so that it leaves their pins to the change. ``summary.txt`` adds the counts, the free spares
-left and the worst slack of each corner.
+The stage stops and writes no layout if a line can't be read, a function, pin, net or named spare is
+unknown, a named spare is in use, a cut pin is not a load on the named net, no free spare is left, a
+net ends with two drivers or with loads and no driver, or a new net has no load. It also stops on a
+router violation, an antenna violation, an open net among the rerouted nets and those that the router
+moved, or an instance whose master, place, orientation or status changed. ``changes.txt`` lists the
+spare that served each gate with its place, its distance from the mean of its pins and from its
+farthest pin, the old and new net of each pin, the rerouted nets, and the slack through each named
+net before and after, in func mode at the slow and fast corners. ``used_spares.txt`` lists the
+spares taken, those of the start's own list included, which the spare check reads from
+``SPARE_USED`` so that it leaves their pins to the change. ``summary.txt`` adds the counts, the free
+spares left and the worst slack of each corner.
 
-To sign off a change, run ``make eco-metal-signoff``. It writes ``build/sse/eco_metal/sse.toml``, the
-project's configuration with a ``[frozen]`` table that keeps ports, placement, base layers, clock
-tree, pins, pin order and outline against ``start.def``, the final DEF that the change started from.
-The start is a DEF, because sign-off reads the layout tool's database only up to an older schema. Sign-off reads the layout
-from the final paths, so ``make eco-metal-install`` copies the change's files over
-``build/sse/final``. Run it only in a scratch copy of the project, then
-``signoff run build/sse/eco_metal/sse.toml``.
+``signoff/sse.toml`` signs the changed layout off with a ``[frozen]`` table that starts from the base's
+final DEF and keeps ports, placement, base layers, clock tree, pins, pin order and outline. The
+start is a DEF, because sign-off reads the layout tool's database only up to an older schema.
+``make mask-compare`` (scripts/mask_compare.py) compares the final GDS with the base's, layer by
+layer over the whole hierarchy, and fails if any layer but a metal or via layer differs. It runs at
+the end of ``make signoff``. ``make change-map`` draws the rerouted nets and the spares taken over the
+layout (``doc/change.png``).
+
+Release 1.4's change
+^^^^^^^^^^^^^^^^^^^^
+
+``flow/changes/det_only.txt`` adds ``CTRL.DET_ONLY`` and the new ``ID`` (see Reports) to release 1.3's
+final netlist with eight spares. Each lies within 230 um of the cell whose input it drives, except
+that the ``DET_ONLY`` register's output also runs to the detector, about 1,050 um away. Its nets were read
+from that netlist by their function: the ``CTRL`` write enable that loads ``REPORT_ALL``
+(``_025642_``), write data bit 2, an ``accept`` copy, the ``CTRL`` address decode (``_013826_``), the
+read select of ``ID`` (``_034071_``, which also sets the other ``ID`` bits), the next values of
+``rdata_hold`` bits 0 and 2, and the inverse of the line flag at the and3 that clears the push term.
+No decode had to be built from spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Spare (cluster)
+     - Function
+   * - ``det_only_reg``
+     - ``spare_040_dff_0`` (040)
+     - the ``DET_ONLY`` register, on its ``clk`` leaf and the ``clk`` domain's reset, in its scan chain
+   * - ``det_only_load``
+     - ``spare_073_mux2_0`` (073)
+     - loads write data bit 2 on a ``CTRL`` write, else holds
+   * - ``ctrl_read_select``, ``ctrl_read``
+     - ``spare_040_nand2_0``, ``spare_040_mux2_0`` (040)
+     - bit 2 of a ``CTRL`` read
+   * - ``id_read_or``, ``id_read_out``
+     - ``spare_040_nor2_0``, ``spare_040_inv_0`` (040)
+     - bit 0 of an ``ID`` read
+   * - ``line_report``, ``line_report_invert``
+     - ``spare_060_nor2_0``, ``spare_060_inv_0`` (060)
+     - a line flag pushes a report only with ``DET_ONLY`` clear
+
+Three pins are cut: the D pins of ``rdata_hold[0]`` and ``rdata_hold[2]`` and input C of the and3
+``remap11864``. The second ``mux2`` comes from cluster 073, because cluster 040 holds one. Run E5
+(runs/eco.rst) lists the distances and slacks.
+
+A later change
+^^^^^^^^^^^^^^
+
+Make a later change the same way, on the layout of the release that it amends. Set ``BASE_COMMIT``
+and ``BASE_RELEASE`` to that release's commit, whose own ``make final`` rebuilds its layout (a
+release with a metal-only change rebuilds its base in turn), read the nets of the new change list
+from that release's final netlist (``build/base-RELEASE/build/sse/final/sse.v``), and give the list as
+``ECO_CHANGE``. The spares that earlier changes took are no longer free, and their list carries into
+``used_spares.txt``. Change the RTL and the bench first, as for any release, so that synthesis,
+``equiv`` and ``rtl`` judge the new layout against the new RTL.
 
 RTL freeze
 ----------

@@ -1,7 +1,7 @@
 # Metal-only change of sse
 
 set start_time [clock seconds]
-set design_input $::env(FINAL_DB)
+set design_input $::env(ECO_START_DB)
 set timing_modes $::env(TIMING_MODES)
 set timing_corners {slow fast}
 set clock_tree_built 1
@@ -59,16 +59,24 @@ foreach line [split [read $handle] "\n"] {
         error "$where: gate $label is named twice"
       }
       set pins {}
+      set chosen ""
       foreach pair [lrange $words 3 end] {
         if {![regexp {^([^=]+)=(.+)$} $pair -> pin net]} {
-          error "$where: $pair is not PIN=NET"
+          error "$where: $pair is not PIN=NET or at=SPARE"
+        }
+        if {$pin eq "at"} {
+          set chosen $net
+          continue
         }
         if {[dict exists $pins $pin]} {
           error "$where: pin $pin of $label is named twice"
         }
         dict set pins $pin $net
       }
-      lappend gates [list $label $function $pins $where]
+      if {[dict size $pins] == 0} {
+        error "$where: gate $label joins no net"
+      }
+      lappend gates [list $label $function $pins $where $chosen]
     }
     cut {
       if {[llength $words] != 4} {
@@ -220,11 +228,20 @@ dict for {function insts} $spares {
   puts "Spares: $free of [llength $insts] $function free, pins [dict get $spare_pins $function]"
 }
 
-# Check the gates' pins and nets
+# Check the gates' pins, nets and chosen spares
 foreach gate $gates {
-  lassign $gate label function pins where
+  lassign $gate label function pins where chosen
   if {![dict exists $spares $function]} {
     error "$where: the layout has no $function spare"
+  }
+  if {$chosen ne ""} {
+    set inst [$block findInst $chosen]
+    if {$inst eq "NULL" || $inst ni [dict get $spares $function]} {
+      error "$where: $chosen is not a $function spare"
+    }
+    if {![is_free $inst $function]} {
+      error "$where: spare $chosen is in use"
+    }
   }
   set master [[ord::get_db] findMaster [dict get $spare_masters $function]]
   dict for {pin name} $pins {
@@ -259,13 +276,13 @@ proc microns {value} {
   return [format %.2f [expr {$value / double($::dbu)}]]
 }
 
-# Pick the nearest free spare for each gate
+# Pick the nearest free spare for each gate, or the one that the change names
 # A gate's place is the mean of the pins it joins: those on its nets now, the pins cut onto them
 # and the spares picked for earlier gates. Tie nets are left out of the mean.
 set used {}
 set picks {}
 foreach gate $gates {
-  lassign $gate label function pins where
+  lassign $gate label function pins where chosen
   set points {}
   foreach name [lsort -unique [dict values $pins]] {
     set net [$block findNet $name]
@@ -292,6 +309,9 @@ foreach gate $gates {
       }
     }
   }
+  if {[llength $points] == 0 && $chosen ne ""} {
+    lappend points [cell_centre [$block findInst $chosen]]
+  }
   if {[llength $points] == 0} {
     error "$where: gate $label joins no placed pin, so it has no place"
   }
@@ -301,6 +321,9 @@ foreach gate $gates {
   set best ""
   foreach inst [dict get $spares $function] {
     if {$inst in $used || ![is_free $inst $function]} {
+      continue
+    }
+    if {$chosen ne "" && [$inst getName] ne $chosen} {
       continue
     }
     lassign [cell_centre $inst] x y
@@ -694,8 +717,20 @@ puts $log "# change $change_file"
 dict for {label pick} $picks {
   set inst [dict get $pick inst]
   lassign [cell_centre $inst] x y
-  puts $log [format "gate %s %s %s at %s %s um, %s um from its pins' mean" $label [dict get $pick function] \
-    [$inst getName] [microns $x] [microns $y] [microns [dict get $pick distance]]]
+  set farthest 0
+  foreach name [lsort -unique [dict values [dict get $pick pins]]] {
+    set net [$block findNet $name]
+    if {[is_tie_net $net]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lassign [pin_centre $iterm] pin_x pin_y
+      set farthest [expr {max($farthest, abs($pin_x - $x) + abs($pin_y - $y))}]
+    }
+  }
+  puts $log [format "gate %s %s %s at %s %s um, %s um from its pins' mean, %s um to its farthest pin" $label \
+    [dict get $pick function] [$inst getName] [microns $x] [microns $y] [microns [dict get $pick distance]] \
+    [microns $farthest]]
   dict for {pin name} [dict get $pick pins] {
     puts $log "  $pin [dict get $pick was $pin] -> $name"
   }

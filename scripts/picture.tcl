@@ -24,7 +24,17 @@ set view {
   if {[info exists ::env(HIGHLIGHT)]} {
     gui::set_display_controls "Instances/*" visible false
     gui::set_display_controls "Instances/Macro" visible true
-    select -type Inst -name $::env(HIGHLIGHT) -highlight 0
+    foreach pattern $::env(HIGHLIGHT) {
+      select -type Inst -name $pattern -highlight 0
+    }
+    gui::clear_selections
+  }
+  if {[info exists ::env(HIGHLIGHT_NETS)]} {
+    gui::set_display_controls "Nets/Signal" visible false
+    gui::set_display_controls "Nets/Clock" visible false
+    foreach name $::env(HIGHLIGHT_NETS) {
+      select -type Net -name $name -highlight 1
+    }
     gui::clear_selections
   }
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]

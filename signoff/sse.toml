@@ -220,7 +220,7 @@ name = "spare_cluster"
 build = "python3 tests/faults/plant.py spare_cluster"
 command = "make spares"
 says = "FAIL  coverage: every row point within SPARE_DISTANCE of a cluster centre"
-needs = ["build/sse/final/sse.def"]
+needs = ["build/sse/final/sse.def", "build/sse/final/used_spares.txt"]
 
 [[fault]]
 name = "macro_moved"
@@ -272,3 +272,10 @@ needs = ["build/sse/final/sse.def", "build/sse/views/sse.gds", "build/sse/views/
          "build/sse/views/sdc/func.sdc", "build/sse/views/sdc/shift.sdc", "build/sse/views/sdc/capture.sdc",
          "build/sse/views/sdc/mbist.sdc", "build/sse/views/sdc/tap.sdc", "build/sse/views/scan/sse.scandef",
          "build/sse/views/scan/scan_chains.csv", "build/sse/views/scan/scan_chains.rst"]
+
+# The layout is release 1.3's with the metal-only change of flow/changes/det_only.txt, made on spare
+# cells. make final rebuilds release 1.3 from its commit and makes the change on its final layout.
+[frozen]
+start = "build/base-1.3/build/sse/final/sse.def"
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+reason = "a metal-only change on spare cells: no cell is added, moved, resized or removed, and only the connections of the spares taken, wires and vias differ"

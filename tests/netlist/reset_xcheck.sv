@@ -212,7 +212,8 @@ module netlist_xcheck_tb;
     repeat (20) @(posedge clk);
 
     // Read and write through APB and the TAP
-    apb_expect(1'b0, 12'h000, 32'h0, 32'h5353_0100, 1'b0);
+    apb_expect(1'b0, 12'h000, 32'h0, 32'h5353_0101, 1'b0);
+    apb_expect(1'b0, 12'h004, 32'h0, 32'h0000_0000, 1'b0);
     apb_expect(1'b0, 12'h008, 32'h0, 32'h0000_000A, 1'b0);
     apb_expect(1'b1, 12'h00C, 32'h0004_5A5A, 32'h0, 1'b0);
     apb_expect(1'b0, 12'h00C, 32'h0, 32'h0004_5A5A, 1'b0);

@@ -298,7 +298,7 @@ $(ECO_METAL_GDS): $(ECO_METAL_DIR)/inputs.sha256
 # reads the MBIST simulation's gate states.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 4
-signoff: final views
+signoff: final views $(NETLIST)
 	status=0; \
 	$(MAKE) --no-print-directory netlist-sim SIM_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v \
 	  SIM_SCANDEF=$(PLACE_SCANDEF) || status=1; \
@@ -347,7 +347,7 @@ FINAL_EQUIV_DIR := $(BUILD)/equiv_final
 .PHONY: equiv-final
 equiv-final: $(FINAL_EQUIV_DIR)/passed
 
-$(FINAL_EQUIV_DIR)/inputs.sha256: $(FINAL_GDS) FORCE
+$(FINAL_EQUIV_DIR)/inputs.sha256: $(FINAL_GDS) $(NETLIST) FORCE
 	@$(STAMP) $@ $(FINAL_DIR)/$(DESIGN_NAME).v $(SYNTH_RTL) tools/equiv.sh \
 	  -- $(call settings,DESIGN_NAME NUM_CORES SLOW_LIB_FILES RTL_FILES)
 
@@ -372,7 +372,7 @@ export VIEWS_DIR VIEWS_DB
 .PHONY: views check-views
 views: $(VIEWS_SCAN_TABLE)
 
-$(VIEWS_DIR)/inputs.sha256: $(FINAL_GDS) FORCE
+$(VIEWS_DIR)/inputs.sha256: $(FINAL_GDS) $(PLACE_DB) FORCE
 	@$(STAMP) $@ $(VIEWS_DB) $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_GDS) $(PLACE_SCANDEF) $(SDC_FILES) \
 	  flow/views.tcl flow/views_sdc.tcl flow/views_model.tcl scripts/abstract_lef.py scripts/model_sdc.py \
 	  scripts/scan_table.py scripts/check_floorplan.py $(PNR_HOOKS) -- $(call settings,$(VIEWS_SETTINGS))
@@ -408,7 +408,7 @@ check-views:
 # Floorplan, supply and scan targets of the placed design, or of the layout that CHECK_DEF names
 CHECK_DEF ?= $(PLACE_DEF)
 CHECK_LOG ?= check.log
-check: $(PLACE_DB)
+check: $(PLACE_DB) $(NETLIST)
 	@echo "== floorplan and scan check"
 	mkdir -p $(CHECK_DIR)
 	python3 scripts/check_floorplan.py $(CHECK_DEF) --netlist $(NETLIST) --scandef $(PLACE_SCANDEF) \
@@ -573,7 +573,7 @@ change-map: $(FINAL_GDS)
 BUILT_CHECKS := check-built scan-sim-built xcheck-built mbist-sim-built
 .PHONY: $(BUILT_CHECKS)
 $(BUILT_CHECKS):
-	@$(MAKE) --no-print-directory $(@:-built=) -o $(PLACE_DB)
+	@$(MAKE) --no-print-directory $(@:-built=) -o $(PLACE_DB) -o $(NETLIST)
 
 # Power by group and by unit, of the workload test's steady window and of the MBIST load as the drop
 # check prices it, on the final netlist and layout unless POWER_NETLIST and POWER_DEF name others

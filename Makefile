@@ -556,6 +556,20 @@ mask-compare: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/mask_compare.py $(BASE_FINAL)/$(DESIGN_NAME).gds $(FINAL_GDS) --threads $(NUM_CORES) \
 	  2>&1 | tee $(CHECK_DIR)/mask_compare.log
 
+# Worst setup and hold path through each gate of the metal-only change, in every mode at both
+# corners, on the parasitics of a sign-off run (THROUGH_SIGNOFF)
+THROUGH_SIGNOFF   ?= build/signoff/$(DESIGN_NAME)
+THROUGH_SLOW_SPEF ?= $(THROUGH_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+THROUGH_FAST_SPEF ?= $(THROUGH_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+THROUGH_MODES     ?= func shift capture mbist tap
+.PHONY: through-report
+through-report: $(FINAL_GDS)
+	mkdir -p $(CHECK_DIR)/through
+	THROUGH_DB=$(FINAL_DIR)/$(DESIGN_NAME).odb THROUGH_DIR=$(CHECK_DIR)/through \
+	  THROUGH_USED=$(ECO_METAL_DIR)/used_spares.txt THROUGH_MODES="$(THROUGH_MODES)" \
+	  THROUGH_SPEFS="slow $(THROUGH_SLOW_SPEF) fast $(THROUGH_FAST_SPEF)" $(RUN_PNR) scripts/through_report.tcl \
+	  2>&1 | tee $(CHECK_DIR)/through/through.log
+
 # Picture of the metal-only change over the final layout: the nets that it routed again and the
 # spares that it took, for the docs
 .PHONY: change-map

@@ -406,6 +406,7 @@ proc print_net_slacks {label names} {
 # Note the layout
 set cells_before [cell_state]
 set wires_before [wire_state]
+set fanout_before [sta::max_fanout_violation_count]
 
 # Time the start on extracted wires
 set named_nets {}
@@ -667,6 +668,13 @@ foreach name [concat [dict keys $changed_nets] $rewired] {
     incr open_nets
     lappend failures "net $name is open at [join [lrange $apart 0 4] {, }]"
   }
+}
+
+set fanout_after [sta::max_fanout_violation_count]
+if {$fanout_after > $fanout_before} {
+  with_output_to_variable text {report_check_types -max_fanout -violators}
+  puts $text
+  lappend failures "the change raises the pins over their fanout limit from $fanout_before to $fanout_after"
 }
 
 check_antennas -report_file $out/antennas.txt

@@ -267,7 +267,7 @@ ifeq ($(LAYOUT),metal)
 ECO_CHANGE     ?= flow/changes/det_only.txt
 ECO_START      := base
 ECO_START_DIR  := $(BASE_FINAL)
-export SPARE_USED ?= $(FINAL_DIR)/used_spares.txt
+SPARE_USED     ?= $(FINAL_DIR)/used_spares.txt
 else
 ECO_START      := $(FINAL_GDS)
 ECO_START_DIR  := $(FINAL_DIR)
@@ -498,9 +498,9 @@ DEF ?= $(FINAL_DIR)/$(DESIGN_NAME).def
 LAYOUT_CHECKS := ir-mbist hold-share clock-report capture-bus spares
 .PHONY: layout-checks $(LAYOUT_CHECKS)
 layout-checks:
-	scripts/checks/run.sh all $(DEF) $(CHECK_DIR)
+	SPARE_USED=$(SPARE_USED) scripts/checks/run.sh all $(DEF) $(CHECK_DIR)
 $(LAYOUT_CHECKS):
-	scripts/checks/run.sh $(subst -,_,$@) $(DEF) $(CHECK_DIR)
+	SPARE_USED=$(SPARE_USED) scripts/checks/run.sh $(subst -,_,$@) $(DEF) $(CHECK_DIR)
 
 # The drop check prices the workload by the activity of make power-sim, and inferred clock gates in
 # MBIST by the gate states of the MBIST simulation, each of the netlist of DEF

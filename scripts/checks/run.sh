@@ -45,7 +45,7 @@ run_check() {
       python3 "$here/hold_share.py" "$DEF" --lef "${lefs[@]}" 2>&1 | tee "$log"
       ;;
     clock_report)
-      # A session that finds no clock tree ends with status 3, and the other corner is skipped
+      # A session that finds no clock tree ends with status 3, which fails the check
       : > "$log"
       local corner status
       for corner in slow fast; do
@@ -53,7 +53,8 @@ run_check() {
           openroad_run "$here/clock_report.tcl" 2>&1 | tee -a "$log"
         status=$?
         if [[ $status -eq 3 ]]; then
-          return 0
+          echo "clock_report: FAIL, no clock tree in $DEF, so nothing was measured" | tee -a "$log"
+          return 1
         elif [[ $status -ne 0 ]]; then
           return $status
         fi

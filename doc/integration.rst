@@ -8,11 +8,41 @@ gives what you need for each step. The ports, registers and TAP are specified in
 document (vantaa-sse interface), and the floorplan, clocking and power grid in the implementation
 plan (vantaa-sse implementation plan).
 
-Every figure below names the run that measured it (Runs). This guide describes release 1.3, which
-replaces release 1.2 as the block to integrate. Its
+Every figure below names the run that measured it (Runs). This guide describes release 1.4, which
+replaces release 1.3 as the block to integrate. Release 1.4 is release 1.3's layout with one change
+made in metal only, so the figures of release 1.3 below stand for 1.4 except where 1.4 is named. Its
 pins, signal and supply, are those of release 1.1 to the database unit (the final layouts of runs F4
 and L3 compared; F6 and F8 are built by the same floorplan, pin and grid scripts as F4); the signal pins
 were first read from runs R3 and E3 and the supply pins from run G1.
+
+Changes since release 1.3
+-------------------------
+
+Release 1.4 adds ``CTRL.DET_ONLY``, which leaves out the reports of bins that are flagged as lines
+but not detected, and reads ``ID`` as 0x5353_0101 (vantaa-sse interface, Registers and Report
+stream). The change is made in metal only on release 1.3's layout, from eight spare cells (the
+implementation plan, Metal-only changes), so your base layers for 1.3 stand. The GDS differs from
+1.3's only on Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 (run Y2); Metal1, the
+front-end layers, TopMetal1 and TopMetal2 are equal. The views, compared file by file with 1.3's
+(run W1):
+
+- ``sse.gds``: take it again; only the eight masks above change.
+- ``sse.v``, ``sse_pg.v``: take them again. The spares of the change are connected, and 1,056
+  spares stay free (``spare_NNN_FUNCTION_K``; the list of those taken is ``used_spares.txt`` of the
+  final layout).
+- ``sse.lef``: identical to 1.3's, byte for byte. Outline, pins and obstructions are unchanged.
+- ``scan/*``: identical. The ``DET_ONLY`` register is the spare register ``spare_040_dff_0``, which
+  keeps its place in its chain.
+- ``lib/*.lib``: take them again. The pins and arcs are those of 1.3, and the numbers of 208 of the
+  427 pins move, by up to 0.044 ns at the slow corner (``cap_out_data[73]``), and some tables have
+  other index points.
+- ``sdc/*.sdc``: take them again. Only delays move, by up to 0.075 ns (the report stream's output
+  delays, where the timer's clock reconvergence credit of the worst path changed).
+- ``spef/*.spef``: take them again.
+
+Firmware tells the revisions apart by ``ID``: its low byte, the revision, reads 0x01 on 1.4 and
+0x00 on 1.3 and earlier. On a block that reads 0x00, ``CTRL`` bit 2 reads 0 and writing it has no
+effect. The TAP's ``IDCODE`` (0x15E5_0001) is unchanged, so a tester sees no difference there.
 
 Changes since release 1.2
 -------------------------
@@ -566,7 +596,10 @@ A fix is ordered and delivered as follows:
    stay), and the list of spares used. Take every view again; only the metal and via masks change.
 
 A trial of this procedure on release 1.3, a pair of spare inverters put into one net, is recorded as
-run E4; it was not released.
+run E4; it was not released. Release 1.4 is the first delivered this way: ``CTRL.DET_ONLY`` and
+the new ``ID`` from eight spares in three clusters, with three pins cut and 21 nets routed again
+(run E5). 75 clusters still hold a free spare register, and every cluster but 040 and 073 still
+holds its multiplexer.
 
 What was checked
 ----------------

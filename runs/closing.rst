@@ -108,6 +108,103 @@ Metal2. F6's tightest spot (1,900.8, 820.8 um, 106%) lay in the logic band betwe
 eigencoefficient RAMs, one of the five tiles that the spare clusters keep out of; the tightest now
 lies by the east edge at 99%. Detailed routing ended with no violation.
 
+The clk spread of release 1.3
+-----------------------------
+
+The ``clk`` spread at the registers grew from 0.173 ns (run N8, release 1.2) to 0.276 ns (run N10,
+release 1.3) at the slow corner, and the worst hold slack fell from +0.064 to +0.055 ns. Run D1
+found the cause in the two final layouts, rebuilt from their commits (40c9c51, whose DEF and GDS
+equal L7's, and 6d655e5, run A1), with ``scripts/clock_groups/clock_groups.sh``, which times the
+propagated clocks as the clock report does (the flow's extraction, no derates) and sorts the
+registers by group:
+
+.. list-table:: clk arrival at the registers, run D1
+   :header-rows: 1
+
+   * - Layout
+     - Registers
+     - Slow min / mean / max (ns)
+     - Slow spread (ns)
+     - Fast spread (ns)
+   * - 1.2
+     - 10,635
+     - 1.483 / 1.566 / 1.656
+     - 0.173
+     - 0.092
+   * - 1.3
+     - 10,711
+     - 1.539 / 1.647 / 1.816
+     - 0.276
+     - 0.164
+   * - 1.3 without the 76 spare registers
+     - 10,635
+     - 1.539 / 1.647 / 1.816
+     - 0.276
+     - 0.164
+   * - 1.3 without the 346 registers behind the F-test's gate
+     - 10,365
+     - 1.539 / 1.642 / 1.776
+     - 0.237
+     - 0.159
+
+The spare registers set neither end (1.546 to 1.724 ns at the slow corner); at the fast corner
+three of them tie the early end with free-running registers on their own leaves, so leaving them out
+changes nothing. Of the 0.103 ns of growth at the slow corner, 0.039 ns is the F-test gate's delay
+buffer: the latest 20 registers of 1.3 are all F-test registers (``u_ftest.s1_dot_*``,
+``g_half_rate.im_hold``, 1.804 to 1.816 ns), and the group's mean stands 0.150 ns above the other
+registers' (0.012 ns in 1.2). The other 0.064 ns is the tree itself. Both trees are balanced
+alike by the layout tool's estimate at the tree stage (0.124 and 0.128 ns without the F-test group),
+but 1.3's is one level deeper and built of weaker cells, which extraction spreads further:
+
+.. list-table:: clk trees of the two layouts, run D1
+   :header-rows: 1
+
+   * - 
+     - 1.2
+     - 1.3
+   * - Clock buffers
+     - 1,769
+     - 2,084
+   * - Deepest level
+     - 10
+     - 11
+   * - buf_2 cells in the tree
+     - 545
+     - 1,408
+   * - Registers on buf_2 leaves
+     - 34%
+     - 78%
+
+A tree built on 1.3's placement with the spare registers' clock pins disconnected still came out
+mostly of buf_2 cells (2,075 buffers), so the weaker mix follows the placement of 1.3, not the 76
+spare sinks. The earliest registers of 1.3 are free-running ``u_fft``, ``u_loop``, ``u_eigen`` and
+``u_window`` registers, nine buffers deep on buf_2 leaves with five or six loads.
+
+The worst hold path of 1.3 at sign-off (+0.055 ns) is a scan hop from ``u_detect.spectra[1]``, a
+free-running register, to ``u_ftest.s5_left[11]``, with no hold buffer: the capture clock arrives
+late by about 0.19 ns, 0.09 ns of it the delay buffer. Four of the ten worst hold paths end at F-test
+registers, and the repair put 32 hold buffers in front of F-test scan inputs (none in 1.2).
+
+Release 1.4 keeps release 1.3's tree, because its change is in metal only. A future new layout would
+do the following, from trials on 1.3's placement (runs T22 and T23, not signed off):
+
+- Build the tree of buf_4 and larger cells (``clock_tree_synthesis -buf_list`` with sg13g2_buf_4,
+  buf_8 and buf_16). In the whole flow (T22) the spread without the F-test group fell to 0.194 ns
+  at the slow corner and 0.103 ns at the fast, with 1,805 tree buffers, 5,358 um\ :sup:`2` less cell
+  area and the flow's setup slack +0.158 ns (+0.132 ns in 1.3), but with the delay buffer the
+  F-test group stood 0.086 ns past the rest and the spread stayed 0.280 ns.
+- Decide the F-test's delay buffer again against that tree: it costs 0.039 ns of spread and about
+  0.09 ns of hold on every scan hop into the gated registers, against the 0.13 ns of setup that it
+  gave the F-test's products in 1.3. A smaller delay with the stronger tree was not tried.
+- A latency target of 0.05 ns on the gated registers (T23) kept the spread at 0.191 ns slow and
+  0.105 ns fast, but raised the mean insertion by 0.22 ns and the cell area to 1,353,793
+  um\ :sup:`2`, above the bar of 1,351,020, so it is not ready.
+- The spares need no leaves of their own: leaving them out of the tree gained 0.013 ns at the tree
+  stage and nothing at the ends.
+
+Not checked: the trials' sign-off slack, area and hold, and the hold paths on sign-off's
+parasitics (D1 used the flow's extraction without its scaling).
+
 What to try next
 ----------------
 

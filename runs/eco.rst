@@ -545,3 +545,164 @@ same invocation passed, the spare check taking the two spares that the change us
 clock and capture-bus checks, the floorplan check, equivalence of the changed netlist with the RTL
 and the views. The trial shows the procedure end to end; it is not released, and release 1.3 stays
 the layout without the change.
+
+Release 1.4: the change in metal
+--------------------------------
+
+Release 1.4 makes ``CTRL.DET_ONLY`` and the new ``ID`` (doc/plan.rst, Reports) in metal only, on
+release 1.3's layout (doc/plan.rst, Metal-only changes). These runs were made in the work tree, on
+the layout that the release runs rebuild from the same sources. E5, Q3, V2, Y2 and W1 are on the
+final change list (commit 2015c07); V1 was on its first version (commit 4e69f45), whose one
+difference is the ``accept`` copy of ``ctrl_read_select``.
+
+Run A1: the base
+~~~~~~~~~~~~~~~~
+
+Run A1 rebuilt release 1.3 from a clean checkout of commit 6d655e5 with ``make final`` in 7 minutes
+30 seconds (4 threads). That build, copied to ``build/base-1.3``, is what ``make base`` reuses: the
+base's own make, run with only the machine's settings in its environment, found every stage up to
+date. L8's own files are no longer on this machine, so the base is compared with L8 by its
+figures: sign-off's cell area and cell count of the changed layout (which adds no cell) equal L8's
+(runs/release.rst, Release 1.4), and the flow rebuilt the same DEF and GDS byte for byte in every
+earlier rebuild of a commit (runs Y1, L7, L9).
+
+Run E5: the change
+~~~~~~~~~~~~~~~~~~
+
+``make eco-metal`` applied ``flow/changes/det_only.txt`` to A1's final layout in 44 s of layout work
+and about 100 s with the stream. The stage's list of changes, shortened:
+
+.. code-block:: text
+
+   gate det_only_load mux2 spare_073_mux2_0 at 1589.28 1445.85 um, 119.90 um from its pins' mean
+   gate det_only_reg dff spare_040_dff_0 at 1405.20 1408.05 um, 221.88 um from its pins' mean
+   gate ctrl_read_select nand2 spare_040_nand2_0 at 1418.88 1408.05 um, 32.05 um from its pins' mean
+   gate ctrl_read mux2 spare_040_mux2_0 at 1399.20 1411.83 um, 71.97 um from its pins' mean
+   gate id_read_or nor2 spare_040_nor2_0 at 1420.80 1408.05 um, 272.97 um from its pins' mean
+   gate id_read_out inv spare_040_inv_0 at 1416.96 1408.05 um, 33.92 um from its pins' mean
+   gate line_report nor2 spare_060_nor2_0 at 2160.96 1124.55 um, 715.82 um from its pins' mean
+   gate line_report_invert inv spare_060_inv_0 at 2157.12 1124.55 um, 59.65 um from its pins' mean
+   cut u_apb.rdata_hold[2]$_DFFE_PP_/D _053590_ -> rdata_hold_2_next
+   cut u_apb.rdata_hold[0]$_DFFE_PP_/D _034286_ -> rdata_hold_0_next
+   cut remap11864/C net18916 -> line_report_n
+   ECO metal: 8 spares used, 3 pins cut, 21 nets rerouted, 0 others rewired
+   router_violations 0, antenna_violations 0, eco_metal_open_nets 0, eco_metal_cells_moved 0
+
+The distance from the pins' mean is large for ``id_read_or`` and ``line_report`` because each joins a
+net whose other pins lie far off: ``_034071_`` also sets the other ``ID`` bits 300 um to the west,
+and the ``DET_ONLY`` register's output runs to the detector. Each gate lies within 230 um of the
+cell whose input it drives. Slack through the named nets in ``func`` on the flow's parasitics
+(ns: slow setup, slow hold, fast setup, fast hold):
+
+.. code-block:: text
+
+   _025642_                 before 2.81 1.77 5.66 0.66   after 2.66 1.73 5.60 0.65
+   _034071_                 before 2.84 2.49 5.67 0.93   after 2.55 2.16 5.58 0.77
+   _034286_                 before 1.30 0.77 5.15 0.28   after 1.01 0.97 5.04 0.35
+   _053590_                 before 1.07 0.83 5.01 0.30   after 0.80 1.06 4.91 0.38
+   net10246                 before 1.98 1.41 5.06 0.56   after 1.87 1.48 5.02 0.57
+   det_only_next            after 3.03 1.63 5.73 0.55
+   line_report_n            after 1.86 1.65 5.05 0.59
+   net18916                 before 2.85 1.28 5.40 0.47   after 2.33 1.65 5.23 0.59
+   scan_spare_040_dff_0_q   before 6.23 0.56 6.73 0.19   after 1.86 1.27 5.05 0.40
+   u_apb.hold_wdata[2]      before 3.56 0.56 5.95 0.19   after 3.34 0.68 5.88 0.23
+   worst of every mode      before slow 0.132 0.227, fast 2.756 0.050; after the same
+
+The rerouted nets are the nine existing nets that the list names, the seven new nets, and five tie nets that lost a
+spare's pin (``scripts/net_layers.py`` on the two DEF files). Their wire grows from 1,900 um to
+4,201 um: the ``DET_ONLY`` register's output takes 1,145 um, 757 um of it on Metal5, from cluster
+040 by the register file to cluster 060 by the detector, and ``det_only_next`` and write data bit
+2 reach cluster 073 on Metal5 as well.
+
+The first version of the list took the ``accept`` copy ``net6735`` for ``ctrl_read_select``. That
+net already drove eight loads, the fanout limit of the kit's cells, and record run F9 failed the
+sign-off electrical check on it (``rebuffer6735/X``, 9 of 8, in every mode and corner). The list
+now takes ``net10246`` (four loads, 50 um from the gate), and the stage fails a change that raises
+the count of pins over their fanout limit; it did so on the old list.
+
+Run Q3: equivalence
+~~~~~~~~~~~~~~~~~~~
+
+``make equiv-final`` proved E5's netlist equal to the release 1.4 RTL in 2 minutes (``Verdict:
+EQUIVALENT``, ``scan_en`` held at 0). The same check of A1's netlist, release 1.3 unchanged,
+against the same RTL ended ``NOT-EQUIVALENT``, so the proof does see the change.
+
+Runs V1 and V2: sign-off checks of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run V1 is ``signoff run signoff/sse.toml --only frozen,equiv,rtl,structure,crossings`` on the layout
+of the first change list:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 32 s
+   PASS  equiv        6 of 6 items passed, 91 s
+   PASS  crossings    23 of 23 items passed, 118 s
+   PASS  frozen       7 of 7 items passed, 136 s
+   PASS  rtl          7 of 7 items passed, 516 s
+         note: not a full proof: 1230 of 35214 compare points rest on 20000 random cycles
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=21
+
+Run V2 repeated part of it on the final list (``--only electrical,frozen,equiv,structure,routing``):
+electrical 46 of 46 (the fanout miss of F9 is gone), frozen 7 of 7 with the same figures, equiv 6 of
+6, structure 7 of 7, routing 5 of 5.
+
+Nothing was added to ``[[allow]]``, ``[[retimed]]`` or ``[[inserted]]``. The crossing from
+``u_apb.hold_wdata`` into the new register is taken by the existing qualified entry, which names its
+source, as it does for ``REPORT_ALL``. The 1,230 compare points of ``rtl`` that rest on random runs
+start with the detector's threshold product (``u_detect.limit``); ``equiv`` proves the whole netlist
+against the resynthesized RTL.
+
+Run Y2: masks
+~~~~~~~~~~~~~
+
+``make mask-compare`` compared E5's GDS with A1's over the whole hierarchy, layer by layer, in 4
+minutes. 35 layers were compared and 8 masks differ, all metal or via: Via1, Metal2, Via2,
+Metal3, Via3, Metal4, Via4 and Metal5. The lowest changed layer is Via1.
+
+.. code-block:: text
+
+   NWell, Activ, GatPoly, pSD, Cont        XOR 0 each
+   Metal1.drawing   5500430  5500437 shapes   XOR 0
+   Via1.drawing     1971020  1971027 shapes   XOR 39 (0.878 um2)
+   Metal2.drawing   2765060  2765107 shapes   XOR 80 (51.562 um2)
+   Via2.drawing     1142929  1142959 shapes   XOR 78 (2.626 um2)
+   Metal3.drawing   1237355  1237443 shapes   XOR 60 (216.253 um2)
+   Via3.drawing      632423   632445 shapes   XOR 48 (1.733 um2)
+   Metal4.drawing    222814   222878 shapes   XOR 40 (315.946 um2)
+   Via4.drawing      348667   348682 shapes   XOR 31 (1.119 um2)
+   Metal5.drawing     81779    81821 shapes   XOR 15 (424.827 um2)
+   TopVia1 to TopMetal2, pins, labels, boundaries   XOR 0
+   mask compare: PASS, only metal and via layers differ
+
+Metal1 gains seven shapes, the router's patches on the spares' Metal1 pins, all inside the pins'
+own Metal1, so its mask is unchanged. Via1 changes because every rerouted net reaches its cells'
+Metal1 pins through new Via1 cuts, the spares' pins among them, and the old cuts to the tie nets
+go. Metal2 to Metal5 and the vias between them change because the 21 nets are routed again on them,
+with the long runs on Metal4 and Metal5. TopVia1 and above hold only the power grid, which the
+change leaves alone. A stream with one Activ shape of a cell moved by 10 nm fails the comparison.
+
+Run W1: the hand-off views
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` wrote the views of E5 in the work tree and of A1 in ``build/base-1.3``, and
+``scripts/view_compare.py`` compared them file by file:
+
+.. code-block:: text
+
+   sse.lef                      identical
+   scan/sse.scandef             identical
+   scan/scan_chains.csv, .rst   identical
+   sse.v                        differs in 50 lines
+   sse_pg.v                     differs in 54 lines
+   lib/sse_func_slow.lib        same 427 pins; numbers differ on 208 pins, largest: cap_out_data[73] 0.0438
+   lib/sse_func_fast.lib        same 427 pins; numbers differ on 206 pins, largest: cap_out_data[73] 0.0137
+   sdc/func.sdc                 only numbers differ: 672 of 1511, by at most 0.0746
+   sse.gds                      differs (Y2)
+
+The netlists differ in the change's connections alone. In the Liberty files some tables of a few
+pins take other index points (the comparison marks them as of another size), and the largest
+change of a value is 0.044 ns on ``cap_out_data[73]`` at the slow corner. Which of the rerouted
+wires couples into that port's path was not traced. The SDC of each mode keeps its commands, and the
+output delays of the report stream move by 0.075 ns, because the views take off each port's clock
+reconvergence credit, which follows the worst path to the port.

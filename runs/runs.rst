@@ -971,6 +971,146 @@ measure that figure. The commit is the one whose sources the run read.
      - 0
      - 1,318,258
      - `release.rst`_
+   * - B2
+     - f60ad81
+     - bench for DET_ONLY and the new ID on release 1.3's RTL: bench FAIL 13 of 17 (DET_ONLY run 208 errors, apb 5, resets 5, mbist 1), as intended
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `bench_mutants.rst`_
+   * - B3
+     - e214190
+     - bench on the release 1.4 RTL: bench 17 of 17, design 14 of 14; coverage 99.05% lines, 98.80% branches
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `bench_mutants.rst`_
+   * - M4
+     - e214190
+     - make bench-mutants: 4 of 4 RTL mutants of DET_ONLY and ID killed, 10 s; a comment-only mutant survives and fails the target
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `bench_mutants.rst`_
+   * - A1
+     - 6d655e5
+     - release 1.3 rebuilt from a clean checkout with make final, 7 min 30 s; the base of release 1.4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `eco.rst`_
+   * - E5
+     - 2015c07
+     - metal-only change of DET_ONLY and ID on A1's layout: 8 spares, 3 cuts, 21 nets rerouted, no cell moved, flow slacks unchanged
+     - +0.132 (flow)
+     - 
+     - +0.050 (flow)
+     - 
+     - 0 (router)
+     - 1,342,491
+     - `eco.rst`_
+   * - Q3
+     - 2015c07
+     - equivalence of E5's netlist with the 1.4 RTL: EQUIVALENT; of A1's netlist with the 1.4 RTL: NOT-EQUIVALENT
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `eco.rst`_
+   * - V1
+     - 4e69f45
+     - signoff --only frozen, equiv, rtl, structure, crossings on the first change list: all pass; 0 cells added, removed, resized or moved, 21 nets rerouted
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `eco.rst`_
+   * - Y2
+     - 2015c07
+     - masks of E5's GDS against A1's: 8 of 35 layers differ, Via1 to Metal5, lowest Via1; front-end layers equal
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `eco.rst`_
+   * - W1
+     - 2015c07
+     - hand-off views of E5 against A1's: LEF and scan files identical; Liberty numbers move by up to 0.044 ns, SDC delays by up to 0.075 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `eco.rst`_
+   * - V2
+     - 2015c07
+     - signoff --only electrical, frozen, equiv, structure, routing on E5: all pass, electrical 46 of 46
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `eco.rst`_
+   * - F9
+     - 96687a3
+     - record run of release 1.4: SIGNOFF FAIL, electrical 31 of 46 (rebuffer6735/X fanout 9 of 8 from the change list); the other 30 checks and the own checks pass
+     - +0.236 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 
+     - 0 (590 rules)
+     - 1,342,491
+     - `signoff.rst`_
+   * - D1
+     - 6d655e5
+     - clk spread of 1.3 against 1.2 by register group: F-test delay buffer 0.039 ns of 0.103 ns, the tree's weaker cells the rest; spares set neither end
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `closing.rst`_
+   * - T22
+     - 6d655e5
+     - trial: clk tree of buf_4 and larger on 1.3's placement, whole flow: spread without the F-test group 0.194 ns slow, 0.103 fast; 5,358 um2 less; not signed off
+     - +0.158 (flow)
+     - 
+     - +0.052 (flow)
+     - 
+     - 
+     - 1,337,133
+     - `closing.rst`_
+   * - T23
+     - 6d655e5
+     - trial: 0.05 ns latency target on the gated registers with T22's tree: spread 0.191 ns slow, insertion +0.22 ns, area over the bar; not signed off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,353,793
+     - `closing.rst`_
 
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst

@@ -558,3 +558,29 @@ Against F6 (release 1.2) the layout has 24,233 um\ :sup:`2` more cell area, of w
 14,617, 2,523 more placed cells, 0.55 mW more workload power and 0.134 ns more setup slack. The
 ``clk`` registers spread over 0.276 ns at the slow corner (0.173 ns in F6), because the F-test's
 346 gated registers now arrive at up to 1.816 ns; the timing includes it.
+
+Run F9: fanout of an accept copy
+--------------------------------
+
+Run F9 is ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` on a clean checkout of commit
+96687a3, the first release 1.4 layout, started at 03:44 and ended after 57 minutes with ``SIGNOFF FAIL
+sse (not signed off): 30 passed; failed: electrical; not applicable: rebuilt, levels, record``. It
+rebuilt release 1.3 from its commit, made the change and signed it off; the record it wrote was
+not kept.
+
+.. code-block:: text
+
+   FAIL  electrical   31 of 46 items passed, 637 s
+         fail fanout/func/slow_1p08V_125C: 1 pins over; worst rebuffer6735/X 9 (at most 8)
+         (the same pin in every mode and corner)
+   PASS  frozen       7 of 7 items passed, 490 s
+   PASS  rtl          7 of 7 items passed, 1396 s
+   PASS  faults       12 of 12 items passed, 401 s
+
+The change list's ``ctrl_read_select`` took the ``accept`` copy ``net6735``, which already drove eight
+loads, the fanout limit of the kit's cells. The list now takes ``net10246`` (four loads), and the
+metal-only stage fails a change that raises the count of pins over their fanout limit (runs/eco.rst,
+Run E5). The own checks of the same invocation passed, the mask comparison among them. CI of the
+same commit failed too: its spare check on the new placed layout inherited the used-spare list of
+the metal-only layout, which that build does not have, so the list is now passed only to the
+metal-only layout's checks.

@@ -561,10 +561,13 @@ Run A1: the base
 Run A1 rebuilt release 1.3 from a clean checkout of commit 6d655e5 with ``make final`` in 7 minutes
 30 seconds (4 threads). That build, copied to ``build/base-1.3``, is what ``make base`` reuses: the
 base's own make, run with only the machine's settings in its environment, found every stage up to
-date. L8's own files are no longer on this machine, so the base is compared with L8 by its
-figures: sign-off's cell area and cell count of the changed layout (which adds no cell) equal L8's
-(runs/release.rst, Release 1.4), and the flow rebuilt the same DEF and GDS byte for byte in every
-earlier rebuild of a commit (runs Y1, L7, L9).
+date. L8's own files are no longer on this machine, so the base is compared with L8 by sign-off's
+figures of the changed layout, which adds no cell. Record run F9 (on the first change list) read
+cell area, setup and hold slack equal to L8's record to the last digit (1,342,490 um\ :sup:`2`,
++0.236191 ns, +0.055337 ns), power 80.7852 mW against 80.7853, and a wire length of 4,080,120 um
+against L8's 4,077,810: 2,310 um more, the 2,312 um that the change's nets gained within the
+record's rounding. The flow also rebuilt the same DEF and GDS byte for byte in every earlier rebuild
+of a commit (runs Y1, L7, L9).
 
 Run E5: the change
 ~~~~~~~~~~~~~~~~~~
@@ -706,3 +709,12 @@ change of a value is 0.044 ns on ``cap_out_data[73]`` at the slow corner. Which 
 wires couples into that port's path was not traced. The SDC of each mode keeps its commands, and the
 output delays of the report stream move by 0.075 ns, because the views take off each port's clock
 reconvergence credit, which follows the worst path to the port.
+
+Run R12: a new layout of the 1.4 RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make LAYOUT=new BUILD=build/new final`` laid the release 1.4 RTL out from the start in 6 minutes
+33 seconds (4 threads), with the flow of release 1.3: 82,072 cells, 1,343,126 um\ :sup:`2` of cell
+area, the flow's worst setup and hold slack +0.153 and +0.051 ns over ``func``, ``shift`` and
+``capture``, and no router or antenna violation. It was not signed off; it shows that the new-layout flow still builds the current RTL,
+as CI's placement does on every landing.

@@ -1111,6 +1111,16 @@ measure that figure. The commit is the one whose sources the run read.
      - 
      - 1,353,793
      - `closing.rst`_
+   * - R12
+     - 40ad310
+     - new layout of the 1.4 RTL from the start (LAYOUT=new) to GDS, 6 min 33 s; not signed off
+     - +0.153 (flow)
+     - 
+     - +0.051 (flow)
+     - 
+     - 0 (router)
+     - 1,343,126
+     - `eco.rst`_
 
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst

@@ -1121,6 +1121,26 @@ measure that figure. The commit is the one whose sources the run read.
      - 0 (router)
      - 1,343,126
      - `eco.rst`_
+   * - F10
+     - d49c7a9
+     - record run of release 1.4, cut off by a stop of the machine after sign-off had begun; its log was lost with the machine, so nothing of it is recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `signoff.rst`_
+   * - F11
+     - c7288cc
+     - record run of release 1.4, 113 min: SIGNOFF PASS sse, 31 passed; every own check passes; masks 8 (Via1 to Metal5)
+     - +0.236 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 
+     - 0 (590 rules)
+     - 1,342,491
+     - `signoff.rst`_
 
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst

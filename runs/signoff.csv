@@ -4,13 +4,13 @@ sse,bench_mbist_cycles,2612
 sse,cell_area_um2,1.34249e+06
 sse,core_area_um2,3.66131e+06
 sse,die_area_um2,3.74643e+06
-sse,excepted_endpoints,9666
+sse,excepted_endpoints,9674
 sse,exceptions,45
 sse,hold_slack_ns,0.055337
 sse,max_delays_ns,117.273
 sse,period_ns,7.2727
-sse,power_mw,80.7853
+sse,power_mw,80.7855
 sse,setup_slack_ns,0.236191
-sse,synth_cells,68381
-sse,timed_endpoints,132419
-sse,wire_length_um,4.07781e+06
+sse,synth_cells,68283
+sse,timed_endpoints,132424
+sse,wire_length_um,4.08011e+06

@@ -584,3 +584,81 @@ Run E5). The own checks of the same invocation passed, the mask comparison among
 same commit failed too: its spare check on the new placed layout inherited the used-spare list of
 the metal-only layout, which that build does not have, so the list is now passed only to the
 metal-only layout's checks.
+
+Run F10: cut off
+----------------
+
+Run F10 was ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` on a clean checkout of commit
+d49c7a9. A stop of the machine ended it after sign-off had begun, and its log went with the
+machine. Nothing of it is recorded; run F11 repeated it.
+
+Run F11: release 1.4's record
+-----------------------------
+
+Run F11 is ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` on a clean checkout of commit
+c7288cc beside the locked limits, started at 05:24 and ended after 113 minutes with status 0. It
+rebuilt release 1.3 from commit 6d655e5 (17 minutes), made the change of
+``flow/changes/det_only.txt`` on it, wrote the views, ran the netlist simulations (8 minutes),
+signed the layout off (62 minutes) and ran the own checks (22 minutes). Its record is
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        17 of 17 items passed, 181 s
+   PASS  equiv        6 of 6 items passed, 528 s
+   PASS  crossings    23 of 23 items passed, 540 s
+   PASS  electrical   46 of 46 items passed, 709 s
+   PASS  slack        99 of 99 items passed, 768 s
+   PASS  corners      21 of 21 items passed, 783 s
+   PASS  frozen       7 of 7 items passed, 789 s
+   PASS  power        5 of 5 items passed, 1091 s
+   PASS  routing      5 of 5 items passed, 1362 s
+   PASS  ir           2 of 2 items passed, 1488 s
+   PASS  gatesim      24 of 24 items passed, 1527 s
+   PASS  lvs          13 of 13 items passed, 1643 s
+   PASS  drc          3 of 3 items passed, 1703 s
+   PASS  mutants      2 of 2 items passed, 1874 s
+   PASS  rtl          7 of 7 items passed, 2022 s
+         note: not a full proof: 1230 of 35214 compare points rest on 20000 random cycles
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 1016 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=68283 cell_area_um2=1.3425e+06 wire_length_um=4.0801e+06 power_mw=80.785
+            setup_slack_ns=0.23619 hold_slack_ns=0.055337
+   SIGNOFF PASS sse: 31 passed; not applicable: rebuilt, levels, record
+
+The checks not shown (design, size, structure, placement, coverage, antenna, grid, parasitics,
+macros, clocks, exceptions, constrained, sdc) passed every item. ``frozen`` found 0 cells added,
+removed, resized or moved and 21 nets rerouted. Against release 1.3's record (F8) the cell area,
+the placed cells (82,547), setup and hold slack are the same to the last digit; the wire length is
+about 2,300 um longer (4,080,113 um against the record's 4.07781e+06; the change's nets gained
+2,312 um, run E5), power 80.7855 mW against 80.7853 mW, and synthesis of the 1.4 RTL
+gives 68,283 cells against 68,381. Sign-off's static drop is 0.255% on ``VDD`` and 0.259% on
+``VSS``. The own checks of the same invocation:
+
+.. code-block:: text
+
+   netlist_sim: all passed       (scan shift, four-state reset, MBIST with DONE after 2,661 cycles,
+                                  MBIST with a faulty macro, the workload, DET_ONLY)
+   scan: chains of 1,350 (three) and 1,349 flops, one lockup latch; flush and pattern, 0 mismatches;
+         10,796 chain elements probed in place after each of 32 shifts, 0 wrong
+   detonly: the four DET_ONLY tests on the final netlist, BENCH PASS
+   VDD: workload drop 8.27 mV (0.69%) at 1.25 times its load; MBIST 7.00 mV (0.58%)
+   VSS: workload drop 7.81 mV (0.65%) at 1.25 times its load; MBIST 6.95 mV (0.58%)
+   hold_share: 1.63% of the cell area, limit under 10%: pass
+   clk   registers           10711  1.539 / 1.647 / 1.816 ns  skew 0.276 ns   (slow corner)
+   clk   registers           10711  0.721 / 0.782 / 0.885 ns  skew 0.164 ns   (fast corner)
+   capture_bus: pass, 129 bits through exactly two register stages
+   spares: PASS, 1064 spares in 76 clusters   (8 used spares aside: 040 inv, nand2, nor2, mux2,
+                                               dff; 060 inv, nor2; 073 mux2)
+   check_floorplan: PASS
+   equiv: PASS                   (final netlist against the 1.4 RTL, EQUIVALENT)
+   check_views: PASS
+   mask compare: 35 layers compared, 8 differ
+   mask compare: changed masks (8): Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+   mask compare: lowest changed layer Via1
+   mask compare: PASS, only metal and via layers differ
+
+The base rebuild took 17 minutes against run A1's 7.5 minutes on the earlier machine; the whole run
+113 minutes against F9's 57.

@@ -516,3 +516,100 @@ the same layout:
 
 At 1.25 times the workload the twelve pins carry 17.8 to 32.8 mA on ``VDD`` and 22.3 to 26.3 mA on
 ``VSS``, 143.9 mA a rail. Hold buffers are 1.63% of the cell area (1,629 buffers, 21,858 um\ :sup:`2`).
+
+Release 1.4
+===========
+
+Release 1.4 is release 1.3's layout with ``CTRL.DET_ONLY`` and ``ID`` 0x5353_0101 made in metal only,
+from eight spare cells (doc/plan.rst, Metal-only changes; the change is run E5 in runs/eco.rst). Its
+record was written by run F11 (runs/signoff.rst), ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of commit c7288cc; commit f4f83d1 holds the figures.
+
+Run L10: release 1.4
+--------------------
+
+Run L10 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` on a clean checkout of commit
+f4f83d1 beside the locked limits, started at 07:20 and ended after 108 minutes with status 0. It
+rebuilt release 1.3 from commit 6d655e5, made the change on it, and signed the result off. Its base
+DEF and GDS, its final DEF, GDS and netlist, and its LEF equal F11's byte for byte (SHA-256).
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        17 of 17 items passed, 248 s
+   PASS  equiv        6 of 6 items passed, 757 s
+   PASS  frozen       7 of 7 items passed, 828 s
+   PASS  electrical   46 of 46 items passed, 1138 s
+   PASS  slack        99 of 99 items passed, 1155 s
+   PASS  drc          3 of 3 items passed, 1885 s
+   PASS  lvs          13 of 13 items passed, 1888 s
+   PASS  ir           2 of 2 items passed, 2014 s
+   PASS  rtl          7 of 7 items passed, 2525 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 702 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: synth_cells=68283 cell_area_um2=1.3425e+06 power_mw=80.785 setup_slack_ns=0.23619
+            hold_slack_ns=0.055337
+   SIGNOFF PASS sse: 32 passed; not applicable: rebuilt, levels
+
+The checks not shown (design, size, structure, placement, coverage, antenna, grid, crossings,
+gatesim, power, parasitics, corners, macros, routing, exceptions, constrained, clocks, sdc,
+mutants) passed every item; ``frozen`` again found 0 cells added, removed, resized or moved. Every
+own check passed on the same layout:
+
+.. code-block:: text
+
+   netlist_sim: all passed       (scan shift, four-state reset, MBIST with DONE after 2,661 cycles,
+                                  MBIST with a faulty macro, DET_ONLY, the workload)
+   VDD: workload drop 8.27 mV (0.69%) at 1.25 times its load; MBIST 7.00 mV (0.58%)
+   VSS: workload drop 7.81 mV (0.65%) at 1.25 times its load; MBIST 6.95 mV (0.58%)
+   hold_share: 1.63% of the cell area, limit under 10%: pass
+   clk   registers           10711  1.539 / 1.647 / 1.816 ns  skew 0.276 ns   (slow corner)
+   capture_bus: pass, 129 bits through exactly two register stages
+   spares: PASS, 1064 spares in 76 clusters   (8 used spares aside)
+   check_floorplan: PASS
+   equiv: PASS                   (final netlist against the 1.4 RTL, EQUIVALENT)
+   check_views: PASS
+   mask compare: changed masks (8): Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+   mask compare: PASS, only metal and via layers differ
+
+What is signed off is the layout of that run: the GDS, the final netlist and the hand-off views of
+``build/sse/views`` (doc/integration.rst, Changes since release 1.3). It does not cover what the
+sign-off run leaves out: the kit's extra DRC rules, metal density, the flow's correlation with
+sign-off, the stricter antenna deck, dynamic drop and the timing of a chip top with the views were
+not run on 1.4. The ``DET_ONLY`` netlist test sets the bit while the engine is stalled and clears
+none of it live; the live test covers a change from 0 to 1 only.
+
+Run J1: timing through the change
+---------------------------------
+
+Run J1 is ``make through-report`` in F11's checkout, on the final layout and on the slow and fast
+parasitics that F11's sign-off extracted, in all five modes. For each gate and the register that the
+change took it gives the worst setup and hold path through the spare's output pin, over the modes
+at each corner:
+
+.. code-block:: text
+
+   det_only_load       spare_073_mux2_0/X   setup +3.057 ns func slow   u_apb.hold_addr[0] -> spare_040_dff_0/D
+   det_only_load       spare_073_mux2_0/X   hold  +0.266 ns shift fast  u_apb.hold_wdata[2] -> spare_040_dff_0/D
+   det_only_reg        spare_040_dff_0/Q    setup +1.867 ns func slow   spare_040_dff_0 -> u_detect.queue[5][5]/D
+   det_only_reg        spare_040_dff_0/Q    hold  +0.399 ns shift fast  spare_040_dff_0 -> u_apb.tbl_taper_wdata[42]/SCD
+   ctrl_read_select    spare_040_nand2_0/Y  setup +4.046 ns func slow   u_apb.hold_addr[0] -> u_apb.rdata_hold[2]/D
+   ctrl_read_select    spare_040_nand2_0/Y  hold  +0.412 ns shift fast  u_apb.hold_addr[5] -> u_apb.rdata_hold[2]/D
+   ctrl_read           spare_040_mux2_0/X   setup +0.820 ns func slow   u_apb.hold_addr[3] -> u_apb.rdata_hold[2]/D
+   ctrl_read           spare_040_mux2_0/X   hold  +0.383 ns shift fast  u_apb.rdata_hold[2] -> u_apb.rdata_hold[2]/D
+   id_read_or          spare_040_nor2_0/Y   setup +1.017 ns func slow   u_apb.hold_addr[2] -> u_apb.rdata_hold[0]/D
+   id_read_or          spare_040_nor2_0/Y   hold  +0.347 ns func fast   u_apb.rdata_hold[0] -> u_apb.rdata_hold[0]/D
+   id_read_out         spare_040_inv_0/Y    setup +1.017 ns func slow   u_apb.hold_addr[2] -> u_apb.rdata_hold[0]/D
+   id_read_out         spare_040_inv_0/Y    hold  +0.347 ns func fast   u_apb.rdata_hold[0] -> u_apb.rdata_hold[0]/D
+   line_report         spare_060_nor2_0/Y   setup +1.867 ns func slow   spare_040_dff_0 -> u_detect.queue[5][5]/D
+   line_report         spare_060_nor2_0/Y   hold  +0.595 ns shift fast  u_detect.j5_flags[1] -> u_detect.write_ptr[0]/D
+   line_report_invert  spare_060_inv_0/Y    setup +1.867 ns func slow   spare_040_dff_0 -> u_detect.queue[5][5]/D
+   line_report_invert  spare_060_inv_0/Y    hold  +0.595 ns shift fast  u_detect.j5_flags[1] -> u_detect.write_ptr[0]/D
+
+(cell names shortened: the registers end in ``$_DFFE_PP_``, ``$_DFF_P_`` or ``$_DFFE_PN0P_``). The
+least setup slack through the change is +0.820 ns, on the ``CTRL`` read-back multiplexer, against
+the block's worst +0.236 ns; the least hold slack is +0.266 ns, into the ``DET_ONLY`` register in
+``shift``, against the block's worst +0.055 ns. The report loads both corners in one session;
+the block's own worst figures are sign-off's (``slack``, 99 of 99 items over every mode and
+corner in F11).

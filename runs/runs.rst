@@ -1141,6 +1141,26 @@ measure that figure. The commit is the one whose sources the run read.
      - 0 (590 rules)
      - 1,342,491
      - `signoff.rst`_
+   * - J1
+     - f4f83d1
+     - timing through each spare of the change on F11's parasitics, five modes, slow and fast corners; least setup +0.820, least hold +0.266
+     - +0.820 (through the change)
+     - 
+     - +0.266 (through the change)
+     - 
+     - 
+     - 
+     - `release.rst`_
+   * - L10
+     - f4f83d1
+     - release run of release 1.4, 108 min: SIGNOFF PASS sse, 32 passed (record 17 of 17); every own check passes; base and final DEF, GDS and netlist equal F11's
+     - +0.236 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 
+     - 0 (590 rules)
+     - 1,342,491
+     - `release.rst`_
 
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst

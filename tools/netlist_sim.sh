@@ -7,6 +7,11 @@ if [ $# -lt 2 ]; then
   exit 2
 fi
 root=$(cd "$(dirname "$0")/.." && pwd)
+# The bench's clk period is the design description's, as sign-off gives it
+if ! period=$(python3 -c 'import json, sys; print([c for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"][0]["period_ns"])' "$root/design.json"); then
+  echo "FAIL setup: no clk period in $root/design.json"
+  exit 1
+fi
 tests=$root/tests/netlist
 netlist=$(realpath -m "$1")
 scandef=$(realpath -m "$2")
@@ -145,7 +150,7 @@ for test in $tests_to_run; do
         continue
       fi
       bench=("$netlist" "$root/tb/sse_tb.sv" "$work/register_monitor.sv" --top netlist_register_monitor
-             +test=workload +cases="$root/tests/cases" --activity-scope sse_tb.dut)
+             +test=workload +cases="$root/tests/cases" +period_ns="$period" --activity-scope sse_tb.dut)
       run workload_run sse_tb "BENCH PASS" "$work/bench_models.f" "${bench[@]}" \
         +window_file="$work/workload.window" --activity "$work/workload_run.saif"
       if ! read -r window_start window_stop < "$work/workload.window"; then
@@ -168,7 +173,7 @@ print(round(float(sys.argv[1]) * 1e-9 / (int(scale) * {"fs": 1e-15, "ps": 1e-12,
     detonly)
       # Run the top-level testbench's DET_ONLY cases
       run detonly sse_tb "BENCH PASS" "$work/bench_models.f" "$netlist" "$root/tb/sse_tb.sv" \
-        +test=detonly_off,detonly_on,detonly_all,detonly_live +cases="$root/tests/cases"
+        +test=detonly_off,detonly_on,detonly_all,detonly_live +cases="$root/tests/cases" +period_ns="$period"
       ;;
     *)
       fail "$test (no such test, choose from scan, xcheck, mbist, workload and detonly)"

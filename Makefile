@@ -12,13 +12,17 @@ include flow/config.mk
 include tools/tools.mk
 
 BUILD   ?= build/$(DESIGN_NAME)
-SIGNOFF := signoff/$(DESIGN_NAME).toml
+# Speed grade signed off: the 150 MHz grade of release 1.5. Release 1.4 (137.5 MHz) is built and
+# signed off from its own commit.
+GRADE   ?= sse-150
+SIGNOFF := signoff/$(GRADE).toml
 PYTHON_EXE ?= python3
 STAMP   := scripts/stamp.sh
 
-# Layout of the release: metal makes the change lists of flow/changes in metal only on the base
-# release's layout, new lays the RTL out from the start
-LAYOUT ?= metal
+# Layout of the release: new lays the RTL out from the start, as release 1.5 does; metal makes the
+# change lists of flow/changes in metal only on the base release's layout (release 1.3, which with
+# flow/changes/det_only.txt gives release 1.4's layout)
+LAYOUT ?= new
 ifeq ($(filter $(LAYOUT),metal new),)
 $(error LAYOUT is metal or new, not $(LAYOUT))
 endif
@@ -303,7 +307,7 @@ signoff: final views $(NETLIST)
 	$(MAKE) --no-print-directory netlist-sim SIM_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v \
 	  SIM_SCANDEF=$(PLACE_SCANDEF) || status=1; \
 	$(MAKE) --no-print-directory power-sim POWER_NETLIST=$(FINAL_DIR)/$(DESIGN_NAME).v || status=1; \
-	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_NAME) \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(GRADE) \
 	  || status=1; \
 	$(MAKE) --no-print-directory layout-checks DEF=$(FINAL_DIR)/$(DESIGN_NAME).def || status=1; \
 	$(MAKE) --no-print-directory check CHECK_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def CHECK_LOG=check_final.log \
@@ -316,12 +320,12 @@ signoff: final views $(NETLIST)
 
 # The drc check with the kit's extra rules, which release runs leave out on a block of this size
 # The configuration differs from the release's only in that one key.
-EXTRA_RULES_TOML := $(BUILD)/$(DESIGN_NAME)_extra_rules.toml
+EXTRA_RULES_TOML := $(BUILD)/$(GRADE)_extra_rules.toml
 .PHONY: drc-extra
 drc-extra: $(FINAL_GDS)
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF) > $(EXTRA_RULES_TOML)
 	test "$$(diff $(SIGNOFF) $(EXTRA_RULES_TOML) | grep -c '^[<>]')" -eq 2
-	signoff run $(EXTRA_RULES_TOML) --only drc --out build/signoff/$(DESIGN_NAME)_extra_rules
+	signoff run $(EXTRA_RULES_TOML) --only drc --out build/signoff/$(GRADE)_extra_rules
 
 # Equivalence of the placed netlist with the RTL
 ifeq ($(LAYOUT),metal)
@@ -514,7 +518,7 @@ export IR_ACTIVITY IR_GATE_STATES
 # CORRELATE_SPEFS (label and file pairs, which may be left empty)
 CORRELATE_DIR        ?= $(BUILD)/correlate
 CORRELATE_DB         ?= $(ECO_DB)
-CORRELATE_SIGNOFF    ?= build/signoff/$(DESIGN_NAME)
+CORRELATE_SIGNOFF    ?= build/signoff/$(GRADE)
 CORRELATE_ENDPOINTS  ?= 20
 CORRELATE_FLOW_SPEFS ?= slow $(ECO_DIR)/$(DESIGN_NAME)_slow.spef fast $(ECO_DIR)/$(DESIGN_NAME)_fast.spef
 SIGNOFF_SPEF         ?= $(CORRELATE_SIGNOFF)/parasitics/slow_1p08V_125C.spef
@@ -558,7 +562,7 @@ mask-compare: $(FINAL_GDS)
 
 # Worst setup and hold path through each gate of the metal-only change, in every mode at both
 # corners, on the parasitics of a sign-off run (THROUGH_SIGNOFF)
-THROUGH_SIGNOFF   ?= build/signoff/$(DESIGN_NAME)
+THROUGH_SIGNOFF   ?= build/signoff/$(GRADE)
 THROUGH_SLOW_SPEF ?= $(THROUGH_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 THROUGH_FAST_SPEF ?= $(THROUGH_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 THROUGH_MODES     ?= func shift capture mbist tap

@@ -27,7 +27,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.2727, "target_ns": 7.2727},
+    {"port": "clk", "period_ns": 6.6666, "target_ns": 6.6666},
     {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0},
     {"port": "tck", "period_ns": 50.0, "target_ns": 50.0}
   ],

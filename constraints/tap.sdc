@@ -1,7 +1,7 @@
 # TAP access mode
 
 set sdc_mode tap
-set clk_period 7.2727
+set clk_period 6.6666
 set pclk_period 20.0
 set tck_period 50.0
 set sdc_dir [file dirname [info script]]

@@ -4,7 +4,7 @@
 
 module netlist_mbist_tb;
 
-  localparam realtime CLK_HALF = 3.63635;
+  localparam realtime CLK_HALF = 3.3333;
   localparam int      LIMIT_CYCLES = 5000;
 
   logic         clk = 1'b0;

@@ -6,7 +6,7 @@ module netlist_xcheck_tb;
 
   `include "scan_chains.svh"
 
-  localparam realtime CLK_HALF = 3.63635;
+  localparam realtime CLK_HALF = 3.3333;
   localparam int      RUN_CYCLES = 600;
   localparam int      SHOWN_ERRORS = 10;
 

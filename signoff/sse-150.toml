@@ -1,6 +1,6 @@
-# vantaa-sse sign-off configuration
+# vantaa-sse sign-off configuration of the 150 MHz speed grade, release 1.5
 
-include = "signoff/sse.limits.toml"
+include = "signoff/sse-150.limits.toml"
 design = "design.json"
 
 [files]
@@ -151,22 +151,26 @@ sources.VDD = [["TopMetal2", 366.08, 10.0], ["TopMetal2", 1204.08, 10.0], ["TopM
 sources.VSS = [["TopMetal2", 416.08, 10.0], ["TopMetal2", 1154.08, 10.0], ["TopMetal2", 1954.08, 10.0],
                ["TopMetal2", 416.08, 1573.82], ["TopMetal2", 1154.08, 1573.82], ["TopMetal2", 1954.08, 1573.82]]
 
-# Goals of release 1.2 against release 1.1 (109.5 mW, 1,351,020 um2, +0.244 ns in runs F3 and L3)
-[[goal]]
-figure = "power_mw"
-max = 98.5
-
-# The release's own area target of 1,283,000 um2 (5% below 1.1) was missed after five attempts
-# (1,318,258 um2, run F6) and is listed as the open item release-1.2:cell_area_um2 in
-# signoff/pending. The bar kept here is release 1.1's cell area (run L3): the block may not grow
-# back past what it was recovered from.
-[[goal]]
-figure = "cell_area_um2"
-max = 1351020
-
+# Goals of release 1.5, the 150 MHz speed grade, against release 1.4 at 137.5 MHz (run F11: setup
+# +0.236 ns, hold +0.055 ns, 80.8 mW, 1,342,491 um2). Power may grow with the clock from release
+# 1.2's goal of 98.5 mW (98.5 x 150 / 137.5), and the cell area by 5% over release 1.4's. The own
+# drop (at most 1.0% a rail at 1.25 times the heavier load) and the clk spread at the registers
+# (at most 0.18 ns at the slow corner) are the project's own checks (make layout-checks).
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.05
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "power_mw"
+max = 107.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1409600
 
 # Leave out the kit's extra rules on this block of over 10,000 cells, as a release does
 [decks]
@@ -220,7 +224,7 @@ name = "spare_cluster"
 build = "python3 tests/faults/plant.py spare_cluster"
 command = "make spares"
 says = "FAIL  coverage: every row point within SPARE_DISTANCE of a cluster centre"
-needs = ["build/sse/final/sse.def", "build/sse/final/used_spares.txt"]
+needs = ["build/sse/final/sse.def"]
 
 [[fault]]
 name = "macro_moved"
@@ -272,10 +276,3 @@ needs = ["build/sse/final/sse.def", "build/sse/views/sse.gds", "build/sse/views/
          "build/sse/views/sdc/func.sdc", "build/sse/views/sdc/shift.sdc", "build/sse/views/sdc/capture.sdc",
          "build/sse/views/sdc/mbist.sdc", "build/sse/views/sdc/tap.sdc", "build/sse/views/scan/sse.scandef",
          "build/sse/views/scan/scan_chains.csv", "build/sse/views/scan/scan_chains.rst"]
-
-# The layout is release 1.3's with the metal-only change of flow/changes/det_only.txt, made on spare
-# cells. make final rebuilds release 1.3 from its commit and makes the change on its final layout.
-[frozen]
-start = "build/base-1.3/build/sse/final/sse.def"
-keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-reason = "a metal-only change on spare cells: no cell is added, moved, resized or removed, and only the connections of the spares taken, wires and vias differ"

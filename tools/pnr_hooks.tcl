@@ -8,7 +8,13 @@ proc tool_options {command} {
       # Aim the leaves at CTS_MAX_SLEW: the builder's own aim from the libraries gave 85 ps at the
       # registers, where sign-off allows 150 ps at the typical corner, and chose larger leaf
       # buffers (run T15: 5,061 um2 less after the trees)
-      return [list -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)]
+      # Build the tree of the cells that CTS_BUF_LIST names, where set: a tree of buf_2 leaves is
+      # deeper and spreads further once extracted (runs/closing.rst, The clk spread of release 1.3)
+      set options [list -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)]
+      if {[info exists ::env(CTS_BUF_LIST)] && $::env(CTS_BUF_LIST) ne ""} {
+        lappend options -buf_list $::env(CTS_BUF_LIST)
+      }
+      return $options
     }
     repair_timing {
       # On a routed layout, move no standing cell and pad only the ends that miss the hold margin.

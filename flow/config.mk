@@ -119,6 +119,12 @@ export CTS_MAX_SKEW     = 0.15
 # Slew aim at the registers' clock pins; sign-off allows 0.15 ns at the typical corner
 export CTS_MAX_SLEW     = 0.12
 export CTS_ROOT_BUFFER  = sg13g2_buf_8
+# Cells of the tree: buf_4 and up, so that the leaves are not the weak, deep buf_2 mix that spread
+# release 1.3's tree (runs/closing.rst, The clk spread of release 1.3)
+export CTS_BUF_LIST     = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# Largest spread of the clk arrivals at the registers, without derates, that the clock report passes:
+# clock, corner, ns (release 1.5's goal, doc/plan.rst)
+export CLOCK_SPREAD_LIMIT = clk slow 0.18
 export SRAM_CLOCK_PINS  = A_CLK A_BIST_CLK B_CLK B_BIST_CLK
 
 # Trees that are delayed at their root to end with another, and the buffer that delays them

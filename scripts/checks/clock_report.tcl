@@ -100,7 +100,7 @@ proc report_group {clock label found} {
     [llength $found] $first $mean $last [expr {$last - $first}]]
   puts "        earliest $first_pin"
   puts "        latest   $last_pin"
-  return $mean
+  return [list $mean [expr {$last - $first}]]
 }
 
 # Find the memories' clock pins by clock
@@ -120,6 +120,7 @@ foreach memory [get_cells -hierarchical -filter "is_memory"] {
 }
 
 # Measure each clock at its registers and memories
+set spreads {}
 puts "  clock group                pins  insertion min / mean / max"
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
@@ -139,12 +140,35 @@ foreach clock [all_clocks] {
   if {[llength $flop_pins] == 0} {
     error "clock $clock_name reaches no register"
   }
-  set flop_mean [report_group $clock_name registers [arrivals $flop_pins]]
+  lassign [report_group $clock_name registers [arrivals $flop_pins]] flop_mean flop_spread
+  dict set spreads $clock_name $flop_spread
   if {$falling > 0} {
     puts "        $falling of them on the falling edge, measured from it"
   }
   if {[dict exists $memory_pins $clock_name]} {
-    set memory_mean [report_group $clock_name "memory clock pins" [arrivals [dict get $memory_pins $clock_name]]]
+    set memory_mean [lindex [report_group $clock_name "memory clock pins" [arrivals [dict get $memory_pins $clock_name]]] 0]
     puts [format "        memory mean %+.3f ns from the register mean" [expr {$memory_mean - $flop_mean}]]
+  }
+}
+
+# Hold the spread at the registers to its limit at the corner that the limit names
+# CLOCK_SPREAD_LIMIT is a list of clock, corner and largest spread in ns (doc/plan.rst, Clock tree).
+if {[info exists ::env(CLOCK_SPREAD_LIMIT)] && $::env(CLOCK_SPREAD_LIMIT) ne ""} {
+  foreach {clock_name limit_corner limit} $::env(CLOCK_SPREAD_LIMIT) {
+    if {$limit_corner ne $corner} {
+      continue
+    }
+    if {![dict exists $spreads $clock_name]} {
+      puts "clock_report: FAIL, no registers measured on $clock_name"
+      exit 1
+    }
+    set spread [dict get $spreads $clock_name]
+    if {$spread > $limit} {
+      puts [format "clock_report: FAIL  %s spread at the registers %.3f ns at the %s corner, limit %.3f ns" \
+        $clock_name $spread $corner $limit]
+      exit 1
+    }
+    puts [format "clock_report: PASS  %s spread at the registers %.3f ns at the %s corner, limit %.3f ns" \
+      $clock_name $spread $corner $limit]
   }
 }

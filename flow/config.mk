@@ -89,8 +89,8 @@ export SPARE_CELLS    = inv:sg13g2_inv_2:2 buf:sg13g2_buf_2:1 nand2:sg13g2_nand2
                         nor2:sg13g2_nor2_1:2 aoi21:sg13g2_a21oi_1:1 oai21:sg13g2_o21ai_1:1 \
                         aoi22:sg13g2_a22oi_1:1 mux2:sg13g2_mux2_1:1 xor2:sg13g2_xor2_1:1 \
                         xnor2:sg13g2_xnor2_1:1 dff:sg13g2_sdfrbpq_1:1
-export SPARE_DISTANCE = 230
-export SPARE_PITCH    = 200
+export SPARE_DISTANCE = 175
+export SPARE_PITCH    = 170
 export SPARE_KEEP_OUT = 800 1000 900 1100  1300 500 1400 600  800 500 900 600 \
                         1700 1000 1800 1100  1300 1000 1400 1100
 
@@ -113,9 +113,10 @@ export TIE_INVERTER_PATTERN   = sg13g2_inv_*
 
 # Clock trees
 # Liberty's fanout limit of 8 binds the tree's leaves too. The skew bound keeps the builder from
-# spending skew on timing, and lies near 2% of the clk period.
+# spending skew on timing, and lies at 1.5% of the clk period, under the spread goal of 0.18 ns that
+# extraction widens (run T25).
 export CTS_CLUSTER_SIZE = 8
-export CTS_MAX_SKEW     = 0.15
+export CTS_MAX_SKEW     = 0.10
 # Slew aim at the registers' clock pins; sign-off allows 0.15 ns at the typical corner
 export CTS_MAX_SLEW     = 0.12
 export CTS_ROOT_BUFFER  = sg13g2_buf_8
@@ -132,8 +133,11 @@ export CTS_ALIGN_CLOCKS    = pclk
 export CTS_ALIGN_TO        = clk
 export CTS_ALIGN_TOLERANCE = 0.05
 export CTS_DELAY_BUFFER    = sg13g2_buf_2
-# Clock gates whose registers are delayed, by the same buffer, to capture no earlier than clk's midpoint
-export CTS_DELAY_GATES     = u_ftest.u_data_gate.u_cell
+# Clock gates whose registers are delayed, by the same buffer, to capture no earlier than clk's
+# midpoint. None from release 1.5: the F-test gate's delay buffer set the late end of release 1.3's
+# spread (runs/closing.rst), and synthesis at 150 MHz gives the F-test's products their slack without
+# it (run T25).
+export CTS_DELAY_GATES     =
 
 # Timing modes from the clock tree on
 # Shift times the clk and pclk trees against each other, which no other mode does. Capture times

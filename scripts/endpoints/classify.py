@@ -84,9 +84,11 @@ def main():
             rows.extend(csv.DictReader(handle, delimiter="\t"))
     # An endpoint counts once a check: its worst slack over the modes
     worst = {}
+    failing_modes = collections.defaultdict(set)
     for row in rows:
         key = ("setup" if row["check"] == "max" else "hold", row["endpoint"])
         slack = float(row["slack"])
+        failing_modes[key].add(row["mode"])
         if key not in worst or slack < worst[key][0]:
             worst[key] = (slack, row)
     for check in ("setup", "hold"):
@@ -99,7 +101,7 @@ def main():
             groups[(cause(row["startpoint"], row["endpoint"]), unit(row["endpoint"]))].append((slack, row))
         print(f"  {'cause':<22} {'endpoint unit':<18} {'count':>6} {'worst':>8} {'total':>9}  modes")
         for (why, where), members in sorted(groups.items(), key=lambda item: min(s for s, _ in item[1])):
-            modes = sorted({r["mode"] for _, r in members})
+            modes = sorted(set().union(*(failing_modes[(check, r["endpoint"])] for _, r in members)))
             print(f"  {why:<22} {where:<18} {len(members):>6} {min(s for s, _ in members):>+8.3f} "
                   f"{sum(s for s, _ in members):>+9.3f}  {','.join(modes)}")
             for slack, row in sorted(members, key=lambda m: m[0])[:args.worst]:

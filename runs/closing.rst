@@ -205,6 +205,192 @@ do the following, from trials on 1.3's placement (runs T22 and T23, not signed o
 Not checked: the trials' sign-off slack, area and hold, and the hold paths on sign-off's
 parasitics (D1 used the flow's extraction without its scaling).
 
+The 1.4 layout at 150 MHz
+-------------------------
+
+Before release 1.5 changed anything, release 1.4's final layout was timed at 150 MHz. Run A2 rebuilt
+it with ``make final LAYOUT=metal`` (release 1.3 from commit 6d655e5 with the change list
+``flow/changes/det_only.txt``, 14.5 min), and a clean checkout of 1.4's own commit f4f83d1 gave the
+same final DEF and netlist (SHA-256 417311ba... and 97f8f52f...). Run V3 timed it with ``signoff run
+signoff/sse-150.toml --only timing --out build/signoff/s1-14at150`` on commit 96ab288, whose SDC sets
+``clk`` to 6.6666 ns in ``func``, ``capture``, ``mbist`` and ``tap``: parasitics, electrical and
+corners pass, slack fails 5 of 99 items. Every setup miss is at the slow corner:
+``u_apb.ft_u[6]`` to ``u_ftest.s1_dot_im[27]`` at -0.370 ns, 121 of 22,904 endpoints by 17.08 ns in
+``func``, ``mbist`` and ``tap``, and in ``capture`` those plus the recovery of one spare register
+from ``rst_n`` (-0.071 ns). No hold check fails at any corner.
+
+``scripts/endpoints/endpoints.sh`` then timed the same netlist on V3's parasitics in ten sessions,
+one mode and one corner each as sign-off times them, and wrote every endpoint under 0 ns;
+``scripts/endpoints/classify.py`` groups them (``build/endpoints/s1/groups.txt``). It finds the
+same worst slack, count and total as sign-off. An endpoint counts once, at its worst mode:
+
+.. list-table:: Setup misses of the 1.4 layout at 6.6666 ns, slow corner, run V3
+   :header-rows: 1
+   :widths: 22 14 7 8 8 41
+
+   * - Cause
+     - Unit
+     - Endpoints
+     - Worst (ns)
+     - Total (ns)
+     - Path
+   * - Programmed constants
+     - ``u_ftest``
+     - 26
+     - -0.370
+     - -7.997
+     - ``u_apb.ft_u`` through the regression's 16 x 16 products and their four-term sum to
+       ``s1_dot_re`` and ``s1_dot_im``: 6.07 ns of logic in about 40 cells, with no long wire
+   * - F-test operand select
+     - ``u_ftest``
+     - 14
+     - -0.329
+     - -3.240
+     - ``g_half_rate.second`` through the 64-bit operand multiplexer into the same products
+   * - Macro read access
+     - ``u_eigen``
+     - 10
+     - -0.210
+     - -0.747
+     - ``u_eig_ram_0_3`` read data straight into ``rd_data_im``
+   * - The loop
+     - ``u_loop``
+     - 36
+     - -0.199
+     - -2.695
+     - ``data_half`` into ``square_im``, S\ :sub:`k` into ``entry_num``, each lane's ``square`` into ``term``
+   * - Register to register
+     - ``u_detect``
+     - 13
+     - -0.136
+     - -1.325
+     - ``j6_first`` into ``total``
+   * - Register to register
+     - ``u_fft``
+     - 19
+     - -0.107
+     - -1.037
+     - twiddle products into the next stage
+   * - Port (reset recovery)
+     - spare register
+     - 1
+     - -0.071
+     - -0.071
+     - ``rst_n`` through the reset bypass to ``spare_019_dff_0``, ``capture`` only
+   * - Macro read access
+     - ``u_input``
+     - 2
+     - -0.023
+     - -0.037
+     - ``u_in_ram0`` read data into ``bank_data``
+   * - Register to register
+     - ``u_window``
+     - 1
+     - -0.005
+     - -0.005
+     - ``first`` into ``power``
+
+No endpoint of the APB read, MBIST's compare at speed (``mbist`` fails only on the ``func`` paths
+above), the capture bus or any other port misses, and the ``clk`` spread at the registers is
+0.276 ns at the slow corner (the clock report on A2's final DEF, which now fails it against release
+1.5's 0.18 ns).
+
+The block's ceiling
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/macro_ceiling.py`` reads the kit's slow Liberty (1.08 V, 125 C): each memory's read
+access at a 0.12 ns clock slew and 5 fF on the data pin, the scan register's (sg13g2_sdfrbpq_1)
+setup for the data's slew, and the shortest period at which the read data reaches a register beside
+the memory, access x 1.05 + setup + 0.22 ns of uncertainty. A register beside the memory hangs on the
+same leaf, so common-path pessimism removal takes back the clock's derate.
+
+.. list-table:: Read access and shortest period by memory type, slow corner
+   :header-rows: 1
+
+   * - Memory (instances)
+     - Read access (ns)
+     - Setup (ns)
+     - Shortest period (ns)
+     - Left at 6.6666 ns
+   * - RM_IHPSG13_1P_256x16 (``u_thr_ram``)
+     - 5.049
+     - 0.325
+     - 5.846
+     - 0.820
+   * - RM_IHPSG13_1P_256x32 (``u_in_ram0``, ``u_in_ram1``, the eight ``u_eig_ram``, ``u_avg_ram``)
+     - 5.181
+     - 0.325
+     - 5.985
+     - 0.681
+   * - RM_IHPSG13_1P_256x64 (``u_taper_ram``)
+     - 5.206
+     - 0.325
+     - 6.011
+     - 0.655
+   * - RM_IHPSG13_2P_256x32 (``u_fft_dl0``, ``u_fft_dl1``), both ports
+     - 5.311
+     - 0.325
+     - 6.121
+     - 0.546
+
+The block's ceiling is 6.121 ns (163 MHz), set by the FFT's dual-port delay lines. At 150 MHz every
+memory leaves 0.55 to 0.82 ns for the wire from its data pin to the register, and for any
+difference between the memory's and the register's clock. Every read in the RTL goes straight into a
+register, so the two macro groups are the layout's to fix: the worst ``u_eigen`` path needs 0.21 ns
+more than the 0.681 ns that its memory leaves, for wire, repair buffers and the clock difference, and
+a register placed beside its memory, or a memory clock pin clocked early, gives it that time.
+
+The other groups are logic of one cycle, timed by a layout synthesized for 7.2727 ns. Trial T24
+(below) synthesized the unchanged RTL at 6.6666 ns and laid it out again: the flow's global-route
+setup slack was +0.098 ns, and the F-test's products +0.13 ns with the delay buffer before their
+gate, so none of the groups calls for an RTL change. Release 1.5 therefore changes no RTL, and closes
+the block by synthesis at the new period, the layout and the clock tree.
+
+Trials of the 150 MHz layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All on the unchanged RTL, synthesized at 6.6666 ns, to global route; figures are the flow's own
+after each stage's repair (4 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Setup at the tree (ns)
+     - Setup at global route (ns)
+     - Hold (ns)
+     - Cell area (um\ :sup:`2`)
+     - Overflowing edges
+   * - T24
+     - release 1.4's flow settings (commit 96ab288), 23 min
+     - +0.229
+     - +0.098
+     - +0.061
+     - 1,394,143
+     - 319
+   * - T25
+     - T24's placement; tree of buf_4, buf_8 and buf_16, no F-test delay buffer, skew bound 0.10 ns
+     - +0.208
+     - +0.167
+     - +0.058
+     - 1,374,377
+     - 284
+   * - T26
+     - T24's placement; the same tree with the delay buffer and the 0.15 ns bound
+     - +0.220
+     - -0.449
+     - +0.056
+     - 1,381,595
+     - 290
+
+T26's global-route repair left an APB read path (``u_apb.hold_addr[2]`` to ``rdata_hold[1]``) at
+-0.45 ns, which the same repair met in T24 and T25; the cause was not traced, since T25 is better
+on every figure. At global route the clock report reads the tree on wires estimated from the
+placement, which lengthens the clock nets (mean 2.29 ns against 1.65 ns on 1.4's extracted final
+layout), so the spread there (T25 0.322 ns, T26 0.250 ns) is not comparable with the goal; it is
+judged on the final layout.
+
 What to try next
 ----------------
 

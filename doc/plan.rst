@@ -474,7 +474,7 @@ Clocks, resets and modes
      - Period
      - Domain
    * - ``clk``
-     - 7.2727 ns (40 ns in shift)
+     - 6.6666 ns from release 1.5 (7.2727 ns up to release 1.4); 40 ns in shift
      - data path, capture bus, MBIST, register file
    * - ``pclk``
      - 20 ns (40 ns in shift)
@@ -508,7 +508,7 @@ scan modes ``scan_mode`` bypasses the synchronizers.
    * - ``capture``
      - 1
      - 0
-     - ``clk`` 7.2727 ns, ``pclk`` 20 ns
+     - ``clk`` 6.6666 ns (7.2727 ns up to release 1.4), ``pclk`` 20 ns
    * - ``mbist``
      - 0
      - 0
@@ -1316,6 +1316,105 @@ from that release's final netlist (``build/base-RELEASE/build/sse/final/sse.v``)
 ``ECO_CHANGE``. The spares that earlier changes took are no longer free, and their list carries into
 ``used_spares.txt``. Change the RTL and the bench first, as for any release, so that synthesis,
 ``equiv`` and ``rtl`` judge the new layout against the new RTL.
+
+150 MHz speed grade
+-------------------
+
+Release 1.5 is the same block one speed grade faster: ``clk`` at 6.6666 ns in ``func``,
+``capture``, ``mbist`` (MBIST at speed) and ``tap``, in the same outline, with the same pins in the
+same order, so that it drops into a chip floorplan made for release 1.4. ``pclk``, ``tck``, scan
+shift at 40 ns, the uncertainties, the 5% OCV and every port budget stay as specified, in ns,
+because a chip top's own delays do not shrink with the block's clock. The sustained rate is one
+estimate per 1,536 cycles, 25.0 MS/s at 150 MHz. It is signed off by ``signoff/sse-150.toml``;
+release 1.4 stays the 137.5 MHz grade, built and signed off from its own commit.
+
+With the budgets fixed in ns, the time left inside the block shrinks by the whole 0.606 ns:
+
+.. list-table:: Time inside the block on a port path, slow corner, before setup and OCV
+   :header-rows: 1
+
+   * - Path
+     - External budget (ns)
+     - Left in the block at 7.2727 ns
+     - Left at 6.6666 ns
+   * - Sample inputs and ``smp_ready`` (west)
+     - 2.9
+     - 4.15
+     - 3.55
+   * - Capture bus in (west) and out (east), each end segment
+     - 3.6
+     - 3.45
+     - 2.85
+   * - Capture bus, middle segment (stage to stage)
+     - none
+     - 7.05
+     - 6.45
+   * - Report stream (east)
+     - 3.3
+     - 3.75
+     - 3.15
+
+Each column is the period less the budget and the 0.22 ns setup uncertainty. Each capture-bus
+segment is about 780 um (a third of the core width) of buffered wire; the bus keeps its two stages
+with no logic and its two placement regions, and no capture-bus endpoint failed in V3. The APB (20 ns), TAP
+(50 ns) and scan (40 ns) ports keep their clocks.
+
+RTL
+~~~
+
+The RTL does not change. Run V3 (runs/closing.rst, The 1.4 layout at 150 MHz) timed release 1.4's
+layout at 150 MHz and grouped its 122 failing endpoints by cause. Every group is one cycle of logic
+or a memory read straight into a register, timed on a netlist that synthesis had mapped for
+7.2727 ns. The kit's Liberty puts the block's ceiling at 6.121 ns (the two-port delay lines' read
+access with OCV, uncertainty and setup), 0.546 ns under the new period. Synthesis at 6.6666 ns
+with a new layout (trial T24) met every group in the flow's own timing at global route (+0.098 ns;
+the F-test's products +0.13 ns, the memory reads into ``u_eigen`` +0.10 ns). No report line
+calls for a change, so none is made, and the RTL freeze table has no entry for release 1.5: the
+F-test keeps its regression in one cycle from the programmed ``ft_u``, the weighting loop its
+16-cycle return, MBIST its per-macro reports within 5,000 cycles, and no latency changes at the
+ports, in a register read or in the bin from which a ``CTRL`` write applies. No multicycle or false
+path is added inside ``clk``.
+
+Floorplan
+~~~~~~~~~
+
+The die, the core, the signal pins and their order, the twelve supply pins, the macro rows and
+the capture-bus regions are release 1.4's (see Floorplan). V3's two memory groups (``u_eigen``'s
+reads from the centre rows, ``u_input``'s from ``u_in_ram0``) need the register beside the memory,
+which timing-driven placement gives in T24 without moving a macro, so no macro moves. The spare
+clusters keep their make-up and the reach rule at 12% of the period (see Spacing): 0.800 ns at
+6.6666 ns gives D = 175 um (the multiplexer again sets it), so the lattice step falls from 200 to
+170 um and the block holds more clusters than release 1.4's 76.
+
+Clock tree
+~~~~~~~~~~
+
+The spread of ``clk`` at the registers is held to 0.18 ns at the slow corner, measured by the
+clock report on the final layout's extracted wires, which now fails above it (it fails release
+1.4's layout at 0.276 ns). runs/closing.rst (The clk spread of release 1.3) found two causes, and
+the tree removes both:
+
+- The tree is built of buf_4, buf_8 and buf_16 (``CTS_BUF_LIST``), so the leaves are no longer
+  mostly buf_2 cells, one level deeper, which extraction spread further.
+- The F-test's gate has no delay buffer (``CTS_DELAY_GATES`` empty). It had raised the gated
+  registers' mean to the latency midpoint for the products' setup, and made them the late end of
+  the spread with 0.09 ns less hold on every scan hop into them. Synthesis at 150 MHz gives the
+  products their time without it (T25: +0.167 ns at global route).
+- The builder's skew bound falls from 0.15 to 0.10 ns (1.5% of the period), because extraction
+  widens the spread that the builder estimates.
+
+No memory clock pin is clocked early or late on purpose: the builder hangs each on a leaf of its
+own, balanced with the registers (in T25 the memory pins' mean is 0.038 ns before the registers').
+Hold into the memories is kept as before: their clock pins carry 0.20 ns of hold uncertainty in every
+repair stage (``SRAM_HOLD_UNCERTAINTY``), so their inputs are padded to 0.20 ns at the fast corner;
+setup into them has several ns to spare. The read paths take the time that the ceiling leaves
+(0.55 to 0.82 ns) with the register placed beside the memory.
+
+Scan shift keeps its 40 ns clock, its eight chains in placement order and the one lockup latch
+where a chain passes from the ``clk`` tree to the ``pclk`` tree; the ``pclk`` tree is still
+delayed at its root to end with ``clk`` (``CTS_ALIGN_CLOCKS``), and every repair stage times shift
+at the fast corner. MBIST runs at 150 MHz: each collar's compare is a ``clk`` path like any other,
+timed in the ``mbist`` mode.
 
 RTL freeze
 ----------

@@ -90,7 +90,7 @@ export SPARE_CELLS    = inv:sg13g2_inv_2:2 buf:sg13g2_buf_2:1 nand2:sg13g2_nand2
                         aoi22:sg13g2_a22oi_1:1 mux2:sg13g2_mux2_1:1 xor2:sg13g2_xor2_1:1 \
                         xnor2:sg13g2_xnor2_1:1 dff:sg13g2_sdfrbpq_1:1
 export SPARE_DISTANCE = 175
-export SPARE_PITCH    = 170
+export SPARE_PITCH    = 160
 export SPARE_KEEP_OUT = 800 1000 900 1100  1300 500 1400 600  800 500 900 600 \
                         1700 1000 1800 1100  1300 1000 1400 1100
 

@@ -1161,6 +1161,56 @@ measure that figure. The commit is the one whose sources the run read.
      - 0 (590 rules)
      - 1,342,491
      - `release.rst`_
+   * - A2
+     - f4f83d1
+     - release 1.4 rebuilt (make final LAYOUT=metal, 14.5 min); a clean checkout of f4f83d1 gives the same final DEF and netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,342,491
+     - `closing.rst`_
+   * - V3
+     - 96ab288
+     - the 1.4 layout timed at 150 MHz (signoff run signoff/sse-150.toml --only timing): slack fails, 122 endpoints by 17.15 ns over the modes, grouped by cause; no hold miss; clk spread 0.276 ns
+     - -0.370 (sign-off)
+     - -17.08 (func)
+     - +0.000 or more (sign-off)
+     - 
+     - 
+     - 1,342,491
+     - `closing.rst`_
+   * - T24
+     - 96ab288
+     - trial: the unchanged RTL synthesized at 6.6666 ns and laid out with 1.4's settings, to global route, 23 min
+     - +0.098 (flow)
+     - 0
+     - +0.061 (flow)
+     - 319 edges
+     - 
+     - 1,394,143
+     - `closing.rst`_
+   * - T25
+     - e3dbd3f
+     - trial on T24's placement: tree of buf_4 to buf_16, no F-test delay buffer, skew bound 0.10 ns, to global route
+     - +0.167 (flow)
+     - 0
+     - +0.058 (flow)
+     - 284 edges
+     - 
+     - 1,374,377
+     - `closing.rst`_
+   * - T26
+     - e3dbd3f
+     - trial on T24's placement: the same tree with the delay buffer and the 0.15 ns bound, to global route
+     - -0.449 (flow)
+     - 
+     - +0.056 (flow)
+     - 290 edges
+     - 
+     - 1,381,595
+     - `closing.rst`_
 
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst

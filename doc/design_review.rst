@@ -249,3 +249,70 @@ seven faults. Each is listed with its fix and what covers it.
      - The table is corrected (17.3 and 8.6 mV in total), and the 8 um straps are judged against
        the 24 mV at 1.25 times the load, of which they leave 15.4 mV.
      - The own drop check on the routed layout.
+
+Review of the release 1.5 plan
+------------------------------
+
+The 150 MHz plan (doc/plan.rst, 150 MHz speed grade) was reviewed before the first full layout by one
+reviewer who had only the specification, the interface and the plan. It worked a memory read at the
+slow corner and hold into the same memory at the fast corner, MBIST's compare at speed, scan shift
+hold across the new tree and the lockup latch, each capture-bus segment with the same port budgets,
+and the loop's 16-cycle return. Hold into the memories, scan shift, the capture bus and the loop
+work on the plan's numbers. It reported six faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - MBIST's compare at 150 MHz: after a two-port memory's read (5.311 ns) into a gated collar
+       register, the plan leaves 0.375 ns and does not say what logic lies in that cycle.
+     - high
+     - The plan now says that each collar registers the memory's read data (``a_dout_q``) and
+       compares it a cycle later, so the read cycle holds only the wire to that register. No RTL
+       change follows.
+     - Sign-off timing in the ``mbist`` mode at the slow corner (no ``mbist`` miss of its own in
+       V3 on release 1.4's layout); MBIST through the TAP on the routed netlist at 6.6666 ns with
+       a stuck bit in ``u_eig_ram_1_2`` (fault ``untold_macro`` and the netlist simulation).
+   * - P2
+     - The plan gave every memory read 0.55 to 0.82 ns, but a read into a gated register (the
+       FFT's delay lines, every collar) has the gated branch's clock difference to cover as well.
+     - medium
+     - The budget is restated per capture branch. No memory clock pin is moved early on purpose,
+       because the tree of release 1.5 hangs the memory pins 0.045 ns before the registers' mean
+       (T25) and the memory reads met on it; the choice is judged again on the sign-off run.
+     - Sign-off setup in ``func`` and ``mbist``, with the memory read group of
+       ``scripts/endpoints`` on the 1.5 layout.
+   * - P3
+     - The plan said that from release 1.4 the layout is release 1.3's base layers with a metal-only
+       change, which cannot give a new 150 MHz layout, and the mask comparison would fail it.
+     - medium
+     - The metal-only flow is release 1.4's. Release 1.5 is laid out from the start (``LAYOUT=new``,
+       the default), ``signoff/sse-150.toml`` has no ``[frozen]`` table and ``make signoff`` runs
+       the mask comparison only for a metal-only layout.
+     - ``make signoff`` on a clean checkout of the release 1.5 commit.
+   * - P4
+     - A spare lattice step of 170 um is wider than the gap fill's 165 um (D less one sample step),
+       so the fill adds a cluster at nearly every lattice gap (run R13: 180 clusters, 121 fills).
+     - low
+     - Lattice step 160 um.
+     - The floorplan log's cluster counts and ``make spares`` (fault ``spare_cluster``).
+   * - P5
+     - The interface gave ``clk`` as 137.5 MHz.
+     - low
+     - The ``clk`` row gives 150 MHz from release 1.5 and 137.5 MHz for release 1.4.
+     - The bench and the netlist simulations run ``clk`` at the design description's 6.6666 ns.
+   * - P6
+     - The plan did not restate the loads at 150 MHz: MBIST's scales to about 127 mW (release 1.2's
+       own bar was 120 mW), and a buf_16 leaf 60 um from a via stack may drop more on its rail
+       than the 6 mV share from which the reach was derived.
+     - low
+     - Release 1.5's goals are the workload's sign-off power (107.5 mW) and the own drop of at most
+       1.0% a rail at 1.25 times the heavier load, MBIST's included; 120 mW was release 1.2's own
+       goal and does not apply. The drop check prices every cell at its place.
+     - ``make ir-mbist`` on the 1.5 layout, with the workload's and MBIST's activity at 6.6666 ns.

@@ -22,7 +22,7 @@ Ports
      - 1
      - 
      - west
-     - data-path clock, 137.5 MHz
+     - data-path clock, 150 MHz from release 1.5 (137.5 MHz in release 1.4)
    * - ``rst_n``
      - in
      - 1

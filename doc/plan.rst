@@ -1202,7 +1202,9 @@ scan stitching and the tie groups clear that mark only for their own connections
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-From release 1.4 the block's layout is release 1.3's base layers with a change made in metal only.
+Release 1.4's layout is release 1.3's base layers with a change made in metal only. Release 1.5 is
+a new layout (``LAYOUT=new``, the default), signed off with no frozen check; the stage below stays
+usable on its final layout for a later change (``LAYOUT=new``, ``ECO_CHANGE``).
 ``make final`` takes the base release's sources from the repository's history (commit 6d655e5,
 ``BASE_COMMIT`` in the Makefile) into ``build/base-1.3``, builds them there with their own flow, and
 applies the change list that ``ECO_CHANGE`` names (``flow/changes/det_only.txt``) to that final layout
@@ -1384,7 +1386,7 @@ reads from the centre rows, ``u_input``'s from ``u_in_ram0``) need the register 
 which timing-driven placement gives in T24 without moving a macro, so no macro moves. The spare
 clusters keep their make-up and the reach rule at 12% of the period (see Spacing): 0.800 ns at
 6.6666 ns gives D = 175 um (the multiplexer again sets it), so the lattice step falls from 200 to
-170 um and the block holds more clusters than release 1.4's 76.
+160 um, under the gap fill's 165 um, and the block holds more clusters than release 1.4's 76.
 
 Clock tree
 ~~~~~~~~~~
@@ -1404,7 +1406,11 @@ the tree removes both:
   widens the spread that the builder estimates.
 
 No memory clock pin is clocked early or late on purpose: the builder hangs each on a leaf of its
-own, balanced with the registers (in T25 the memory pins' mean is 0.038 ns before the registers').
+own, balanced with the registers (on T25's final layout the memory pins' mean is 0.045 ns before the
+registers'). A read into a free-running register has the 0.55 to 0.82 ns that the ceiling leaves,
+less the clock difference and the wire. A read into a gated register (the FFT's delay lines, and
+every collar's ``a_dout_q``, which holds the read data for the compare a cycle later) also covers the
+gated branch's later arrival, up to the spread. Sign-off's ``func`` and ``mbist`` setup judge both.
 Hold into the memories is kept as before: their clock pins carry 0.20 ns of hold uncertainty in every
 repair stage (``SRAM_HOLD_UNCERTAINTY``), so their inputs are padded to 0.20 ns at the fast corner;
 setup into them has several ns to spare. The read paths take the time that the ceiling leaves
@@ -1413,8 +1419,11 @@ setup into them has several ns to spare. The read paths take the time that the c
 Scan shift keeps its 40 ns clock, its eight chains in placement order and the one lockup latch
 where a chain passes from the ``clk`` tree to the ``pclk`` tree; the ``pclk`` tree is still
 delayed at its root to end with ``clk`` (``CTS_ALIGN_CLOCKS``), and every repair stage times shift
-at the fast corner. MBIST runs at 150 MHz: each collar's compare is a ``clk`` path like any other,
-timed in the ``mbist`` mode.
+at the fast corner. MBIST runs at 150 MHz. Each collar registers its memory's read data and
+compares it a cycle later, so the compare is a register-to-register ``clk`` path, timed in the
+``mbist`` mode. The MBIST load grows with the clock (about 127 mW at 150 MHz from release 1.2's
+116.3 mW); release 1.2's own bar of 120 mW does not apply to this grade, whose drop check takes the
+heavier of the workload and MBIST.
 
 RTL freeze
 ----------

@@ -1262,7 +1262,7 @@ spares taken, those of the start's own list included, which the spare check read
 ``SPARE_USED`` so that it leaves their pins to the change. ``summary.txt`` adds the counts, the free
 spares left and the worst slack of each corner.
 
-``signoff/sse.toml`` signs the changed layout off with a ``[frozen]`` table that starts from the base's
+Release 1.4's ``signoff/sse.toml`` signs the changed layout off with a ``[frozen]`` table that starts from the base's
 final DEF and keeps ports, placement, base layers, clock tree, pins, pin order and outline. The
 start is a DEF, because sign-off reads the layout tool's database only up to an older schema.
 ``make mask-compare`` (scripts/mask_compare.py) compares the final GDS with the base's, layer by

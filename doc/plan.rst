@@ -1402,8 +1402,11 @@ the tree removes both:
   registers' mean to the latency midpoint for the products' setup, and made them the late end of
   the spread with 0.09 ns less hold on every scan hop into them. Synthesis at 150 MHz gives the
   products their time without it (T25: +0.167 ns at global route).
-- The builder's skew bound falls from 0.15 to 0.10 ns (1.5% of the period), because extraction
-  widens the spread that the builder estimates.
+- The builder's skew bound falls from 0.15 to 0.06 ns and its slew aim at the registers from 0.12
+  to 0.09 ns, because extraction widens the spread that the builder estimates. On the same RTL
+  and floorplan the spread at the registers was 0.206 ns with a 0.10 ns bound (T25), 0.185 ns with
+  0.06 ns (R14) and 0.131 ns with 0.06 ns and the 0.09 ns aim (R15), whose insertion is 0.22 ns
+  longer at the slow corner.
 
 No memory clock pin is clocked early or late on purpose: the builder hangs each on a leaf of its
 own, balanced with the registers (on T25's final layout the memory pins' mean is 0.045 ns before the

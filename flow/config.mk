@@ -113,12 +113,13 @@ export TIE_INVERTER_PATTERN   = sg13g2_inv_*
 
 # Clock trees
 # Liberty's fanout limit of 8 binds the tree's leaves too. The skew bound keeps the builder from
-# spending skew on timing, and lies at 1.5% of the clk period, under the spread goal of 0.18 ns that
-# extraction widens (run T25).
+# spending skew on timing. Extraction widens what the builder balances: a bound of 0.10 ns gave a
+# spread of 0.206 ns at the registers (T25), and 0.06 ns with the 0.12 ns slew aim 0.185 ns (R14).
 export CTS_CLUSTER_SIZE = 8
-export CTS_MAX_SKEW     = 0.10
-# Slew aim at the registers' clock pins; sign-off allows 0.15 ns at the typical corner
-export CTS_MAX_SLEW     = 0.12
+export CTS_MAX_SKEW     = 0.06
+# Slew aim at the registers' clock pins; sign-off allows 0.15 ns at the typical corner. The sharper
+# edges of a 0.09 ns aim spread 0.131 ns at the slow corner (R15), for 0.22 ns more insertion.
+export CTS_MAX_SLEW     = 0.09
 export CTS_ROOT_BUFFER  = sg13g2_buf_8
 # Cells of the tree: buf_4 and up, so that the leaves are not the weak, deep buf_2 mix that spread
 # release 1.3's tree (runs/closing.rst, The clk spread of release 1.3)

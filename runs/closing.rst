@@ -384,6 +384,50 @@ after each stage's repair (4 threads).
      - 1,381,595
      - 290
 
+Full layouts from synthesis to GDS followed, on the settings of T25 with the spare reach of
+175 um (4 threads each; figures of the flow after the ECO stage, and the clock report on the final
+DEF's extracted wires, slow corner, no derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup (ns)
+     - Hold (ns)
+     - Cell area (um\ :sup:`2`)
+     - clk spread at the registers (ns)
+   * - T25 (to GDS)
+     - T24's placement with 76 spare clusters
+     - +0.168
+     - +0.052
+     - 1,360,893
+     - 0.206 (free-running 0.128, gated 0.192)
+   * - R13
+     - lattice step 170 um: 180 clusters, 121 of them gap fills (34,619 um\ :sup:`2`); stopped at the tree
+     - 
+     - 
+     - 
+     - 
+   * - R14
+     - lattice step 160 um (113 clusters, 21,733 um\ :sup:`2`), skew bound 0.06 ns, 30 min
+     - +0.090
+     - +0.055
+     - 1,395,881
+     - 0.185
+   * - R15
+     - as R14 with a slew aim of 0.09 ns at the registers, 27 min
+     - +0.102
+     - +0.051
+     - 1,394,297
+     - 0.131 (fast corner 0.060)
+
+In T25 the latest registers were the loop's lane 0 behind its gate (1.796 ns, four cells below the
+gate, buf_4 leaves) and the earliest ``u_input``'s on free-running buf_8 leaves (1.590 ns). The
+sharper slew aim of R15 gives every leaf fewer loads or a larger cell, which extraction spreads less;
+it lengthens the insertion from 1.681 to 1.901 ns at the slow corner. The flow settings take R15's
+bound and slew aim, so a build of the current commit lays out R15's layout.
+
 T26's global-route repair left an APB read path (``u_apb.hold_addr[2]`` to ``rdata_hold[1]``) at
 -0.45 ns, which the same repair met in T24 and T25; the cause was not traced, since T25 is better
 on every figure. At global route the clock report reads the tree on wires estimated from the

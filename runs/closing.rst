@@ -428,6 +428,15 @@ sharper slew aim of R15 gives every leaf fewer loads or a larger cell, which ext
 it lengthens the insertion from 1.681 to 1.901 ns at the slow corner. The flow settings take R15's
 bound and slew aim, so a build of the current commit lays out R15's layout.
 
+Run V4 signed R15 off in part, with ``signoff run signoff/sse-150.toml --only
+timing,placement,power,goals`` (23 min): parasitics, electrical, slack (99 of 99), corners,
+exceptions, constrained, clocks, sdc, placement and power pass, with worst setup +0.130 ns, worst
+hold +0.059 ns, power 93.46 mW and 1,394,300 um\ :sup:`2` of cells against the goals of +0.05 ns,
+0 ns, 107.5 mW and 1,409,600 um\ :sup:`2`. Its goals check ends in ERROR because a partial run
+measures no ``bench_estimate_cycles``. The whole sign-off, the drop check (N11 ran it without the
+MBIST netlist simulation that it reads), the netlist simulations and the flow's residual against
+sign-off on R15 were not run.
+
 T26's global-route repair left an APB read path (``u_apb.hold_addr[2]`` to ``rdata_hold[1]``) at
 -0.45 ns, which the same repair met in T24 and T25; the cause was not traced, since T25 is better
 on every figure. At global route the clock report reads the tree on wires estimated from the

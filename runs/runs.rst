@@ -1211,6 +1211,56 @@ measure that figure. The commit is the one whose sources the run read.
      - 
      - 1,381,595
      - `closing.rst`_
+   * - R13
+     - bc58688
+     - new layout with a spare lattice step of 170 um: 180 clusters, 121 of them gap fills; stopped at the tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `closing.rst`_
+   * - R14
+     - 6361819
+     - new layout, step 160 um (113 clusters), tree skew bound 0.06 ns, to GDS, 30 min; clk spread 0.185 ns
+     - +0.090 (flow)
+     - 0
+     - +0.055 (flow)
+     - 
+     - 
+     - 1,395,881
+     - `closing.rst`_
+   * - R15
+     - 6361819
+     - as R14 with a 0.09 ns slew aim at the registers (the settings of 9fb9cb4), to GDS, 27 min; clk spread 0.131 ns slow, 0.060 ns fast
+     - +0.102 (flow)
+     - 0
+     - +0.051 (flow)
+     - 
+     - 
+     - 1,394,297
+     - `closing.rst`_
+   * - V4
+     - 6361819
+     - sign-off on R15 at sse-150, --only timing,placement,power,goals, 23 min: timing, placement and power pass (power 93.46 mW); goals ERROR, the partial run measures no bench_estimate_cycles
+     - +0.130 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - 
+     - 
+     - 1,394,300
+     - `closing.rst`_
+   * - N11
+     - 6361819
+     - own checks on R15: workload simulation passes; hold buffers 1.71%; clock report PASS (0.131 ns); capture bus and spares pass; the drop check did not run (no MBIST netlist simulation before it)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `closing.rst`_
 
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst

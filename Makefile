@@ -402,6 +402,14 @@ $(VIEWS_SCAN_TABLE): $(VIEWS_DIR)/inputs.sha256
 	done
 	$(PYTHON_EXE) scripts/scan_table.py $(FINAL_DIR)/$(DESIGN_NAME).def $(PLACE_SCANDEF) $(VIEWS_DIR)/scan
 
+# Comparison of the hand-off views with an earlier release's (VIEWS_BEFORE names its views folder):
+# every file is compared, and the target fails unless the abstract's outline and pins are equal
+VIEWS_BEFORE ?=
+.PHONY: view-compare
+view-compare:
+	@test -d "$(VIEWS_BEFORE)" || { echo "view-compare: name the earlier views, VIEWS_BEFORE=DIR" >&2; exit 1; }
+	$(PYTHON_EXE) scripts/view_compare.py --same-outline-pins $(VIEWS_BEFORE) $(VIEWS_DIR)
+
 # Check of the views as built, against the final DEF; it builds nothing
 check-views:
 	@echo "== check of the hand-off views"

@@ -8,12 +8,68 @@ gives what you need for each step. The ports, registers and TAP are specified in
 document (vantaa-sse interface), and the floorplan, clocking and power grid in the implementation
 plan (vantaa-sse implementation plan).
 
-Every figure below names the run that measured it (Runs). This guide describes release 1.4, which
-replaces release 1.3 as the block to integrate. Release 1.4 is release 1.3's layout with one change
-made in metal only, so the figures of release 1.3 below stand for 1.4 except where 1.4 is named. Its
-pins, signal and supply, are those of release 1.1 to the database unit (the final layouts of runs F4
-and L3 compared; F6 and F8 are built by the same floorplan, pin and grid scripts as F4); the signal pins
-were first read from runs R3 and E3 and the supply pins from run G1.
+Every figure below names the run that measured it (Runs). The block comes in two speed grades of
+the same function, outline and pins: release 1.5 at 150 MHz and release 1.4 at 137.5 MHz. The next
+section says what a chip top takes for the faster grade and which figures change; the sections after
+it describe release 1.4, which is release 1.3's layout with one change made in metal only, so the
+figures of release 1.3 below stand for 1.4 except where 1.4 is named. The pins of both grades,
+signal and supply, are those of release 1.1 to the database unit (the final layouts of runs F4
+and L3 compared; F6 and F8 are built by the same floorplan, pin and grid scripts as F4; 1.5's
+abstract compared with 1.4's in run W2); the signal pins were first read from runs R3 and E3 and the
+supply pins from run G1.
+
+Release 1.5: the 150 MHz grade
+------------------------------
+
+Release 1.5 runs ``clk`` at up to 150 MHz (6.6666 ns) in function, capture, MBIST and TAP access,
+25.0 MS/s sustained at the same 1,536 cycles an estimate. Its RTL is 1.4's, unchanged; it is a new
+layout, synthesized for the shorter period, with a new ``clk`` tree and 113 spare clusters (the
+implementation plan, 150 MHz speed grade). It is not a metal-only change of 1.4: every mask layer,
+the front-end layers included, is new, so a chip that moves from 1.4 to 1.5 takes new base layers.
+It drops into the same place on your floorplan: the die, the pin shapes, the pin order and the
+supply pins are those of 1.4.
+
+Take every view again. Compared file by file with 1.4's views (``make view-compare
+VIEWS_BEFORE=...``, run W2):
+
+- ``sse.lef``: the outline (``SIZE 2365.44 BY 1583.82``), the 429 pins (427 signal pins and the two
+  rails) in the same order, direction, use, layers and shapes, and the obstructions are equal to
+  1.4's. Only the pins' antenna figures differ, as they follow the wiring inside; take them again
+  for your antenna check.
+- ``sse.gds``, ``sse.v``, ``sse_pg.v``: new. The spare cells are ``spare_NNN_FUNCTION_K`` in 113
+  clusters (000 to 112), none used.
+- ``lib/*.lib``: the same 427 signal pins and arcs; the numbers change on 424 pins, and some tables
+  take other index points.
+- ``sdc/*.sdc``: the same commands; only numbers change (the ``clk`` period, and the delays that
+  follow from it and from the new clock insertion), by at most 0.606 ns in ``func``, ``capture``,
+  ``mbist`` and ``tap`` and 0.354 ns in ``shift``.
+- ``spef/*.spef``, ``scan/*``: new. The chains hold 1,355 (one) and 1,354 (seven) registers, with
+  one lockup latch, as the 113 spare registers sit in them.
+
+The port budgets in ns are unchanged (Port budgets, below), and they still count from the mean
+clock arrival at the block's registers. That arrival changes, so balance your trees to the new
+insertion: at the slow corner without derates ``clk`` 1.826 / 1.901 / 1.957 ns (min / mean / max,
+10,749 registers; 1.647 ns mean in 1.3 and 1.4), ``pclk`` 2.149 ns mean and ``tck`` 0.625 ns mean;
+at the fast corner ``clk`` 0.874 ns mean (run F12). The ``clk`` spread at the registers is 0.131 ns
+at the slow corner and 0.060 ns at the fast, against 0.276 and 0.164 ns in 1.4. The memories' clock
+pins sit 0.025 ns before the register mean; none is clocked early or late on purpose.
+
+Power: the sign-off workload draws 93.5 mW (80.8 mW in 1.4) at the typical corner. The own drop
+check, fed at the twelve pins, prices the workload at 158.6 mW and MBIST at 130.3 mW; at 1.25 times
+the workload each rail draws 165.2 mA, 23.3 to 37.8 mA a ``VDD`` pin and 26.1 to 29.1 mA a ``VSS``
+pin, and the block's own drop is 9.34 mV (0.78%) on ``VDD`` and 10.24 mV (0.85%) on ``VSS``; at 1.25
+times the MBIST load 135.8 mA a rail, 6.54 mV and 9.73 mV (run F12). Of the 24 mV budget your grid
+may therefore take 14.6 mV on ``VDD`` and 13.7 mV on ``VSS`` for 1.5, less than for 1.4 (Power,
+below).
+
+MBIST through the TAP runs at the ``clk`` you give it, up to 150 MHz; the march is the same, and the
+bench reads ``DONE`` 2,670 ``clk`` cycles after its start at 150 MHz (``bench_mbist_cycles``, F12),
+within the 5,000 of the specification. Scan capture may run ``clk`` at up to 150 MHz; shift stays at
+the 40 ns tester clock.
+
+Both grades read ``ID`` 0x5353_0101 and ``IDCODE`` 0x15E5_0001, because their function is the same.
+Neither firmware nor a tester can tell them apart through the block; the chip's own records must say
+which grade a die carries. Do not run a 1.4 block at 150 MHz: it is signed off at 137.5 MHz only.
 
 Changes since release 1.3
 -------------------------

@@ -444,6 +444,73 @@ placement, which lengthens the clock nets (mean 2.29 ns against 1.65 ns on 1.4's
 layout), so the spread there (T25 0.322 ns, T26 0.250 ns) is not comparable with the goal; it is
 judged on the final layout.
 
+The layout of release 1.5
+-------------------------
+
+The timing and routing state of the release 1.5 layout, from run F12 (``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit ad517c2; the layout of R15), at ``clk``
+6.6666 ns. The endpoints come from sign-off's per-endpoint tables
+(``build/signoff/sse-150/timing/MODE/CORNER/sta.tsv``), sorted by slack.
+
+Worst setup endpoints, ``func``, slow corner (the same in ``capture``, ``mbist`` and ``tap``; ``shift``
++4.339 ns):
+
+.. code-block:: text
+
+   slack     endpoint                                           startpoint
+   +0.130    u_eigen.rd_data_re[43]                             u_eig_ram_0_2.u_macro/A_DOUT[27]
+   +0.133    u_eigen.rd_data_re[46]                             u_eig_ram_0_2.u_macro/A_DOUT[30]
+   +0.134    u_input.bank_data[0][22]                           u_in_ram0.u_macro/A_DOUT[22]
+   +0.138    u_eigen.rd_data_re[1]                              u_eig_ram_0_0.u_macro/A_DOUT[17]
+   +0.139    u_fft.g_stage[0].g_macro.read_data[3]              u_fft_dl0.u_macro/B_DOUT[3]
+   +0.145    u_eigen.rd_data_re[40]                             u_eig_ram_0_2.u_macro/A_DOUT[24]
+
+   worst setup by unit: u_eigen +0.130, u_input +0.134, u_fft +0.139, u_loop +0.190,
+   u_collar_fft_dl0 +0.214, u_ftest +0.216, u_average +0.261, u_window +0.317
+
+Every one of the worst setup endpoints is a memory read into the register beside the macro: the
+block now sits at its memories' ceiling, as step one's record foresaw (The block's ceiling, above:
+5.846 to 6.121 ns for the bare read, against 6.6666 ns less what the wire and the repair buffers
+take). The F-test's products, the worst paths from 1.2 to 1.4, lie at +0.216 ns, synthesized for
+the new period and clocked one buffer later no more (doc/plan.rst, 150 MHz speed grade); the loop
+at +0.190 ns.
+
+Worst hold endpoints, fast corner (1.32 V, -40 C):
+
+.. code-block:: text
+
+   slack     endpoint                                           startpoint             mode
+   +0.059    u_detect.rpt_data[30] (scan input)                 scan_in[4]             shift
+   +0.063    u_tap.u_status_sync.q[0]                           u_tap.u_status_sync.meta[0]   every other
+   +0.065    u_apb.hold_wdata[15]                               apb_pwdata[15]         every other
+
+The worst hold is the scan input's budget against the first flop of chain 4 in ``shift``, then the
+TAP's status synchronizer and the APB write holding registers, each with the flow's hold margin.
+
+Global routing, from the global route stage of the same build (``build/sse/grt/grt.log``, after
+the first route's repair):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+   Metal2          225371         82099           36.43%             0 /  6 / 946
+   Metal3          444820        135574           30.48%             1 /  0 /  1
+   Metal4          541291        147599           27.27%             0 /  2 / 159
+   Metal5          903564        207755           22.99%             0 /  0 /  0
+   Total          2115046        573027           27.09%             1 /  8 / 1106
+   429 gcell edges exceed the adjusted capacity by 1106 tracks; all have free tracks.
+   Tightest area (2289.6, 1022.4) (2318.4, 1051.2) um: 97% of what detailed routing can fill;
+   0.0% of the die is above 100%.
+
+The demand is 3.9% above F8's (551,739): 37 more spare clusters with their ties, and a netlist
+synthesized for the shorter period (69,115 cells against 68,381). The overflow against the adjusted
+capacity rose from 779 tracks on 414 edges to 1,106 on 429, still mostly on Metal2, with no edge
+short of real tracks; the tightest area is again by the east edge, at 97%. The sampled
+congestion report of the repaired route (``build/sse/grt/congestion_repaired.rpt``) lists
+horizontal edges over by one track in the east logic band around (1,680 to 1,780, 690 to 720 um),
+in the weighting lanes, and vertical edges by up to seven tracks at (1,786, 979 um). Detailed routing
+ended with no violation, and sign-off's routing check passed 5 of 5.
+
 What to try next
 ----------------
 

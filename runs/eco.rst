@@ -718,3 +718,80 @@ Run R12: a new layout of the 1.4 RTL
 area, the flow's worst setup and hold slack +0.153 and +0.051 ns over ``func``, ``shift`` and
 ``capture``, and no router or antenna violation. It was not signed off; it shows that the new-layout flow still builds the current RTL,
 as CI's placement does on every landing.
+
+Release 1.5: the 150 MHz layout
+===============================
+
+Release 1.5 lays the 1.4 RTL out again at ``clk`` 6.6666 ns (doc/plan.rst, 150 MHz speed grade).
+Every repair stage times ``func``, ``shift`` and ``capture`` at the slow and fast corners, as in 1.3
+and 1.4, and the post-route ECO stage keeps its margins.
+
+Run C6: the flow's residual on the 20 worst endpoints
+-----------------------------------------------------
+
+Run C6 is ``make correlate`` in the clean checkout of run F12 after F12 ended: the ECO stage's
+layout (the final layout of release 1.5, equal to R15's) under the flow's own parasitics of each
+corner, against F12's sign-off timing of ``func`` (``build/signoff/sse-150``), on sign-off's 20
+worst setup endpoints at the slow corner and 20 worst hold endpoints at the fast corner. The
+residual is the flow's slack less sign-off's:
+
+.. code-block:: text
+
+   correlate: endpoint                                                          flow  sign-off   flow-so
+   correlate: u_eigen.rd_data_re[43]$_DFF_P_/D                               +0.1375   +0.1298   +0.0077
+   correlate: u_eigen.rd_data_re[46]$_DFF_P_/D                               +0.1375   +0.1327   +0.0048
+   correlate: u_input.bank_data[0][22]$_DFF_P_/D                             +0.1340   +0.1341   -0.0002
+   correlate: u_eigen.rd_data_re[1]$_DFF_P_/D                                +0.1386   +0.1382   +0.0004
+   correlate: u_fft.g_stage[0].g_macro.read_data[3]$_DFF_P_/D                +0.1410   +0.1388   +0.0021
+   ...
+   correlate: setup: mean +0.0038 ns, max abs 0.0087 ns, from -0.0029 to +0.0087 ns
+   correlate: setup: worst slack, flow +0.1021 ns, sign-off +0.1298 ns
+   correlate: u_tap.u_status_sync.q[0]$_DFF_PN0_/D                           +0.0636   +0.0633   +0.0003
+   correlate: u_apb.hold_wdata[15]$_DFFE_PP_/D                               +0.0636   +0.0650   -0.0013
+   ...
+   correlate: hold: mean -0.0006 ns, max abs 0.0024 ns, from -0.0024 to +0.0015 ns
+   correlate: hold: worst slack, flow +0.0515 ns, sign-off +0.0633 ns
+   correlate: signoff         path arrival 7.8999 ns, required 8.0298 ns, slack 0.1299 ns
+   correlate: flow            path arrival 7.8985 ns, required 8.0360 ns, slack 0.1375 ns
+   correlate: signoff_nominal path arrival 7.7879 ns, required 7.9537 ns, slack 0.1658 ns
+   correlate: flow_nominal    path arrival 7.7859 ns, required 7.9595 ns, slack 0.1736 ns
+
+The full table is ``build/sse/correlate/correlation.txt`` of that checkout (not kept). On this
+layout the 20 worst setup endpoints are memory reads into the registers beside the macros:
+``u_eigen.rd_data_re`` (eigencoefficient RAMs), ``u_input.bank_data`` (input RAMs) and the first
+FFT stage's delay-line reads. The F-test products, the worst paths of 1.2 to 1.4, are no longer
+among them (doc/plan.rst, 150 MHz speed grade). On memory-read paths the flow and sign-off agree:
+the residual is +0.009 ns at most and 0.004 ns on average, so the release 1.2 target of 0.03 ns
+is met on all 20 setup endpoints of this layout (against none of 20 on 1.2's, run C5, where the
+worst were short-net logic paths). Hold at the fast corner agrees within 0.0024 ns on all 20, the
+TAP's synchronizers and the APB write holding registers.
+
+The flow's own worst ``func`` setup slack, +0.102 ns, lies on an endpoint outside sign-off's 20
+worst (sign-off gives every endpoint beyond those 20 at least +0.167 ns), so there the flow is at
+least 0.065 ns pessimistic. Which endpoint it is, and the cause, were not traced. The
+``release-1.2:correlation_setup`` row stays in ``tb/pending`` because it states release 1.2's
+result, which this run does not change.
+
+Run E6: the metal-only stage on the 150 MHz layout
+--------------------------------------------------
+
+Run E6 is ``make eco-metal ECO_CHANGE=flow/changes/inverter_pair_150.txt`` in the work tree on the
+final layout of R15 (equal to F12's), with the default ``LAYOUT=new``, so the stage starts from the
+new layout's final database. The change list puts a pair of spare inverters into the net
+``_006203_`` (``_064495_/Y`` to ``_064499_/A``), a net taken from a random sample of the 19,877
+two-pin nets between cells; the stage's slack report below shows it has slack to spare. It took 1 minute 58 seconds:
+
+.. code-block:: text
+
+   gate pair_first inv spare_110_inv_0 at 1573.44 1498.77 um, 73.84 um from its pins' mean, 82.50 um to its farthest pin
+   gate pair_second inv spare_110_inv_1 at 1574.40 1502.55 um, 35.40 um from its pins' mean, 67.99 um to its farthest pin
+   cut _064499_/A _006203_ -> eco_pair_out
+   rerouted _006203_, eco_pair_middle, eco_pair_out, tie_low_1723_net
+   slack _006203_ before 3.58 0.87 5.36 0.30 after 3.39 1.03 5.28 0.36 (ns: slow setup, hold, fast setup, hold)
+   ECO metal: no router violation, no open net, no antenna violation, no instance moved
+
+The stage therefore stays usable on the 1.5 layout: it found the nearest free spares of the new
+lattice (cluster 110), took them off their ties and routed the change with no violation. The trial
+was not signed off and is not released; release 1.5 is the layout without it. A change on 1.5 would
+be signed off as E4 and E5 were, with a configuration that adds a ``[frozen]`` table against the
+release's final DEF.

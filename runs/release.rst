@@ -613,3 +613,62 @@ the block's worst +0.236 ns; the least hold slack is +0.266 ns, into the ``DET_O
 ``shift``, against the block's worst +0.055 ns. The report loads both corners in one session;
 the block's own worst figures are sign-off's (``slack``, 99 of 99 items over every mode and
 corner in F11).
+
+Release 1.5
+===========
+
+Release 1.5 is the 150 MHz speed grade: the 1.4 RTL laid out again at ``clk`` 6.6666 ns in the same
+outline and pins, signed off with ``signoff/sse-150.toml`` (doc/plan.rst, 150 MHz speed grade). Its
+record was written by run F12 (runs/signoff.rst), ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of commit ad517c2; commit 0b004f1 holds the figures. These runs were made on the same
+layout before the release run: N12 and W2 in the work tree on R15's build, whose final DEF and GDS
+equal F12's byte for byte, and Q4 in F12's checkout.
+
+Run N12: netlist simulations at 150 MHz
+---------------------------------------
+
+Run N12 is ``make netlist-sim SIM_NETLIST=build/sse/final/sse.v`` on R15's final netlist, the
+bench's period taken from the design description (6.6666 ns). All tests passed:
+
+.. code-block:: text
+
+   PASS scan_shift (5 s)        (flush and pattern through all eight chains, 0 mismatches)
+   PASS reset_xcheck (2 s)      (600 clk cycles, outputs checked 600 times, 0 unknown values)
+   PASS mbist (2 s)             (DONE read 2,738 clk cycles after the START update; FAIL bits all 0)
+   PASS mbist_fault (2 s)       (a stuck cell in u_eig_ram_1_2 sets FAIL bit 12 alone)
+   PASS detonly (17 s)
+   netlist_sim: all passed
+
+F12 repeated the same tests, with the workload, on its own final netlist (runs/signoff.rst).
+
+Run Q4: the placed netlist against the RTL
+------------------------------------------
+
+Run Q4 is ``make equiv`` in F12's checkout after F12 ended: the placed netlist of release 1.5 proved
+against the RTL (41 s), ``Verdict: EQUIVALENT``, ``equiv: PASS``, with the same assumptions as before
+(``scan_en`` held at 0, the 15 macros compared at their pins). The final netlist was proved by F12's
+own ``equiv-final`` and by sign-off's ``equiv`` and ``rtl``. ``signoff/sse-150.toml`` holds the same
+three ``[[allow]]`` entries as release 1.4's ``signoff/sse.toml`` and no ``[[retimed]]`` entry.
+
+Run W2: the views against release 1.4's
+---------------------------------------
+
+Run W2 is ``make view-compare VIEWS_BEFORE=...`` with release 1.4's views (``make views`` in a
+checkout of commit f4f83d1, which rebuilds 1.4 from 1.3's base) against R15's, file by file:
+
+.. code-block:: text
+
+   view compare: lib/sse_func_slow.lib        same 427 pins; numbers differ on 424 pins, ...
+   view compare: sdc/func.sdc                 only numbers differ: 848 of 1511, by at most 0.6061
+   view compare: sdc/shift.sdc                only numbers differ: 842 of 1506, by at most 0.3539
+   view compare: spef/sse_slow.spef           text differs beyond its numbers (8706472 lines)
+   view compare: sse.lef                      outline equal (4 statements, SIZE 2365.44 BY 1583.82)
+   view compare: sse.lef                      pins equal (429 in the same order, direction, use, layers and shapes; antenna figures not compared)
+   view compare: sse.lef                      obstructions equal
+   view compare: sse.lef                      differs in 8671 lines
+   view compare: PASS, outline and pins equal
+
+The 8,671 differing lines of the LEF are the pins' antenna figures. The Liberty files' ``inf`` marks
+tables of another size. The same comparison failed (status 1) on two bad copies of 1.5's LEF: one
+with the west edge of ``apb_paddr[0]``'s pin moved by 0.1 um (``pins DIFFER in direction, use or
+shape: 1 of 429, first ['apb_paddr[0]']``) and one 0.02 um higher (``outline DIFFERS``).

@@ -1261,6 +1261,76 @@ measure that figure. The commit is the one whose sources the run read.
      - 
      - 
      - `closing.rst`_
+   * - N12
+     - ad517c2
+     - netlist simulations of R15's final netlist at 6.6666 ns in the work tree: scan shift, reset X check, MBIST (DONE 2,738 cycles after START), MBIST with a faulty macro, the workload and DET_ONLY all pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release.rst`_
+   * - W2
+     - ad517c2
+     - views of R15 against release 1.4's (built from f4f83d1) with make view-compare: outline, 429 pins and obstructions equal; the check fails on a pin edge moved 0.1 um and on a height 0.02 um larger
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release.rst`_
+   * - E6
+     - f425ce4
+     - metal-only stage on R15's final layout (LAYOUT=new): an inverter pair from cluster 110 into _006203_, 2 min, no router violation, no open net, no instance moved; not signed off
+     - +3.39 (through the change)
+     - 
+     - +1.03 (through the change)
+     - 
+     - 0 (router)
+     - 
+     - `eco.rst`_
+   * - F12
+     - ad517c2
+     - record run of release 1.5, 127 min: SIGNOFF PASS sse-150, 30 passed; every own check passes; clk spread 0.131 ns; drop VDD 0.78%, VSS 0.85%
+     - +0.130 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - 0 edges short of tracks
+     - 0 (590 rules)
+     - 1,394,297
+     - `signoff.rst`_
+   * - K4
+     - ad517c2
+     - make drc-extra on R15's GDS (equal to F12's), 77 min: 862 rules, no marker
+     - 
+     - 
+     - 
+     - 
+     - 0 (862 rules)
+     - 
+     - `signoff.rst`_
+   * - C6
+     - ad517c2
+     - make correlate in F12's checkout: residual on the 20 worst func setup endpoints at most 0.009 ns, on the 20 worst hold endpoints at most 0.0024 ns
+     - +0.130 (sign-off), +0.102 (flow)
+     - 
+     - +0.063 (func, sign-off)
+     - 
+     - 
+     - 
+     - `eco.rst`_
+   * - Q4
+     - ad517c2
+     - make equiv in F12's checkout: the placed netlist of release 1.5 EQUIVALENT to the RTL, 41 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release.rst`_
 
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst

@@ -662,3 +662,102 @@ gives 68,283 cells against 68,381. Sign-off's static drop is 0.255% on ``VDD`` a
 
 The base rebuild took 17 minutes against run A1's 7.5 minutes on the earlier machine; the whole run
 113 minutes against F9's 57.
+
+Release 1.5
+===========
+
+Release 1.5 is the 150 MHz speed grade: the 1.4 RTL laid out again in the same outline and pins,
+with ``clk`` at 6.6666 ns in ``func``, ``capture``, ``mbist`` and ``tap`` and a new clock tree
+(doc/plan.rst, 150 MHz speed grade). It is signed off with ``signoff/sse-150.toml``.
+
+Run F12: release 1.5's record
+-----------------------------
+
+Run F12 is ``make signoff SIGNOFF_FLAGS=--record`` (four sign-off jobs) on a clean checkout of
+commit ad517c2 beside the locked limits, started at 15:25 and ended after 127 minutes with status
+0. It built the layout from the sources, wrote the views, ran the netlist simulations, signed the
+layout off (73 minutes, the faults check included) and ran the own checks. Its final DEF and GDS
+equal run R15's byte for byte. Its record is the ``sse-150`` rows of ``runs/signoff.csv``; the
+``sse`` rows stay release 1.4's.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  equiv        6 of 6 items passed, 267 s
+   PASS  placement    3 of 3 items passed, 746 s
+   PASS  bench        17 of 17 items passed, 1556 s
+   PASS  power        5 of 5 items passed, 1686 s
+   PASS  rtl          7 of 7 items passed, 2061 s
+         note: not a full proof: 1227 of 35214 compare points rest on 20000 random cycles
+   PASS  electrical   46 of 46 items passed, 2178 s
+   PASS  slack        99 of 99 items passed, 2186 s
+   PASS  corners      21 of 21 items passed, 2186 s
+   PASS  lvs          13 of 13 items passed, 2274 s
+   PASS  drc          3 of 3 items passed, 2351 s          (590 rules, no marker)
+   PASS  ir           2 of 2 items passed, 2589 s          (VDD 0.289%, VSS 0.297%, at most 1.6)
+   PASS  routing      5 of 5 items passed, 2891 s
+   PASS  gatesim      24 of 24 items passed, 2986 s
+   PASS  mutants      2 of 2 items passed, 3539 s          (all 26 of 30, control 15 of 20)
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 822 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_estimate_cycles=1536 bench_mbist_cycles=2670 synth_cells=69115
+            cell_area_um2=1.3943e+06 wire_length_um=4.2218e+06 power_mw=93.455 period_ns=6.6666
+            setup_slack_ns=0.12985 hold_slack_ns=0.05899
+   SIGNOFF PASS sse-150: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The checks not shown (design, size, structure, grid, antenna, parasitics, coverage, crossings,
+macros, exceptions, constrained, clocks, sdc) passed every item. The goals: setup +0.130 ns (at
+least +0.05), hold +0.059 ns (at least 0), power 93.46 mW (at most 107.5), cell area 1,394,297
+um\ :sup:`2` (at most 1,409,600), the die area and the bench's 1,536 cycles. There is no frozen check:
+1.5 is a new layout, not a metal-only change. The placed cells are 85,693 (82,547 in 1.4); 3,146 more,
+of which 518 are the cells of the 37 added spare clusters. The mutants surviving in F12 are those of release 1.4's
+run F11, named in ``build/signoff/sse-150/mutants/mutants.csv``; the bench is locked and was not
+changed. The own checks of the same invocation:
+
+.. code-block:: text
+
+   netlist_sim: all passed       (scan shift, four-state reset, MBIST with DONE 2,738 cycles after
+                                  the START update, MBIST with a faulty u_eig_ram_1_2, the workload,
+                                  DET_ONLY), at clk 6.6666 ns
+   scan: chains of 1,355 (one) and 1,354 (seven) flops, one lockup latch; flush and pattern, 0 mismatches
+   Power: MBIST 130.3 mW, workload 158.6 mW (own drop check's pricing, typical corner)
+   VDD: workload drop 9.34 mV (0.78%) at 1.25 times its load; MBIST 6.54 mV (0.55%)
+   VSS: workload drop 10.24 mV (0.85%) at 1.25 times its load; MBIST 9.73 mV (0.81%)
+   hold_share: 1.71% of the cell area, limit under 10%: pass
+   clk   registers           10749  1.826 / 1.901 / 1.957 ns  skew 0.131 ns   (slow corner)
+   clk   registers           10749  0.845 / 0.874 / 0.905 ns  skew 0.060 ns   (fast corner)
+   clock_report: PASS  clk spread at the registers 0.131 ns at the slow corner, limit 0.180 ns
+   capture_bus: pass, 129 bits through exactly two register stages
+   spares: PASS, 1582 spares in 113 clusters, worst row point 172.9 um from a cluster (D = 175 um)
+   check_floorplan: PASS
+   equiv: PASS                   (final netlist against the RTL)
+   check_views: PASS
+
+The workload is the heavier load on both rails, and its drop at 1.25 times the load is within the
+1.0% goal on each rail. The memory clock pins sit 0.025 ns before the register mean at the slow
+corner (0.008 ns at the fast), within the tree's spread; none is clocked early or late on purpose.
+
+Run K4: the kit's extra DRC rules on the 1.5 GDS
+------------------------------------------------
+
+Run K4 is ``make drc-extra`` in the work tree on R15's GDS, which equals F12's byte for byte: the drc
+check from a configuration that differs from ``signoff/sse-150.toml`` only in ``[decks]
+extra_rules = true`` (the target's sed line, with ``diff`` showing that one line), with its own
+``--out`` (``build/signoff/sse-150_extra_rules``). It ran beside F12 and took 77 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4614 s
+         gds/wires: 0 shapes of the database are missing from the GDS
+         gds/cells: 0 cells differ between the GDS and the database
+         deck: ran 862 KLayout rules; markers in .../build/signoff/sse-150_extra_rules/drc
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist,
+               RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist,
+               RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+         note: density was not checked
+   SIGNOFF PARTIAL sse-150_extra_rules (not signed off): 1 passed; not run: ...
+
+Each of the nine marker databases of the run (front, back, wells and extra0 to extra5) holds no
+item. No rule of the 862 marks a shape of the block, so there is nothing in the block's own shapes
+to fix, and nothing is listed. Still not checked: the inside of the kit's SRAMs and metal density.

@@ -1386,7 +1386,9 @@ reads from the centre rows, ``u_input``'s from ``u_in_ram0``) need the register 
 which timing-driven placement gives in T24 without moving a macro, so no macro moves. The spare
 clusters keep their make-up and the reach rule at 12% of the period (see Spacing): 0.800 ns at
 6.6666 ns gives D = 175 um (the multiplexer again sets it), so the lattice step falls from 200 to
-160 um, under the gap fill's 165 um, and the block holds more clusters than release 1.4's 76.
+160 um, under the gap fill's 165 um, and the block holds more clusters than release 1.4's 76
+(113 in run F12, worst row point 172.9 um from a cluster). The metal-only stage takes the new
+lattice's spares as it took 1.4's (run E6, runs/eco.rst).
 
 Clock tree
 ~~~~~~~~~~
@@ -1410,7 +1412,7 @@ the tree removes both:
 
 No memory clock pin is clocked early or late on purpose: the builder hangs each on a leaf of its
 own, balanced with the registers (on T25's final layout the memory pins' mean is 0.045 ns before the
-registers'). A read into a free-running register has the 0.55 to 0.82 ns that the ceiling leaves,
+registers', on release 1.5's, run F12, 0.025 ns at the slow corner and 0.008 ns at the fast). A read into a free-running register has the 0.55 to 0.82 ns that the ceiling leaves,
 less the clock difference and the wire. A read into a gated register (the FFT's delay lines, and
 every collar's ``a_dout_q``, which holds the read data for the compare a cycle later) also covers the
 gated branch's later arrival, up to the spread. Sign-off's ``func`` and ``mbist`` setup judge both.
@@ -1424,8 +1426,8 @@ where a chain passes from the ``clk`` tree to the ``pclk`` tree; the ``pclk`` tr
 delayed at its root to end with ``clk`` (``CTS_ALIGN_CLOCKS``), and every repair stage times shift
 at the fast corner. MBIST runs at 150 MHz. Each collar registers its memory's read data and
 compares it a cycle later, so the compare is a register-to-register ``clk`` path, timed in the
-``mbist`` mode. The MBIST load grows with the clock (about 127 mW at 150 MHz from release 1.2's
-116.3 mW); release 1.2's own bar of 120 mW does not apply to this grade, whose drop check takes the
+``mbist`` mode. The MBIST load grows with the clock (130.3 mW at 150 MHz in run F12, against 116.3 mW in
+release 1.4's F11); release 1.2's own bar of 120 mW does not apply to this grade, whose drop check takes the
 heavier of the workload and MBIST.
 
 RTL freeze

@@ -24,8 +24,10 @@ Release 1.5: the 150 MHz grade
 Release 1.5 runs ``clk`` at up to 150 MHz (6.6666 ns) in function, capture, MBIST and TAP access,
 25.0 MS/s sustained at the same 1,536 cycles an estimate. Its RTL is 1.4's, unchanged; it is a new
 layout, synthesized for the shorter period, with a new ``clk`` tree and 113 spare clusters (the
-implementation plan, 150 MHz speed grade). It is not a metal-only change of 1.4: every mask layer,
-the front-end layers included, is new, so a chip that moves from 1.4 to 1.5 takes new base layers.
+implementation plan, 150 MHz speed grade). It is not a metal-only change of 1.4: its GDS differs from
+1.4's on 14 masks, NWell, Activ, GatPoly, pSD, Cont, Metal1 and Via1 to Metal5, and equals it on
+TopVia1, TopMetal1, TopVia2 and TopMetal2, the supply grid and its pins (run Y3). A chip that moves
+from 1.4 to 1.5 therefore takes new base layers.
 It drops into the same place on your floorplan: the die, the pin shapes, the pin order and the
 supply pins are those of 1.4.
 

@@ -672,3 +672,89 @@ The 8,671 differing lines of the LEF are the pins' antenna figures. The Liberty 
 tables of another size. The same comparison failed (status 1) on two bad copies of 1.5's LEF: one
 with the west edge of ``apb_paddr[0]``'s pin moved by 0.1 um (``pins DIFFER in direction, use or
 shape: 1 of 429, first ['apb_paddr[0]']``) and one 0.02 um higher (``outline DIFFERS``).
+
+Run Y3: the masks of 1.5 against 1.4's
+--------------------------------------
+
+Run Y3 is ``scripts/mask_compare.py`` on release 1.4's final GDS (rebuilt in the checkout of
+commit f4f83d1 for W2) and R15's (equal to F12's and L11's byte for byte), 4 threads, 51 minutes.
+The script exits with status 1 here by design, as it fails whenever a layer below Via1 differs:
+
+.. code-block:: text
+
+   mask compare: 35 layers compared, 16 differ
+   mask compare: changed masks (14): NWell, Activ, GatPoly, pSD, Cont, Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+   mask compare: lowest changed layer NWell
+   mask compare: FAIL, NWell.drawing (31/0) is not a metal or via layer
+
+TopVia1, TopMetal1, TopVia2 and TopMetal2, with the twelve supply pins, are equal shape for shape; the
+two other differing layers are Metal1's pin and text purposes, which make no mask. Release 1.5 is therefore a new set of base layers under
+1.4's top grid.
+
+Run L11: release 1.5
+--------------------
+
+Run L11 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` on a clean checkout of commit
+0b004f1 beside the locked limits, started at 17:17 and ended after 111 minutes with status 0. It
+built the layout from the sources; its final DEF, GDS and netlist and its LEF equal F12's byte for
+byte (and so R15's).
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  bench        17 of 17 items passed, 190 s
+   PASS  equiv        6 of 6 items passed, 478 s
+   PASS  electrical   46 of 46 items passed, 1097 s
+   PASS  slack        99 of 99 items passed, 1106 s
+   PASS  corners      21 of 21 items passed, 1106 s
+   PASS  power        5 of 5 items passed, 1681 s
+   PASS  drc          3 of 3 items passed, 1948 s
+   PASS  ir           2 of 2 items passed, 2163 s
+   PASS  mutants      2 of 2 items passed, 2238 s
+   PASS  rtl          7 of 7 items passed, 2248 s
+   PASS  lvs          13 of 13 items passed, 2421 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 1007 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_estimate_cycles=1536 bench_mbist_cycles=2670 synth_cells=69115
+            cell_area_um2=1.3943e+06 wire_length_um=4.2218e+06 power_mw=93.455 period_ns=6.6666
+            setup_slack_ns=0.12985 hold_slack_ns=0.05899
+   SIGNOFF PASS sse-150: 31 passed; not applicable: frozen, rebuilt, levels
+
+The checks not shown (design, size, structure, placement, antenna, grid, coverage, crossings,
+parasitics, macros, routing, gatesim, exceptions, constrained, clocks, sdc) passed every item. The
+goals: setup +0.130 ns (at least +0.05), hold +0.059 ns (at least 0), power 93.455 mW (at most
+107.5), cell area 1,394,297 um\ :sup:`2` (at most 1,409,600), the die area and the bench's 1,536
+cycles. Nothing stands open, and the figures lie within 2% of F12's record. Every own check passed
+on the same layout:
+
+.. code-block:: text
+
+   netlist_sim: all passed       (scan shift, reset X check, MBIST, MBIST with a faulty macro,
+                                  DET_ONLY; then the workload)
+   VDD: worst drop 6.54 mV (0.55%) at 1.25 times the MBIST load, limit 24.0 mV (2% of 1.2 V): pass
+   VSS: worst drop 9.73 mV (0.81%) at 1.25 times the MBIST load, limit 24.0 mV (2% of 1.2 V): pass
+   VDD: workload drop 9.34 mV (0.78%) at 1.25 times its load, not judged
+   VSS: workload drop 10.24 mV (0.85%) at 1.25 times its load, not judged
+   ir_mbist: pass
+   hold_share: 1.71% of the cell area, limit under 10%: pass
+   clock_report: PASS  clk spread at the registers 0.131 ns at the slow corner, limit 0.180 ns
+   capture_bus: pass, 129 bits through exactly two register stages
+   spares: PASS, 1582 spares in 113 clusters
+   check_floorplan: PASS
+   equiv: PASS
+   check_views: PASS
+
+The drop goal of the release, at most 1.0% a rail at 1.25 times the heavier load, is met by the
+workload's figures above (0.78% and 0.85%), but the check does not judge it: it judges the 2% limit
+on the MBIST load and reports the workload's drop, which sign-off's ``ir`` check judges at the load
+itself (0.29% and 0.30%, at most 1.6%). No check of the project fails when the workload's drop
+passes 1.0%; the figure has to be read.
+
+What is signed off is the layout of that run: the GDS, the final netlist and the hand-off views of
+``build/sse/views`` (doc/integration.rst, Release 1.5: the 150 MHz grade). It does not cover what
+the sign-off run leaves out: metal density, the inside of the kit's SRAMs, the stricter antenna
+deck, dynamic drop and the timing of a chip top with the views. The kit's extra DRC rules were run
+once on the same GDS (run K4, no marker). The flow's worst ``func`` setup endpoint (+0.102 ns in the
+flow, outside sign-off's 20 worst) was not traced (run C6). The mutants that survive sign-off's
+mutant check are those of release 1.4, as the RTL and the locked bench are unchanged.

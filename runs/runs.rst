@@ -1331,6 +1331,26 @@ measure that figure. The commit is the one whose sources the run read.
      - 
      - 
      - `release.rst`_
+   * - Y3
+     - ad517c2
+     - mask comparison of R15's GDS with release 1.4's, 51 min: 14 masks differ (NWell to Metal5), TopVia1 to TopMetal2 equal
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release.rst`_
+   * - L11
+     - 0b004f1
+     - release run of release 1.5, 111 min: SIGNOFF PASS sse-150, 31 passed (record 17 of 17); every own check passes; final DEF, GDS, netlist and LEF equal F12's
+     - +0.130 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - 
+     - 0 (590 rules)
+     - 1,394,297
+     - `release.rst`_
 
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst

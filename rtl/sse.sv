@@ -146,6 +146,7 @@ module sse #(
   logic              line_flag;
   logic              block_first;
   logic              block_last;
+  logic [2:0]        block_log2;
   logic              report_claim;
   logic              ftest_idle;
 
@@ -630,6 +631,7 @@ module sse #(
     .line_flag    (line_flag),
     .block_first  (block_first),
     .block_last   (block_last),
+    .block_log2   (block_log2),
     .report_claim (report_claim),
     .idle         (ftest_idle)
   );
@@ -648,7 +650,7 @@ module sse #(
     .line_flag    (line_flag),
     .block_first  (block_first),
     .block_last   (block_last),
-    .avg_log2     (avg_log2),
+    .block_log2   (block_log2),
     .avg_ram_men  (avg_ram_men),
     .avg_ram_wen  (avg_ram_wen),
     .avg_ram_ren  (avg_ram_ren),

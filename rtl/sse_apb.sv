@@ -67,6 +67,8 @@ module sse_apb (
   } clk_state_t;
 
   // pclk side
+  logic        clk_alive_caught;
+  logic        clk_alive_meta;
   logic        clk_alive;
   logic        ack_sync;
   logic        request;
@@ -75,6 +77,8 @@ module sse_apb (
   logic        hold_write;
 
   // clk side
+  logic        pclk_alive_caught;
+  logic        pclk_alive_meta;
   logic        pclk_alive;
   logic        request_sync;
   logic        request_valid;
@@ -105,13 +109,22 @@ module sse_apb (
   logic        access_error;
   logic        enable_refused;
 
-  // Copy of the clk domain reset, asserted at once
+  // Copy of the clk domain reset
+  // The synchronizer is cleared at once, so that a short rst_n is never missed, and two more
+  // stages register it, so that every pclk decision sees one value of it at each edge. These
+  // stages take no reset, because their input already holds the reset state and the copy
+  // must stay valid through preset_n.
   sse_sync u_clk_alive_sync (
     .clk   (pclk),
     .rst_n (rst_n),
     .d     (1'b1),
-    .q     (clk_alive)
+    .q     (clk_alive_caught)
   );
+
+  always_ff @(posedge pclk) begin
+    clk_alive_meta <= clk_alive_caught;
+    clk_alive <= clk_alive_meta;
+  end
 
   sse_sync u_ack_sync (
     .clk   (pclk),
@@ -161,13 +174,18 @@ module sse_apb (
     end
   end
 
-  // Copy of the pclk domain reset, asserted at once
+  // Copy of the pclk domain reset, caught at once and registered in clk
   sse_sync u_pclk_alive_sync (
     .clk   (clk),
     .rst_n (rst_n_pclk),
     .d     (1'b1),
-    .q     (pclk_alive)
+    .q     (pclk_alive_caught)
   );
+
+  always_ff @(posedge clk) begin
+    pclk_alive_meta <= pclk_alive_caught;
+    pclk_alive <= pclk_alive_meta;
+  end
 
   // The constant lane rises with the first sampled request, so armed below never
   // takes the synchronizer's reset value for a low request.
@@ -230,8 +248,8 @@ module sse_apb (
     endcase
   end
 
-  // Accept a request only after seeing it low since either reset, so a request that
-  // was up when a domain left reset is never served twice.
+  // Accept a request only after seeing it low since rst_n, so a request that was up when
+  // clk left reset is never served twice. A pclk reset clears the request itself.
   assign accept = armed && request_sync && pclk_alive && (clk_state == CLK_IDLE);
 
   // Serve the access. A table access already started completes even when pclk is
@@ -248,7 +266,7 @@ module sse_apb (
       tbl_taper_req <= 1'b0;
       tbl_thr_req <= 1'b0;
 
-      if (!pclk_alive || accept) begin
+      if (accept) begin
         armed <= 1'b0;
       end else if (request_valid && !request_sync) begin
         armed <= 1'b1;
@@ -333,11 +351,13 @@ module sse_apb (
   end
 
   // Table state
+  // Both flags stay clear while MBIST runs, because a table write in flight at the start
+  // completes before the march and is then overwritten.
   always_ff @(posedge clk or negedge rst_n_clk) begin
     if (!rst_n_clk) begin
       thr_loaded <= 1'b0;
       taper_loaded <= 1'b0;
-    end else if (mbist_flush) begin
+    end else if (mbist_flush || mbist_busy) begin
       thr_loaded <= 1'b0;
       taper_loaded <= 1'b0;
     end else if (clk_state == CLK_TABLE && tbl_thr_ack && tbl_thr_we && tbl_thr_addr == 8'd255) begin
@@ -427,5 +447,30 @@ module sse_apb (
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  realtime clk_edge_time;
+  realtime pclk_edge_time;
+
+  always @(posedge clk) begin
+    clk_edge_time = $realtime;
+  end
+
+  always @(posedge pclk) begin
+    pclk_edge_time = $realtime;
+  end
+
+  always @(pclk_alive) begin
+    if ($realtime != clk_edge_time) begin
+      $error("sse_apb: pclk_alive changed between clk edges");
+    end
+  end
+
+  always @(clk_alive) begin
+    if ($realtime != pclk_edge_time) begin
+      $error("sse_apb: clk_alive changed between pclk edges");
+    end
+  end
+`endif
 
 endmodule

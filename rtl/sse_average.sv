@@ -15,7 +15,7 @@ module sse_average
   input  logic        line_flag,
   input  logic        block_first,
   input  logic        block_last,
-  input  logic [2:0]  avg_log2,
+  input  logic [2:0]  block_log2,
   output logic        avg_ram_men,
   output logic        avg_ram_wen,
   output logic        avg_ram_ren,
@@ -36,11 +36,11 @@ module sse_average
   localparam int DEPTH = 4 * LANES;
   localparam int PTR_BITS = $clog2(DEPTH);
 
-  logic [21:0]          queue [DEPTH];
+  logic [24:0]          queue [DEPTH];
   logic [PTR_BITS:0]    write_ptr;
   logic [PTR_BITS:0]    read_ptr;
   logic                 queue_empty;
-  logic [21:0]          head;
+  logic [24:0]          head;
   logic                 phase;
   logic                 pop;
   logic [7:0]           bin_count;
@@ -58,6 +58,10 @@ module sse_average
   logic [2:0]           a_flags;
   logic [2:0]           b_flags;
   logic [2:0]           c_flags;
+  logic [2:0]           a_log2;
+  logic [2:0]           b_log2;
+  logic [2:0]           c_log2;
+  logic [2:0]           d_log2;
   float_t               ram_sum;
   logic                 ram_line;
   float_t               running_sum;
@@ -70,7 +74,7 @@ module sse_average
 
   always_ff @(posedge clk) begin
     if (est_valid) begin
-      queue[write_ptr[PTR_BITS-1:0]] <= {est_value, line_flag, block_first, block_last};
+      queue[write_ptr[PTR_BITS-1:0]] <= {est_value, line_flag, block_first, block_last, block_log2};
     end
   end
 
@@ -123,16 +127,20 @@ module sse_average
   always_ff @(posedge clk) begin
     if (pop) begin
       a_bin <= bin_count;
-      a_value <= head[21:3];
-      a_flags <= head[2:0];
+      a_value <= head[24:6];
+      a_flags <= head[5:3];
+      a_log2 <= head[2:0];
     end
     b_bin <= a_bin;
     b_value <= a_value;
     b_flags <= a_flags;
+    b_log2 <= a_log2;
     c_bin <= b_bin;
     c_value <= b_value;
     c_flags <= b_flags;
+    c_log2 <= b_log2;
     d_bin <= c_bin;
+    d_log2 <= c_log2;
   end
 
   // Register read data
@@ -158,9 +166,9 @@ module sse_average
       avg_ram_wen <= 1'b0;
       avg_ram_ren <= 1'b0;
     end else if (pop) begin
-      avg_ram_men <= !head[1];
+      avg_ram_men <= !head[4];
       avg_ram_wen <= 1'b0;
-      avg_ram_ren <= !head[1];
+      avg_ram_ren <= !head[4];
     end else begin
       avg_ram_men <= c_valid && !c_flags[0];
       avg_ram_wen <= c_valid && !c_flags[0];
@@ -184,7 +192,7 @@ module sse_average
     avg_bin <= d_bin;
     avg_last <= d_bin == 8'd255;
     avg_line <= avg_ram_din[31];
-    avg_value <= scale(avg_ram_din[18:0], -10'(avg_log2));
+    avg_value <= scale(avg_ram_din[18:0], -10'(d_log2));
   end
 
   assign idle = queue_empty && !(a_valid || b_valid || c_valid || d_valid || avg_valid);

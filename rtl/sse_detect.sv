@@ -39,8 +39,12 @@ module sse_detect
   output logic        idle
 );
 
-  localparam int QUEUE_DEPTH = 16;
+  // A group starts only when the queue has room for every report owed. Four lanes need
+  // room for four groups to keep the loop at the FFT's rate, two lanes for two.
   localparam int GROUP_BINS = 4 * LANES;
+  localparam int QUEUE_DEPTH = (LANES == 4) ? 4 * GROUP_BINS : 2 * GROUP_BINS;
+  localparam int INDEX_BITS = $clog2(QUEUE_DEPTH);
+  localparam int COUNT_BITS = INDEX_BITS + 1;
   localparam float_t NF_DECAY = '{exp: -8'sd1, man: 11'd1920};
 
   logic               j1_valid;
@@ -82,12 +86,12 @@ module sse_detect
   logic [5:0]         seq;
   logic               restart_pending;
   logic [30:0]        queue [QUEUE_DEPTH];
-  logic [4:0]         write_ptr;
-  logic [4:0]         read_ptr;
-  logic [4:0]         queue_count;
+  logic [COUNT_BITS-1:0] write_ptr;
+  logic [COUNT_BITS-1:0] read_ptr;
+  logic [COUNT_BITS-1:0] queue_count;
   logic               queue_empty;
   logic               load;
-  logic [4:0]         pending;
+  logic [COUNT_BITS-1:0] pending;
   logic               table_issue;
   logic               table_stage1;
   logic               table_stage2;
@@ -262,28 +266,28 @@ module sse_detect
 
   // Report queue
   assign queue_count = write_ptr - read_ptr;
-  assign queue_empty = queue_count == 5'd0;
+  assign queue_empty = queue_count == '0;
   assign load = (!rpt_valid || rpt_ready) && !queue_empty && !flush;
 
   always_ff @(posedge clk) begin
     if (push) begin
-      queue[write_ptr[3:0]] <= report;
+      queue[write_ptr[INDEX_BITS-1:0]] <= report;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n_clk) begin
     if (!rst_n_clk) begin
-      write_ptr <= 5'd0;
-      read_ptr <= 5'd0;
+      write_ptr <= '0;
+      read_ptr <= '0;
     end else if (flush) begin
-      write_ptr <= 5'd0;
-      read_ptr <= 5'd0;
+      write_ptr <= '0;
+      read_ptr <= '0;
     end else begin
       if (push) begin
-        write_ptr <= write_ptr + 5'd1;
+        write_ptr <= write_ptr + 1'b1;
       end
       if (load) begin
-        read_ptr <= read_ptr + 5'd1;
+        read_ptr <= read_ptr + 1'b1;
       end
     end
   end
@@ -301,8 +305,8 @@ module sse_detect
 
   always_ff @(posedge clk) begin
     if (load) begin
-      rpt_data[31:16] <= queue[read_ptr[3:0]][30:15];
-      rpt_data[14:0] <= queue[read_ptr[3:0]][14:0];
+      rpt_data[31:16] <= queue[read_ptr[INDEX_BITS-1:0]][30:15];
+      rpt_data[14:0] <= queue[read_ptr[INDEX_BITS-1:0]][14:0];
     end
   end
 
@@ -311,14 +315,15 @@ module sse_detect
   // Reports still owed by bins the loop has started
   always_ff @(posedge clk or negedge rst_n_clk) begin
     if (!rst_n_clk) begin
-      pending <= 5'd0;
+      pending <= '0;
       out_space <= 1'b0;
     end else if (flush) begin
-      pending <= 5'd0;
+      pending <= '0;
       out_space <= 1'b0;
     end else begin
-      pending <= pending + 5'(report_claim) - 5'(j5_valid);
-      out_space <= 6'(queue_count) + 6'(pending) + 6'(GROUP_BINS) <= 6'(QUEUE_DEPTH);
+      pending <= pending + COUNT_BITS'(report_claim) - COUNT_BITS'(j5_valid);
+      out_space <= (COUNT_BITS+1)'(queue_count) + (COUNT_BITS+1)'(pending) + (COUNT_BITS+1)'(GROUP_BINS)
+                   <= (COUNT_BITS+1)'(QUEUE_DEPTH);
     end
   end
 
@@ -333,13 +338,13 @@ module sse_detect
 `ifndef SYNTHESIS
   always_ff @(posedge clk or negedge rst_n_clk) begin
     if (rst_n_clk && !flush) begin
-      if (push && queue_count == 5'(QUEUE_DEPTH) && !load) begin
+      if (push && queue_count == COUNT_BITS'(QUEUE_DEPTH) && !load) begin
         $error("sse_detect: report queue overflow");
       end
       if (tbl_thr_req && (avg_valid || judging)) begin
         $error("sse_detect: table access while bins are judged");
       end
-      if (j5_valid && pending == 5'd0 && !report_claim) begin
+      if (j5_valid && pending == '0 && !report_claim) begin
         $error("sse_detect: bin %0d judged without a claim", j5_bin);
       end
       if (avg_valid && avg_bin == 8'd0 && judging) begin

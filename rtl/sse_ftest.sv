@@ -22,6 +22,7 @@ module sse_ftest
   output logic             line_flag,
   output logic             block_first,
   output logic             block_last,
+  output logic [2:0]       block_log2,
   output logic             report_claim,
   output logic             idle
 );
@@ -60,14 +61,17 @@ module sse_ftest
   float_t               s5_left;
   float_t               s5_right;
   logic [6:0]           block_count;
+  logic                 block_start;
+  logic [2:0]           held_log2;
+  logic [2:0]           entry_log2;
   logic [6:0]           block_mask;
   logic                 entry_first;
   logic                 entry_last;
-  logic [2:0]           fifo [DEPTH];
+  logic [5:0]           fifo [DEPTH];
   logic [PTR_BITS:0]    write_ptr;
   logic [PTR_BITS:0]    read_ptr;
   logic                 fifo_empty;
-  logic [2:0]           fifo_head;
+  logic [5:0]           fifo_head;
 
   // Sum of U_k Y_k over the tapers, exact
   function automatic logic signed [34:0] regression(input logic [3:0][15:0] u, input logic [3:0][15:0] y);
@@ -200,19 +204,29 @@ module sse_ftest
   end
 
   // Block position within the average
-  assign block_mask = 7'((8'd1 << avg_log2) - 8'd1);
+  // AVG_LOG2 is taken once a block, at its first bin, because a write in mid-block would
+  // leave bins of one block first and last under different lengths.
+  assign entry_log2 = block_start ? avg_log2 : held_log2;
+  assign block_mask = 7'((8'd1 << entry_log2) - 8'd1);
   assign entry_first = (block_count & block_mask) == 7'd0;
   assign entry_last = (block_count & block_mask) == block_mask;
 
   always_ff @(posedge clk or negedge rst_n_clk) begin
     if (!rst_n_clk) begin
       block_count <= 7'd0;
+      block_start <= 1'b1;
+      held_log2 <= 3'd0;
       report_claim <= 1'b0;
     end else if (flush) begin
       block_count <= 7'd0;
+      block_start <= 1'b1;
       report_claim <= 1'b0;
     end else begin
       report_claim <= s5_valid && entry_last;
+      if (s5_valid) begin
+        block_start <= s5_bin_last;
+        held_log2 <= entry_log2;
+      end
       if (s5_valid && s5_bin_last) begin
         block_count <= entry_last ? 7'd0 : block_count + 7'd1;
       end
@@ -222,13 +236,14 @@ module sse_ftest
   // Flag queue
   assign fifo_empty = write_ptr == read_ptr;
   assign fifo_head = fifo[read_ptr[PTR_BITS-1:0]];
-  assign line_flag = fifo_head[2];
-  assign block_first = fifo_head[1];
-  assign block_last = fifo_head[0];
+  assign line_flag = fifo_head[5];
+  assign block_first = fifo_head[4];
+  assign block_last = fifo_head[3];
+  assign block_log2 = fifo_head[2:0];
 
   always_ff @(posedge clk) begin
     if (s5_valid) begin
-      fifo[write_ptr[PTR_BITS-1:0]] <= {gt(s5_left, s5_right), entry_first, entry_last};
+      fifo[write_ptr[PTR_BITS-1:0]] <= {gt(s5_left, s5_right), entry_first, entry_last, entry_log2};
     end
   end
 

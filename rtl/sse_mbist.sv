@@ -35,6 +35,8 @@ module sse_mbist (
 
   logic         req_sync;
   logic         req_valid;
+  logic         tap_alive_caught;
+  logic         tap_alive_meta;
   logic         tap_alive;
   logic         armed;
   logic         accept;
@@ -59,13 +61,18 @@ module sse_mbist (
     .q     ({req_valid, req_sync})
   );
 
-  // Copy of the TAP reset, asserted at once
+  // Copy of the TAP reset, caught at once and registered in clk
   sse_sync u_tap_alive_sync (
     .clk   (clk),
     .rst_n (trst_n),
     .d     (1'b1),
-    .q     (tap_alive)
+    .q     (tap_alive_caught)
   );
+
+  always_ff @(posedge clk) begin
+    tap_alive_meta <= tap_alive_caught;
+    tap_alive <= tap_alive_meta;
+  end
 
   // Accept a request only after seeing it low since either reset, so a request that
   // was already up when a domain left reset is never taken as a new one.
@@ -216,5 +223,19 @@ module sse_mbist (
     op_addr <= address;
     op_data <= step_data;
   end
+
+`ifndef SYNTHESIS
+  realtime clk_edge_time;
+
+  always @(posedge clk) begin
+    clk_edge_time = $realtime;
+  end
+
+  always @(tap_alive) begin
+    if ($realtime != clk_edge_time) begin
+      $error("sse_mbist: tap_alive changed between clk edges");
+    end
+  end
+`endif
 
 endmodule

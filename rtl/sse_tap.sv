@@ -46,10 +46,15 @@ module sse_tap (
   logic [31:0] dr_shift;
   logic        start;
   logic        start_pending;
+  logic        clk_alive_caught;
+  logic        clk_alive_meta;
   logic        clk_alive;
   logic        ack_sync;
   logic        done_sync;
   logic        busy_sync;
+  logic [2:0]  done_delay;
+  logic [14:0] fail_hold;
+  logic        status_done;
   logic        select_idcode;
   logic        select_ctrl;
   logic        select_status;
@@ -121,6 +126,23 @@ module sse_tap (
     .q     ({busy_sync, done_sync})
   );
 
+  // Copy the fail bits once, as the synchronized done rises. rst_n clears done and fail
+  // together at any time, so DONE is shown only after done has stayed high for three more
+  // edges, by which time a copy torn by rst_n would have seen done fall.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      done_delay <= '0;
+      fail_hold <= '0;
+    end else begin
+      done_delay <= {done_delay[1:0], done_sync};
+      if (done_sync && !done_delay[0]) begin
+        fail_hold <= mbist_fail;
+      end
+    end
+  end
+
+  assign status_done = done_sync && done_delay[2];
+
   // Data register, one shifter shared by every instruction
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
@@ -131,7 +153,7 @@ module sse_tap (
       end else if (select_ctrl) begin
         dr_shift <= {31'b0, start};
       end else if (select_status) begin
-        dr_shift <= {15'b0, busy_sync, done_sync ? mbist_fail : 15'b0, done_sync};
+        dr_shift <= {15'b0, busy_sync, status_done ? fail_hold : 15'b0, status_done};
       end else begin
         dr_shift <= '0;
       end
@@ -155,13 +177,18 @@ module sse_tap (
     end
   end
 
-  // Copy of the clk domain reset, asserted at once
+  // Copy of the clk domain reset, caught at once and registered in tck
   sse_sync u_clk_alive_sync (
     .clk   (tck),
     .rst_n (rst_n_clk),
     .d     (1'b1),
-    .q     (clk_alive)
+    .q     (clk_alive_caught)
   );
+
+  always_ff @(posedge tck) begin
+    clk_alive_meta <= clk_alive_caught;
+    clk_alive <= clk_alive_meta;
+  end
 
   sse_sync u_ack_sync (
     .clk   (tck),
@@ -212,5 +239,19 @@ module sse_tap (
       tdo <= dr_out;
     end
   end
+
+`ifndef SYNTHESIS
+  realtime tck_edge_time;
+
+  always @(posedge tck) begin
+    tck_edge_time = $realtime;
+  end
+
+  always @(clk_alive) begin
+    if ($realtime != tck_edge_time) begin
+      $error("sse_tap: clk_alive changed between tck edges");
+    end
+  end
+`endif
 
 endmodule

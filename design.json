@@ -48,13 +48,13 @@
       "+test=range",
       "+test=step",
       "+test=white,weak",
-      "+test=average",
+      "+test=average,average_live",
       "+test=detonly_off,detonly_on,detonly_all,detonly_live",
       "+test=backpressure",
-      "+test=resets",
-      "+test=apb",
+      "+test=resets,resets_sweep",
+      "+test=apb,mbist_tables",
       "+test=mbist",
-      "+test=mbist_fault"
+      "+test=mbist_fault,mbist_fault_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -28,3 +28,6 @@ RUN_NETLIST_SIM = tools/netlist_sim.sh
 
 # Bench runs on RTL mutants of tests/mutants
 RUN_BENCH_MUTANTS = tools/bench_mutants.sh
+
+# Bench runs at another LANES value of the design
+RUN_BENCH_LANES = tools/bench_lanes.sh

@@ -457,6 +457,12 @@ bench-mutants:
 	@echo "== bench mutants"
 	BENCH_MUTANTS_WORK=$(BUILD)/bench_mutants $(RUN_BENCH_MUTANTS)
 
+# The bench at four lanes, which the sign-off runs never set
+.PHONY: bench-lanes4
+bench-lanes4:
+	@echo "== bench at LANES = 4"
+	BENCH_LANES_WORK=$(BUILD)/bench_lanes4 $(RUN_BENCH_LANES) 4 workload backpressure average_live
+
 # The spare check's fault, planted in the placed layout in a scratch copy of the project
 SPARE_FAULT_DIR := $(BUILD)/spare_fault
 .PHONY: spares-fault

@@ -32,8 +32,9 @@ rm -rf "$work"
 mkdir -p "$work"
 echo "bench_mutants: ${#mutants[@]} mutants, work in $work"
 
-# Read the runs that each mutant names
+# Read the runs that each mutant names, and the LANES value it needs if not the design's
 declare -A runs_of
+declare -A lanes_of
 all_runs=()
 for mutant in "${mutants[@]}"; do
   runs=$(sed -n 's/^Runs: *//p' "$mutant" | head -1)
@@ -41,10 +42,20 @@ for mutant in "${mutants[@]}"; do
     problem "$(basename "$mutant"): no 'Runs:' line"
     continue
   fi
+  lanes=$(sed -n '1,/^$/s/^Lanes: *//p' "$mutant" | head -1)
   runs_of[$mutant]=$runs
-  all_runs+=($runs)
+  lanes_of[$mutant]=$lanes
+  for test in $runs; do
+    all_runs+=("$test${lanes:+@$lanes}")
+  done
 done
 all_runs=($(printf '%s\n' "${all_runs[@]}" | sort -u))
+
+# The clk period is the design description's, as sign-off gives it
+if ! period=$(python3 -c 'import json, sys; print([c for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"][0]["period_ns"])' "$root/design.json"); then
+  problem "setup: no clk period in $root/design.json"
+  exit 1
+fi
 if [ $problems -ne 0 ] || [ ${#all_runs[@]} -eq 0 ]; then
   echo "bench_mutants: nothing could run"
   exit 1
@@ -67,10 +78,13 @@ file_list() {
   } > "$list"
 }
 
-# Run one bench test; print PASS, FAIL or ERROR (the bench never started)
+# Run one bench test, NAME or NAME@LANES; print PASS, FAIL or ERROR (the bench never started)
 run() {
-  local list=$1 test=$2 log=$3
-  (cd "$root" && timeout "$time_limit" poppy sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps \
+  local list=$1 test=${2%@*} log=$3 lanes=()
+  if [[ $2 == *@* ]]; then
+    lanes=(+define+SSE_TB_LANES="${2#*@}" +period_ns="$period")
+  fi
+  (cd "$root" && timeout "$time_limit" poppy sim -nospecify +define+FUNCTIONAL "${lanes[@]}" --timescale 1ns/1ps \
     -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" -f "$list" --top sse_tb --seed 1 --threads 4 \
     +test="$test" +cases="$root/tests/cases" > "$log" 2>&1)
   local status=$?
@@ -117,7 +131,9 @@ for mutant in "${mutants[@]}"; do
   file_list "$copy" "$copy/rtl.f"
   caught=()
   broken=0
+  lanes=${lanes_of[$mutant]}
   for test in ${runs_of[$mutant]}; do
+    test=$test${lanes:+@$lanes}
     verdict=$(run "$copy/rtl.f" "$test" "$copy/$test.log")
     echo "bench_mutants: $name, $test: $verdict"
     grep -m1 '^ERROR' "$copy/$test.log" | sed 's/^/  /'

@@ -444,6 +444,7 @@ early: $(PLACE_DB)
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)
 	$(MAKE) bench-mutants
+	$(MAKE) bench-lanes4
 	$(MAKE) LAYOUT=new place
 	$(MAKE) LAYOUT=new equiv
 	$(MAKE) LAYOUT=new early

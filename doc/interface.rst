@@ -234,7 +234,8 @@ The slave follows AMBA APB with wait states and errors. Every access crosses int
 ``apb_pready`` stays low for about three ``pclk`` and three ``clk`` cycles. An access completes with
 ``apb_pslverr`` high, no effect and read data 0 when:
 
-* the ``pclk`` copy of ``rst_n`` is low (the ``clk`` domain is in reset), at once;
+* the ``pclk`` copy of ``rst_n`` is low (the ``clk`` domain is in reset, from two ``pclk`` cycles after
+  ``rst_n`` falls), without a wait state;
 * the address is not in the map below;
 * it is a write to a read-only register;
 * it is a table access while ``CTRL.ENABLE`` is 1, the engine has not yet stopped, or MBIST runs;
@@ -331,15 +332,19 @@ exponent in bits 18:11, mantissa in bits 10:0. Bits not listed read 0 and are ig
 ``RUNNING`` equals ``ENABLE``, because an MBIST start clears ``ENABLE``. ``STOPPED`` is 1 when the data
 path holds no work and the engine is disabled; it rises 8 ``clk`` cycles after a flush or after
 ``rst_n``, so ``STATUS`` reads 0x2 for those cycles and 0xA after them. ``TABLES_INVALID`` is set by ``rst_n`` and by an MBIST
-start, and cleared once both entry 255 of ``THR`` and entry 255 of ``TAPER`` (its high word) have been
-written after the last set. Tables are therefore loaded in order, ending at entry 255.
+start, held set while MBIST runs, and cleared once both entry 255 of ``THR`` and entry 255 of ``TAPER``
+(its high word) have been written after the run. A table write already in flight when MBIST starts
+completes but does not count, because the march overwrites it. Tables are therefore loaded in order,
+ending at entry 255.
 
 A write to the low word of a ``TAPER`` entry is held in a staging register, and the write of the high
 word writes the whole 64-bit entry. Reads of either word read the RAM.
 
-Changing ``NF_INIT``, ``LAMBDA``, ``SQRT_LAMBDA``, ``BETA``, ``FT_*`` or ``AVG_LOG2`` while ``ENABLE`` is
-1 takes effect at once and may give one spectrum of mixed settings; program them while the engine is
-disabled. Setting ``ENABLE`` restarts the block count, the sequence number and the noise floor.
+Changing ``NF_INIT``, ``LAMBDA``, ``SQRT_LAMBDA``, ``BETA`` or ``FT_*`` while ``ENABLE`` is 1 takes effect at
+once and may give one spectrum of mixed settings. ``AVG_LOG2`` is taken once a block, at the block's
+first bin, so a write while ``ENABLE`` is 1 applies from the next block. At most one spectrum then
+mixes the old and the new length, and every averaged value is built from blocks of the current
+average. Program these registers while the engine is disabled. Setting ``ENABLE`` restarts the block count, the sequence number and the noise floor.
 
 ``REPORT_ALL`` and ``DET_ONLY`` select which bins are reported (see Report stream). A write of either
 bit takes effect in the ``clk`` cycle after the write is served, before ``apb_pready`` rises. Every bin
@@ -392,7 +397,10 @@ Data registers shift toward ``tap_tdo``: ``tap_tdi`` enters at the most signific
 MBIST starts when ``START`` is updated from 0 to 1 while the ``clk`` domain is out of reset. A start
 request that arrives while MBIST runs is acknowledged and ignored. A start clears ``CTRL.ENABLE``. ``START`` is
 cleared by ``trst_n``. A new run needs ``START`` written 0 and then 1 again. ``DONE`` and ``FAIL`` hold
-their last result until the next start or ``rst_n``. The ``FAIL`` bits are ordered by the macro index:
+their last result until the next start or ``rst_n``. ``DONE`` rises about five ``tck`` cycles after the
+run ends. After a start or ``rst_n``, ``MBIST_STATUS`` reads either the last result whole (``DONE`` 1
+with its ``FAIL`` bits) or ``DONE`` 0, and never ``DONE`` with fail bits removed. ``DONE`` falls within
+two ``tck`` cycles. The ``FAIL`` bits are ordered by the macro index:
 
 .. list-table::
    :header-rows: 1
@@ -438,4 +446,4 @@ Resets
      - MBIST in progress runs to its end; its result stays readable
 
 An access in the first cycle after a reset ends is served normally, except that the ``pclk`` side
-answers ``apb_pslverr`` until its copy of ``rst_n`` is high, two ``pclk`` cycles after ``rst_n`` rises.
+answers ``apb_pslverr`` until its copy of ``rst_n`` is high, four ``pclk`` cycles after ``rst_n`` rises.

@@ -412,7 +412,11 @@ An average covers 2^A blocks, where A is ``CTRL.AVG_LOG2`` (0 to 7). ``u_avg_ram
 running sum in bits 18:0 and the OR of the bin's line flags in bit 31. On block j of an average,
 j = 0 writes acc = S_hat and line = flag, and later blocks write acc = sum(acc, S_hat) and
 line = line OR flag. On the last block, j = 2^A - 1, the averaged value is a(f) = scale(acc, -A),
-and it goes to detection with its line flag.
+and it goes to detection with its line flag. The F-test takes A once a block, as the block's bin 0
+reaches its last stage, and passes it with each bin's first and last flags, so every bin of a block
+is judged, accumulated and scaled under the same A. A write of ``AVG_LOG2`` in mid-block applies from
+the next block, and the block count carries on, so at most one spectrum mixes two lengths and it
+holds only blocks of the current average.
 
 Noise floor and detection
 -------------------------
@@ -441,10 +445,15 @@ a bin flagged as a line but not detected gives no report. The push term is thus
 the cycle that judges the bin, so a write of either bit applies from the bin judged in the ``clk``
 cycle after the write is served. The report word's fields, the noise floor, ``SEQ``, ``SPECTRA`` and
 the queue's flow control do not depend on the bit. ``ID`` reads 0x5353_0101 from release 1.4, whose
-low byte, the revision, tells a block with ``DET_ONLY`` (0x01) from one without (0x00). The report queue holds 16 words behind the output register. The loop starts a group
-of bins only when the queue has room for every report that the groups already started can still
-produce, so back-pressure on the report stream stalls the engine at a group boundary and never drops
-a report.
+low byte, the revision, tells a block with ``DET_ONLY`` (0x01) from one without (0x00).
+
+The report queue holds two groups of reports behind the output register at ``LANES`` = 2 (16 words)
+and four groups at ``LANES`` = 4 (64 words). The loop starts a group of bins only when the queue has
+room for every report that the groups already started can still produce, so back-pressure on the
+report stream stalls the engine at a group boundary and never drops a report. At four lanes a group
+starts every 64 cycles while up to four groups still owe reports, and a smaller queue would hold the
+loop below the FFT's rate (1,162 cycles a block with 32 words and 1,632 with 16, against 1,024 with
+64, in simulation of the workload).
 
 Sample intake
 -------------
@@ -616,13 +625,32 @@ Crossings
 
 Every APB access crosses into the ``clk`` domain through a four-phase request and acknowledge
 handshake over two-stage synchronizers. Address, data and command are held in flip-flops without
-reset, loaded only while both sides are idle, and stable while the request is up. The ``clk`` side
-clears its handshake state synchronously while its copy of ``preset_n`` is low, so a write either
-completes whole or never starts. The ``pclk`` side answers ``apb_pslverr`` at once while its copy of
-``rst_n`` is low. The TAP's MBIST request crosses the same way into ``clk``, and MBIST starts only on a
-request that rises while both domains are out of reset. Status returns to ``tck`` as held data qualified
-by a synchronized done flag. Every crossing is bounded with ``set_max_delay -ignore_clock_latency`` of
-the destination period and ``set_false_path -hold``.
+reset, loaded only while both sides are idle, and stable while the request is up.
+
+Each domain keeps a copy of the other domains' resets that it must react to: ``clk`` of the ``pclk``
+reset and of ``trst_n``, ``pclk`` of ``rst_n``, and ``tck`` of the ``clk`` reset. A copy is an
+``sse_sync`` that the other reset clears at once, so that even a short reset is caught, followed by
+two reset-free stages of the receiving clock. Decision logic reads only the last stage, so every
+register of a domain sees one value of the copy at each edge, and a reset that falls inside a setup
+window cannot split a decision. The copy falls two edges of the receiving clock after the reset
+asserts and rises four edges after the reset's own synchronizer releases. The reset-free stages hold
+the copy's value through the receiving domain's own reset.
+
+The ``clk`` side clears its handshake state synchronously while its copy of ``preset_n`` is low, and
+a request that it accepts in the two cycles before the copy falls is served whole, so a write either
+completes whole or never starts. A ``preset_n`` clears the request itself, so the ``clk`` side re-arms
+on the low request and needs no other reset of its armed flag. The ``pclk`` side answers
+``apb_pslverr`` without a wait state while its copy of ``rst_n`` is low. The TAP's MBIST request
+crosses the same way into ``clk``, and MBIST starts only on a request that rises while both domains
+are out of reset.
+
+Status returns to ``tck`` as held data qualified by a synchronized done flag. The TAP copies the fail
+bits once, as its synchronized done rises, and shows ``DONE`` only after done has stayed high for three
+more ``tck`` edges. ``rst_n`` clears done and the fail bits together at any phase of ``tck``, so a
+copy that it tears is taken on an edge after which done is seen low within two edges, and is never
+shown. After ``rst_n`` a read shows either the last result whole or ``DONE`` 0. Every crossing is
+bounded with ``set_max_delay -ignore_clock_latency`` of the destination period and
+``set_false_path -hold``.
 
 Test
 ----
@@ -640,7 +668,10 @@ word in every read cycle, so a fault on either read path is seen. Port B's write
 the engine and is not tested. ``MEN`` and ``BIST_MEN`` are low for one cycle on each side of each
 ``BIST_EN`` change. 256 words at 10 operations take 2,560 cycles, and a run takes 2,571 ``clk`` cycles
 from the synchronized start to ``DONE``. The sequencer waits for an APB table access in flight before
-it takes the macros, which normally leaves exactly 4 cycles after the flush.
+it takes the macros, which normally leaves exactly 4 cycles after the flush. Such an access completes
+before the march, which then overwrites it, so the register file holds both tables' loaded flags clear
+for as long as MBIST is busy and ``TABLES_INVALID`` stays set until both entry 255 words are written
+after the run.
 
 Size
 ----
@@ -1515,3 +1546,39 @@ implements it, so that the change list from release 1.3's netlist stays short.
        ``resets`` with 5 each and ``mbist`` with 1, on the ``ID`` value, ``CTRL`` bit 2 and the reports
        of lines that are not detected. With the change the bench passes (run B3), and the four
        bench mutants of the new logic are killed (run M4).
+
+Release 1.6 repairs five faults of release 1.5's RTL at their causes. It adds no feature, keeps
+``ID`` and every port, and is laid out anew at 150 MHz, because the repairs add about 120 registers
+that the spare cells cannot provide.
+
+.. list-table:: Changes for release 1.6
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Reason
+   * - ``sse_ftest``, ``sse_average``, ``sse``
+     - The F-test takes ``AVG_LOG2`` once a block, at its first bin, and queues it with each bin's
+       flags. The average scales each bin by its own block's value (see Averaging).
+     - A write of ``AVG_LOG2`` in mid-block gave the bins of one block first and last flags under
+       different lengths, and ``u_avg_ram`` words that the average never wrote were read a block later.
+   * - ``sse_detect``
+     - The report queue holds four groups at ``LANES`` = 4 (64 words) and two at ``LANES`` = 2 (16
+       words, as before).
+     - At four lanes a 16-word queue let one group run at a time (1,632 cycles a block).
+   * - ``sse_apb``
+     - Both tables' loaded flags stay clear while MBIST is busy.
+     - A table write in flight at the MBIST start set its flag after the flush and before the march
+       overwrote it, so ``TABLES_INVALID`` cleared with a wiped table.
+   * - ``sse_apb``, ``sse_mbist``, ``sse_tap``
+     - Each copy of another domain's reset is registered through two more stages of the receiving
+       clock before decision logic reads it (see Crossings). The ``clk`` side's armed flag no longer
+       falls with its copy of the ``pclk`` reset.
+     - The copies were cleared at any phase of the receiving clock and read by several registers,
+       so a reset inside a setup window could split one decision (a table write half accepted, after
+       which APB hung until ``rst_n``).
+   * - ``sse_tap``
+     - The TAP copies the fail bits once, as its synchronized done rises, and shows ``DONE`` three
+       ``tck`` edges later (see Crossings).
+     - ``rst_n`` cleared the fail bits at once while the TAP's synchronized done stayed high, so a
+       read just after ``rst_n`` showed a failing run as passed.

@@ -41,7 +41,7 @@ reason = "the tester strobes scan_out only in shift, where clk and pclk come fro
 scheme = "reset"
 from = ["rst_n", "preset_n"]
 modes = ["func", "mbist", "tap"]
-reason = "each reset is released through the two-stage reset synchronizer of its own domain and through the sse_sync copy in the other domain"
+reason = "each reset is released through the two-stage reset synchronizer of its own domain. The other domain's sse_sync copy of it is cleared at once and is registered through two more stages of the receiving clock before any decision reads it, so both edges reach decision logic synchronized"
 
 [[crossing]]
 scheme = "other"
@@ -52,7 +52,7 @@ reason = "scan_mode bypasses the reset synchronizers, and the tester changes the
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "trst_n acts on the TAP without a synchronizer so that it leaves Test-Logic-Reset on the first rising tck, and IEEE 1149.1 holds TMS high while it rises, so no TAP flop changes on that edge"
+reason = "trst_n acts on the TAP without a synchronizer so that it leaves Test-Logic-Reset on the first rising tck, and IEEE 1149.1 holds TMS high while it rises, so no TAP flop changes on that edge. The MBIST sequencer's sse_sync copy of trst_n is cleared at once and is registered through two more clk stages before any decision reads it"
 
 # APB handshake between pclk and clk
 [[crossing]]
@@ -79,7 +79,7 @@ reason = "held from before the acknowledge until the request falls, and read in 
 scheme = "reset"
 from = ["u_rst_sync_pclk.sync"]
 modes = ["func", "mbist", "tap"]
-reason = "the pclk reset clears the clk copy of it at once, and its release is synchronized there"
+reason = "the pclk reset clears the clk side's sse_sync copy of it at once, and two more clk stages register the copy before any decision reads it, so both its assertion and its release reach decision logic synchronized"
 
 # MBIST handshake between tck and clk
 [[crossing]]
@@ -95,13 +95,13 @@ reason = "acknowledge and status into tck"
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.fail"]
-reason = "loaded a cycle before done rises and held until the next start, and captured by the TAP only while its synchronized done is high"
+reason = "loaded a cycle before done rises and held until the next start or rst_n. The TAP copies them once, as its synchronized done rises, and shows DONE only after done has stayed high for three more tck edges, so a copy torn by rst_n, which clears done with them, is never shown"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_rst_sync_clk.sync"]
 modes = ["func", "mbist", "tap"]
-reason = "the clk reset clears the TAP copy of it at once, and its release is synchronized there"
+reason = "the clk reset clears the TAP's sse_sync copy of it at once, and two more tck stages register the copy before any decision reads it, so both its assertion and its release reach decision logic synchronized"
 
 # Kit memories
 [[macro]]

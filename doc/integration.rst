@@ -403,9 +403,10 @@ Clocks and resets
 -----------------
 
 ``clk`` (137.5 MHz), ``pclk`` (50 MHz) and ``tck`` (up to 20 MHz) are asynchronous to one another
-in every mode but ``shift``. Each has its own tree inside the block. The timing views and the port
-budgets assume the insertion delays below, from the clock pin to the register clock pins, without
-derates.
+in every mode but ``shift``. Each has its own tree inside the block. ``clk`` may run slower, for
+example in scan capture or MBIST, but APB accesses need it at least 1.5 times as fast as ``pclk``
+(vantaa-sse interface, APB). The timing views and the port budgets assume the insertion delays below,
+from the clock pin to the register clock pins, without derates.
 
 .. list-table:: Clock insertion of release 1.3, run N10 (release 1.2: run N8)
    :header-rows: 1
@@ -560,7 +561,8 @@ Capture bus
 ``clk`` cycles earlier. The bus passes through two register stages placed at one third and two
 thirds of the block's width, without back-pressure, so each segment has a whole cycle and you get
 the full 3.6 ns at each edge. ``cap_out_valid`` is 0 while ``rst_n`` is low, and the data bits are
-not reset. Count the two cycles in the latency of the chip's capture path.
+not reset. ``cap_in_valid`` at the first two rising ``clk`` edges after ``rst_n`` rises is ignored
+(outside ``scan_mode``). Count the two cycles in the latency of the chip's capture path.
 
 Chip test
 ---------

@@ -225,14 +225,25 @@ Capture bus
 
 ``cap_out_valid`` and ``cap_out_data`` equal ``cap_in_valid`` and ``cap_in_data`` exactly two ``clk``
 cycles earlier. The bus has no back-pressure. ``cap_out_valid`` is 0 while ``rst_n`` is low; the data
-bits are not reset.
+bits are not reset. ``cap_in_valid`` at the first two rising ``clk`` edges after ``rst_n`` rises is ignored
+(outside ``scan_mode``).
 
 APB
 ---
 
-The slave follows AMBA APB with wait states and errors. Every access crosses into the ``clk`` domain, so
-``apb_pready`` stays low for about three ``pclk`` and three ``clk`` cycles. An access completes with
-``apb_pslverr`` high, no effect and read data 0 when:
+The slave follows AMBA APB with wait states and errors. Every access crosses into the ``clk`` domain and
+back. After an idle bus, ``apb_pready`` rises at most 3 ``clk`` and 3 ``pclk`` cycles after the setup
+phase ends for a register access or a write of a ``TAPER`` low word, and at most 7 ``clk`` and 3
+``pclk`` cycles for any other table access. An access that starts as soon as the previous one ends can
+wait up to 3 ``clk`` cycles and 1 ``pclk`` cycle more, while the previous handshake returns to idle.
+With ``clk`` at 150 MHz this gives at most 3 wait states for a register and 5 for a table access after
+an idle bus, and 4 and 6 behind a previous access.
+
+APB accesses need ``clk`` at least 1.5 times as fast as ``pclk`` (75 MHz with ``pclk`` at 50 MHz). With
+a slower ``clk``, an access made just after ``rst_n`` rises can raise its request before the ``clk`` side
+has seen it low, and it is then never answered.
+
+An access completes with ``apb_pslverr`` high, no effect and read data 0 when:
 
 * the ``pclk`` copy of ``rst_n`` is low (the ``clk`` domain is in reset, from two ``pclk`` cycles after
   ``rst_n`` falls), without a wait state;
@@ -333,9 +344,9 @@ exponent in bits 18:11, mantissa in bits 10:0. Bits not listed read 0 and are ig
 path holds no work and the engine is disabled; it rises 8 ``clk`` cycles after a flush or after
 ``rst_n``, so ``STATUS`` reads 0x2 for those cycles and 0xA after them. ``TABLES_INVALID`` is set by ``rst_n`` and by an MBIST
 start, held set while MBIST runs, and cleared once both entry 255 of ``THR`` and entry 255 of ``TAPER``
-(its high word) have been written after the run. A table write already in flight when MBIST starts
-completes but does not count, because the march overwrites it. Tables are therefore loaded in order,
-ending at entry 255.
+(its high word) have been written after the run. No table write made before the march counts, not even
+one served after the start (see Shared resources), because the march overwrites it. Tables are
+therefore loaded in order, ending at entry 255.
 
 A write to the low word of a ``TAPER`` entry is held in a staging register, and the write of the high
 word writes the whole 64-bit entry. Reads of either word read the RAM.
@@ -361,8 +372,9 @@ Shared resources
   refused with ``apb_pslverr`` unless the engine is disabled and stopped and MBIST is idle.
 * An MBIST start while the engine runs flushes the data path, as a disable does; samples are not
   accepted from the next cycle on, and a report word already offered stays until taken.
-* An APB access in progress when MBIST starts completes; a table access then fails with
-  ``apb_pslverr``. Register accesses are unaffected.
+* A table access that the ``clk`` side takes no later than the cycle in which ``MBIST_BUSY`` rises is
+  served on the RAM without ``apb_pslverr``, and the sequencer waits for it. A table access taken later
+  ends with ``apb_pslverr``. Register accesses are unaffected.
 * Back-pressure on the report stream stalls the loop at a group boundary; samples keep being accepted
   until both input banks are full.
 
@@ -394,9 +406,13 @@ Data registers shift toward ``tap_tdo``: ``tap_tdi`` enters at the most signific
 
 ``tap_tdo`` is 0 outside the Shift-IR and Shift-DR states, because the block has no output enable.
 
-MBIST starts when ``START`` is updated from 0 to 1 while the ``clk`` domain is out of reset. A start
-request that arrives while MBIST runs is acknowledged and ignored. A start clears ``CTRL.ENABLE``. ``START`` is
-cleared by ``trst_n``. A new run needs ``START`` written 0 and then 1 again. ``DONE`` and ``FAIL`` hold
+MBIST starts when ``START`` is updated from 0 to 1 while the ``clk`` domain is out of reset. ``START`` is
+updated on the rising ``tck`` edge that leaves Update-DR. ``MBIST_BUSY`` reads 1 at most one ``tck``
+cycle and 3 ``clk`` cycles after that edge, and ``smp_ready`` falls one ``clk`` cycle later. MBIST is in
+progress from the first cycle in which ``MBIST_BUSY`` reads 1. A ``trst_n`` before it may cancel the
+start, and then no run takes place. A start request that arrives while MBIST runs is acknowledged and
+ignored. A start clears ``CTRL.ENABLE``. ``START`` is cleared by ``trst_n``. A new run needs ``START``
+written 0 and then 1 again. ``DONE`` and ``FAIL`` hold
 their last result until the next start or ``rst_n``. ``DONE`` rises about five ``tck`` cycles after the
 run ends. After a start or ``rst_n``, ``MBIST_STATUS`` reads either the last result whole (``DONE`` 1
 with its ``FAIL`` bits) or ``DONE`` 0, and never ``DONE`` with fail bits removed. ``DONE`` falls within
@@ -443,7 +459,8 @@ Resets
        or never starts
    * - ``trst_n``
      - the TAP controller, instruction (``IDCODE``) and ``START``
-     - MBIST in progress runs to its end; its result stays readable
+     - MBIST in progress (from the first cycle in which ``MBIST_BUSY`` reads 1) runs to its end; its
+       result stays readable
 
 An access in the first cycle after a reset ends is served normally, except that the ``pclk`` side
 answers ``apb_pslverr`` until its copy of ``rst_n`` is high, four ``pclk`` cycles after ``rst_n`` rises.

@@ -667,11 +667,12 @@ compares its own read data. The two-port macros run the march on port A, and por
 word in every read cycle, so a fault on either read path is seen. Port B's write path is not used by
 the engine and is not tested. ``MEN`` and ``BIST_MEN`` are low for one cycle on each side of each
 ``BIST_EN`` change. 256 words at 10 operations take 2,560 cycles, and a run takes 2,571 ``clk`` cycles
-from the synchronized start to ``DONE``. The sequencer waits for an APB table access in flight before
-it takes the macros, which normally leaves exactly 4 cycles after the flush. Such an access completes
-before the march, which then overwrites it, so the register file holds both tables' loaded flags clear
-for as long as MBIST is busy and ``TABLES_INVALID`` stays set until both entry 255 words are written
-after the run.
+from the synchronized start to ``DONE``. A table access that the ``clk`` side of the APB interface
+takes no later than the start cycle is served, and the sequencer waits for it before it takes the
+macros, which normally leaves exactly 4 cycles after the flush. A table access taken later finds
+``MBIST_BUSY`` set and is refused with ``apb_pslverr``. A served access completes before the march,
+which then overwrites it, so the register file holds both tables' loaded flags clear for as long as
+MBIST is busy and ``TABLES_INVALID`` stays set until both entry 255 words are written after the run.
 
 Size
 ----

@@ -257,7 +257,9 @@ Registers
 ~~~~~~~~~
 
 Internal floats are packed as the implementation plan's Internal floating point section states:
-exponent in bits 18:11, mantissa in bits 10:0. Bits not listed read 0 and are ignored on write.
+exponent in bits 18:11, mantissa in bits 10:0. Programmed constants must be valid internal floats (m
+from 1,024 to 2,047, or all bits 0), and other values give undefined results. Bits not listed read 0
+and are ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -322,12 +324,13 @@ exponent in bits 18:11, mantissa in bits 10:0. Bits not listed read 0 and are ig
      - ``NOISE_FLOOR``
      - RO
      - 0
-     - current noise floor NF (internal float)
+     - current noise floor NF (internal float), held while the engine is disabled, also after MBIST,
+       until the next enable or ``rst_n``
    * - 0x05C
      - ``SPECTRA``
      - RO
      - 0
-     - averaged spectra judged since the engine was enabled, 16 bits
+     - averaged spectra judged since the engine was enabled, 16 bits, held like ``NOISE_FLOOR``
    * - 0x400 to 0x7FC
      - ``THR[0..255]``
      - RW
@@ -349,13 +352,16 @@ one served after the start (see Shared resources), because the march overwrites 
 therefore loaded in order, ending at entry 255.
 
 A write to the low word of a ``TAPER`` entry is held in a staging register, and the write of the high
-word writes the whole 64-bit entry. Reads of either word read the RAM.
+word writes the whole 64-bit entry. Reads of either word read the RAM. ``rst_n`` clears the staging
+register to 0, and ``preset_n`` leaves it.
 
-Changing ``NF_INIT``, ``LAMBDA``, ``SQRT_LAMBDA``, ``BETA`` or ``FT_*`` while ``ENABLE`` is 1 takes effect at
-once and may give one spectrum of mixed settings. ``AVG_LOG2`` is taken once a block, at the block's
-first bin, so a write while ``ENABLE`` is 1 applies from the next block. At most one spectrum then
-mixes the old and the new length, and every averaged value is built from blocks of the current
-average. Program these registers while the engine is disabled. Setting ``ENABLE`` restarts the block count, the sequence number and the noise floor.
+Changing ``LAMBDA``, ``SQRT_LAMBDA``, ``BETA`` or ``FT_*`` while ``ENABLE`` is 1 takes effect at once and
+may give one spectrum of mixed settings. ``NF_INIT`` is read only when ``ENABLE`` is set from 0 to 1.
+``AVG_LOG2`` is taken once a block, at the block's first bin, so a write while ``ENABLE`` is 1 applies
+from the next block. At most one spectrum then mixes the old and the new length, and every averaged
+value is built from blocks of the current average. Program these registers while the engine is
+disabled. Setting ``ENABLE`` from 0 to 1 restarts the block count, the sequence number and the noise
+floor, and a write that keeps it at 1 restarts nothing.
 
 ``REPORT_ALL`` and ``DET_ONLY`` select which bins are reported (see Report stream). A write of either
 bit takes effect in the ``clk`` cycle after the write is served, before ``apb_pready`` rises. Every bin
@@ -402,6 +408,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 01
      - 1111 and every other code
      - 1 bit
 
+The manufacturer field of ``IDCODE`` (bits 11:1) is 0, because no JEP106 code is assigned to the block,
+which departs from IEEE 1149.1.
+
 Data registers shift toward ``tap_tdo``: ``tap_tdi`` enters at the most significant bit, and bit 0 leaves first.
 
 ``tap_tdo`` is 0 outside the Shift-IR and Shift-DR states, because the block has no output enable.
@@ -411,8 +420,8 @@ updated on the rising ``tck`` edge that leaves Update-DR. ``MBIST_BUSY`` reads 1
 cycle and 3 ``clk`` cycles after that edge, and ``smp_ready`` falls one ``clk`` cycle later. MBIST is in
 progress from the first cycle in which ``MBIST_BUSY`` reads 1. A ``trst_n`` before it may cancel the
 start, and then no run takes place. A start request that arrives while MBIST runs is acknowledged and
-ignored. A start clears ``CTRL.ENABLE``. ``START`` is cleared by ``trst_n``. A new run needs ``START``
-written 0 and then 1 again. ``DONE`` and ``FAIL`` hold
+ignored. A start clears ``CTRL.ENABLE``. ``START`` is cleared by ``trst_n``, and a reset through TMS
+leaves ``START`` as it is. A new run needs ``START`` written 0 and then 1 again. ``DONE`` and ``FAIL`` hold
 their last result until the next start or ``rst_n``. ``DONE`` rises about five ``tck`` cycles after the
 run ends. After a start or ``rst_n``, ``MBIST_STATUS`` reads either the last result whole (``DONE`` 1
 with its ``FAIL`` bits) or ``DONE`` 0, and never ``DONE`` with fail bits removed. ``DONE`` falls within

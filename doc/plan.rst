@@ -226,8 +226,10 @@ file). For each bin:
 
 So w_k = lambda_k N^2 / (lambda_k N + B_k D)^2, and the weight is unchanged by scaling N and D together.
 An all-zero block gives an all-zero spectrum, and a bin whose S_0 and S_1 are both zero returns zero.
-A bin whose S_k are all equal returns that value to within 7.5 x 2^-10, whatever the weights, and to
-within 1.5 x 2^-10 when the value is a power of two.
+With the constants of real tapers (lambda_k from 2^-30 to 1, sqrt(lambda_k) its square root, and
+beta_k = (1 - lambda_k) E_h with E_h from 0.5 to 2), a bin whose S_k are all equal returns that value
+to within 7.5 x 2^-10 whatever the block power, and to within 1.5 x 2^-10 when the value is a power of
+two. Constants that saturate the weights break this rule.
 
 Exponent range
 ~~~~~~~~~~~~~~
@@ -421,8 +423,7 @@ holds only blocks of the current average.
 Noise floor and detection
 -------------------------
 
-The noise floor NF is an internal float, set to ``NF_INIT`` when the engine is enabled. ``NF_INIT``
-must be non-zero: from NF = 0 every non-zero bin is detected and counts at 0, so the floor stays at 0. Averaged
+The noise floor NF is an internal float, set to ``NF_INIT`` when the engine is enabled. Averaged
 spectrum t is judged against NF_t bin by bin:
 
 * the threshold T(f) is 16 bits unsigned with 8 fraction bits (``u_thr_ram``), so
@@ -432,7 +433,10 @@ spectrum t is judged against NF_t bin by bin:
 
 After bin 255, NF_(t+1) = sum(mul(NF_t, 15/16), scale(M, -12)), where 15/16 is m = 1920, e = -1, and
 -12 divides by 256 bins and by 16. Detected bins thus count at the old floor, so a strong carrier does
-not raise it. ``NOISE_FLOOR`` reads NF.
+not raise it. The floor rises only through undetected bins and does not rise while every bin is
+detected. ``NF_INIT`` must therefore lie above the noise level divided by the smallest threshold, and
+after a rise of the noise beyond the thresholds the engine must be enabled again with a new
+``NF_INIT``. ``NOISE_FLOOR`` reads NF.
 
 Reports
 -------

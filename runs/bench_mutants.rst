@@ -152,3 +152,85 @@ words held at the stall are all detected bins, so a filter at the queue's output
 push term would not be told apart there (the other ``DET_ONLY`` runs would still show most such
 faults). The sign-off mutant and gate-level checks were not run on this bench alone; the release
 runs make them.
+
+Release 1.6: the bench of the five repairs
+------------------------------------------
+
+The bench gained four tests, each appended to a run of ``design.json`` so that the runs stay
+twelve: ``average_live`` (``AVG_LOG2`` written in mid-block on a repeated block, every averaged value
+compared with the value before the write), ``mbist_tables`` (a table write in flight at an MBIST
+start, then ``TABLES_INVALID`` and the refusal of ``ENABLE``), ``mbist_fault_reset`` (``MBIST_STATUS``
+captured one to four ``tck`` edges after ``rst_n`` falls on a failing result) and ``resets_sweep``
+(``preset_n``, ``rst_n`` and ``trst_n`` pulsed across table, register and MBIST accesses). The define
+``SSE_TB_LANES`` sets ``LANES`` on the design for ``make bench-lanes4`` (``workload``, ``backpressure``
+and ``average_live`` at four lanes, at most 1,024 cycles an estimate), because the sign-off command
+refuses a parameter on the instance.
+
+Run B4 is the new bench in the simulator on release 1.5's RTL (commit 08136a7's ``rtl/`` with the
+bench of commit 78ce4cf), every run of ``design.json`` and ``make bench-lanes4``'s three tests. Four
+groups fail, each on one of the faults:
+
+.. code-block:: text
+
+   average,average_live: BENCH FAIL: 122 errors
+     ERROR [clk 66977] report 616 (spectrum 2) is 02681ab6 (det 0 line 0 seq 2 bin 104 exp 6 mant 694),
+                       expected the value of spectrum 0, 00681eb6 (det 0 line 0 seq 0 bin 104 exp 7 mant 694)
+   apb,mbist_tables: BENCH FAIL: 15 errors
+     ERROR [clk 13575] APB read of 008 gave 00000008, expected 0000000a (mask 0000000f)
+     ERROR [clk 13597] APB write 00000003 to 004: pslverr 0, expected 1
+   mbist_fault,mbist_fault_reset: BENCH FAIL: 2 errors
+     ERROR [clk 9273] MBIST_STATUS 00001 captured on tck edge 1 after rst_n fell, DONE without FAIL bit 3
+   bench_lanes: workload: FAIL, FIGURE estimate_cycles 1632
+     ERROR [clk 35616] 1632 clk cycles an estimate, above 1024
+   bench_lanes: average_live: FAIL
+     ERROR [clk 27107] report 620 (spectrum 2) is 026c17e5 (... bin 108 exp 5 mant 997), expected the
+                       value of spectrum 0, 006c1be5 (... bin 108 exp 6 mant 997)
+
+The other eight runs and ``backpressure`` at four lanes pass on the old RTL. ``resets_sweep`` passes
+too, as it must in a zero-delay simulation, where no register sees a reset inside its setup window:
+it checks that every entry and register cut by a reset reads its old or its new value and that the
+next access is answered. The split of a decision by a reset copy is shown instead by the RTL's own
+assertions that each copy read by decision logic changes only at an edge of its own clock, which
+the old copies break at the first reset (run M5).
+
+Run B5 is ``signoff run signoff/sse-150.toml -j 4 --only lock,design,bench,coverage,mutants`` on the
+repaired RTL with the new bench (the sources of commit 78ce4cf), 18 minutes. Every run passes in
+Verilator, and coverage and the mutant check pass:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 368 s
+   PASS  coverage     3 of 3 items passed, 371 s   (lines 99.20%, branches 98.96%)
+   PASS  mutants      2 of 2 items passed, 1063 s  (all 26 of 30, control 15 of 20)
+   figures: bench_estimate_cycles=1536 bench_mbist_cycles=2745
+
+``bench_mbist_cycles`` rises from 2,670 to 2,745, because ``DONE`` now shows three ``tck`` edges after
+the synchronized done. The Verilator build of the bench takes about three minutes, against about 85 s
+before. The mutants that survive are in sse_float_pkg (``u_detect.limit``), sse_weight_loop,
+sse_average's idle flag and sse_eigen_store's address, none in the repaired logic; no test was added
+for them in this change.
+
+Run M5 is ``make bench-mutants`` on commit 754d99e, 49 s: the unmutated RTL passes every named run
+first, and all twelve mutants are killed, the eight new ones each by its test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - First error
+   * - ``avg_log2_live``
+     - ``average_live``
+     - ``report 624 starts a spectrum with SEQ 2 after SEQ 2``
+   * - ``queue_16_words`` (four lanes)
+     - ``workload``
+     - ``1632 clk cycles an estimate, above 1024``
+   * - ``loaded_during_mbist``
+     - ``mbist_tables``
+     - ``APB read of 008 gave 00000008, expected 0000000a``
+   * - ``rst_copy_in_pclk``, ``preset_copy_in_clk``, ``trst_copy_in_clk``, ``rst_copy_in_tck``
+     - ``resets_sweep``
+     - the RTL assertion of that copy, for example ``sse_mbist: tap_alive changed between clk edges``
+   * - ``status_live_fail``
+     - ``mbist_fault_reset``
+     - ``MBIST_STATUS 00001 captured on tck edge 1 after rst_n fell, DONE without FAIL bit 3``

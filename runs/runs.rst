@@ -1351,6 +1351,66 @@ measure that figure. The commit is the one whose sources the run read.
      - 0 (590 rules)
      - 1,394,297
      - `release.rst`_
+   * - R16
+     - 2ec7582
+     - release 1.6's RTL (the five repairs) synthesized and laid out with release 1.5's settings, to GDS, 31 min; 10,890 registers at synthesis (10,776 in 1.5); the flow's timing after the ECO stage
+     - +0.128 (flow)
+     - 0
+     - +0.051 (flow)
+     - 0
+     - 
+     - 1,403,195
+     - `signoff.rst`_
+   * - B4
+     - 78ce4cf
+     - the new bench in the simulator on release 1.5's RTL: average_live, mbist_tables, mbist_fault_reset and the four-lane workload and average_live fail, each on its fault; the other runs pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `bench_mutants.rst`_
+   * - B5
+     - 78ce4cf
+     - sign-off --only lock,design,bench,coverage,mutants on the repaired RTL, 18 min: bench 17 of 17, coverage 99.20% of lines and 98.96% of branches, mutants 26 of 30 and 15 of 20; bench_mbist_cycles 2,745
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `bench_mutants.rst`_
+   * - M5
+     - 754d99e
+     - make bench-mutants, 49 s: all 12 mutants killed, the eight that put back release 1.5's faults each by its test
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `bench_mutants.rst`_
+   * - V5
+     - 78ce4cf
+     - sign-off on R16 at sse-150, --only size,structure,equiv,crossings,slack,rtl, 21 min: all pass, crossings 23 of 23
+     - +0.122 (sign-off)
+     - 0
+     - +0.065 (sign-off)
+     - 
+     - 
+     - 
+     - `signoff.rst`_
+   * - N13
+     - 78ce4cf
+     - netlist simulations on R16's final netlist (make scan-sim-built, xcheck-built, mbist-sim-built): scan, reset X check, MBIST with DONE 2,738 cycles after the START update and with a faulty macro, all pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `signoff.rst`_
 
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst

@@ -178,6 +178,10 @@ export RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
 # HOLD_SLACK_MARGIN and the memories' uncertainty.
 export ECO_SETUP_MARGIN   = 0.08
 export ECO_ANTENNA_ROUNDS = 3
+# The sign-off extraction read the tie net of spare cluster 082 as two pieces, with the tie's
+# via cut from the wire, although the router, the routing check and LVS find it whole. Two
+# sites to the west the tie's net is routed again in another shape.
+export ECO_MOVES          = tie_low_1606 -2
 # Share of the paths with slack to spare whose cells are made smaller, in percent, and the margins
 # that this recovery tries in turn. The repair takes a recovery back whole if it ends under its
 # margin, so the first margin lies above the setup repair's.

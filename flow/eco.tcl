@@ -201,6 +201,17 @@ if {$::env(ECO_RECOVER_POWER) > 0} {
   recover_area $::env(ECO_RECOVER_POWER) $::env(ECO_RECOVER_MARGINS)
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}[tool_options repair_timing]
+
+# Move the cells that ECO_MOVES names by whole sites, so that their nets are routed anew
+foreach {name sites} $::env(ECO_MOVES) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "ECO_MOVES names $name, which the layout does not hold"
+  }
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $sites * [[[$inst getMaster] getSite] getWidth]}] $y
+  puts "ECO: $name moved by $sites sites"
+}
 set changes [compare_states $cells_before $nets_before [cell_state] [net_pins]]
 
 # Keep the routed files when the repair changed nothing

@@ -112,11 +112,13 @@ export TIE_BUFFER_PATTERN     = sg13g2_buf_*
 export TIE_INVERTER_PATTERN   = sg13g2_inv_*
 
 # Clock trees
-# Liberty's fanout limit of 8 binds the tree's leaves too. The skew bound keeps the builder from
-# spending skew on timing. Extraction widens what the builder balances: a bound of 0.10 ns gave a
-# spread of 0.206 ns at the registers (T25), and 0.06 ns with the 0.12 ns slew aim 0.185 ns (R14).
+# Liberty's fanout limit of 8 binds the tree's leaves too. A skew bound of 0 builds the tree with no
+# skew on purpose, and the later timing repairs keep it. With a bound of 0.06 ns the builder kept
+# its reserve for routing inside the bound, and release 1.6's tree spread 0.215 ns at the registers
+# once routed (F13), against 0.164 ns with a bound of 0 (T32). Earlier bounds: 0.10 ns gave 0.206 ns
+# (T25), and 0.06 ns with the 0.12 ns slew aim 0.185 ns (R14).
 export CTS_CLUSTER_SIZE = 8
-export CTS_MAX_SKEW     = 0.06
+export CTS_MAX_SKEW     = 0
 # Slew aim at the registers' clock pins; sign-off allows 0.15 ns at the typical corner. The sharper
 # edges of a 0.09 ns aim spread 0.131 ns at the slow corner (R15), for 0.22 ns more insertion.
 export CTS_MAX_SLEW     = 0.09

@@ -525,3 +525,72 @@ What to try next
 - Correlation: the flow's extraction reads short local nets 2 to 5% heavier than sign-off's (runs/eco.rst,
   C4 and C5); an extraction that follows sign-off's would let the repairs stop earlier on the F-test
   and twiddle paths.
+
+The clock tree of release 1.6
+-----------------------------
+
+Release 1.6 was first laid out with release 1.5's clock settings: a skew bound of 0.06 ns, a slew
+aim of 0.09 ns, clusters of eight, and buf_4 to buf_16. Record run F13's own clock report then
+failed on its final layout:
+
+.. code-block:: text
+
+   clk   registers           10841  1.640 / 1.753 / 1.855 ns  skew 0.215 ns
+         earliest u_input.bank_data[0][11]$_DFF_P_/CLK
+         latest   u_collar_avg_ram.a_dout_q[15]$_DFF_P_/CLK
+   clock_report: FAIL  clk spread at the registers 0.215 ns at the slow corner, limit 0.180 ns
+
+The spread was not a few outliers: 476 registers arrived before 1.70 ns and 1,234 after 1.80 ns.
+The earliest leaves sat on the west edge at the end of a branch of nine buffers, and the latest
+behind the MBIST collars' compare gates. The tree builder reported 101.7 ps of skew of its own with
+120 ps kept back for routing, which filled the 60 ps bound (CTS-0911), so the bound no longer held
+the tree, and the timing repairs of the later stages were free to change it. The same settings had
+spread 0.131 ns on release 1.5's netlist (F12).
+
+Each trial below started from F13's placement and ran the clock, route, ECO and final stages; the
+spread is the clock report's at the slow corner without derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Settings changed
+     - Builder's skew
+     - Spread at the registers
+     - Cell area (um\ :sup:`2`)
+   * - F13
+     - none (bound 0.06 ns, slew aim 0.09 ns)
+     - 101.7 ps
+     - 0.215 ns
+     - 1,403,195
+   * - T28
+     - bound 0.04 ns
+     - 101.7 ps (the same tree; stopped)
+     - 
+     - 
+   * - T27
+     - slew aim 0.08 ns
+     - 77.0 ps
+     - 0.278 ns after routing (stopped)
+     - 
+   * - T31
+     - slew aim 0.08 ns, clusters of 6
+     - 74.3 ps
+     - 0.216 ns after routing (stopped)
+     - 
+   * - T30
+     - slew aim 0.07 ns
+     - 59.7 ps
+     - 0.134 ns
+     - 1,413,528, over the goal of 1,409,600
+   * - T32
+     - bound 0
+     - 103.1 ps
+     - 0.164 ns
+     - 1,402,762
+
+A bound of 0 asks for no skew on purpose and leaves the tree to the later repairs as built (the
+builder's help on ``-max_skew``). T32 kept the slew aim, the buffers and the clusters, and gave a
+spread within the limit with less area than F13, so release 1.6 takes it. The builder's own skew
+figure did not predict the routed spread in either direction. Each trial's run was stopped once its
+result was clear, so only T30 and T32 reached the final stage.

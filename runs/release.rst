@@ -758,3 +758,38 @@ deck, dynamic drop and the timing of a chip top with the views. The kit's extra 
 once on the same GDS (run K4, no marker). The flow's worst ``func`` setup endpoint (+0.102 ns in the
 flow, outside sign-off's 20 worst) was not traced (run C6). The mutants that survive sign-off's
 mutant check are those of release 1.4, as the RTL and the locked bench are unchanged.
+
+Release 1.6
+===========
+
+Release 1.6 is release 1.5's grade with the five repairs of its RTL, laid out anew at 150 MHz with
+1.5's settings.
+
+Runs W3 and W4: the views against release 1.5's
+-----------------------------------------------
+
+Runs W3 and W4 are ``scripts/view_compare.py --same-outline-pins``, the command of ``make
+view-compare``, with release 1.5's views (``make views`` in a clean checkout of commit 0b004f1, 29
+minutes, which rebuilds R15's layout) against F13's views (W3) and against F15's, the release
+layout's (W4), file by file. W4:
+
+.. code-block:: text
+
+   view compare: lib/sse_func_slow.lib        same 427 pins; numbers differ on 427 pins, ...
+   view compare: scan/scan_chains.csv         differs in 16 lines
+   view compare: sdc/func.sdc                 only numbers differ: 842 of 1511, by at most 0.4421
+   view compare: sdc/shift.sdc                only numbers differ: 842 of 1506, by at most 0.4421
+   view compare: spef/sse_slow.spef           text differs beyond its numbers
+   view compare: sse.gds                      differs (compare streams with scripts/mask_compare.py)
+   view compare: sse.lef                      outline equal (4 statements, SIZE 2365.44 BY 1583.82)
+   view compare: sse.lef                      pins equal (429 in the same order, direction, use, layers and shapes; antenna figures not compared)
+   view compare: sse.lef                      obstructions equal
+   view compare: sse.lef                      differs in 7633 lines
+   view compare: PASS, outline and pins equal
+
+The abstract's outline, 429 pins and obstructions equal 1.5's in both runs, and the differing LEF
+lines are the pins' antenna figures. The scan chains hold 1,366 registers (seven) and 1,365 (one)
+against 1,355 and 1,354 in 1.5, with the same one lockup latch. The SDC of each mode keeps its
+commands, and its numbers move by at most 0.44 ns with the new clock insertion (0.33 ns on F13's
+tree). The GDS streams were not compared mask by mask: 1.6 is a new layout, so its base layers
+differ from 1.5's as a whole.

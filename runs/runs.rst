@@ -1411,6 +1411,106 @@ measure that figure. The commit is the one whose sources the run read.
      - 
      - 
      - `signoff.rst`_
+   * - F13
+     - 78ce4cf
+     - record run of release 1.6, 107 min: SIGNOFF FAIL sse-150, 29 passed, failed parasitics (tie_low_1606_net split in sign-off's extraction); own clock report FAIL, clk spread 0.215 ns at the slow corner; layout equal to R16's
+     - +0.122 (sign-off)
+     - 0
+     - +0.065 (sign-off)
+     - 
+     - 0 (590 rules)
+     - 1,403,195
+     - `signoff.rst`_
+   * - X14
+     - 5be86e1
+     - trial: the ECO and final stages on F13's routed layout with tie_low_1606 two sites west; sign-off --only parasitics passes 3 of 3
+     - +0.128 (flow)
+     - 0
+     - +0.051 (flow)
+     - 
+     - 
+     - 
+     - `signoff.rst`_
+   * - W3
+     - 5be86e1
+     - views of F13 against release 1.5's (rebuilt from 0b004f1, 29 min): outline, 429 pins and obstructions equal
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release.rst`_
+   * - T27
+     - 5be86e1
+     - trial from F13's placement: clock slew aim 0.08 ns; clk spread at the route stage 0.278 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `closing.rst`_
+   * - T30
+     - 5be86e1
+     - trial from F13's placement: clock slew aim 0.07 ns, to GDS; clk spread 0.134 ns, cell area over the goal
+     - +0.102 (flow)
+     - 0
+     - +0.050 (flow)
+     - 
+     - 
+     - 1,413,528
+     - `closing.rst`_
+   * - T31
+     - 5be86e1
+     - trial from F13's placement: slew aim 0.08 ns and clusters of 6; clk spread at the route stage 0.216 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `closing.rst`_
+   * - T28
+     - 5be86e1
+     - trial from F13's placement: skew bound 0.04 ns; the builder gave F13's tree again (stopped)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `closing.rst`_
+   * - T32
+     - 5be86e1
+     - trial from F13's placement: skew bound 0, to GDS; clk spread 0.164 ns at the route stage and on the final layout
+     - +0.110 (flow)
+     - 0
+     - +0.051 (flow)
+     - 
+     - 
+     - 1,402,762
+     - `closing.rst`_
+   * - F14
+     - 5be86e1
+     - whole sign-off of X14's layout (make signoff --record on a clean checkout with F13's stages in its build folder), 110 min: SIGNOFF PASS sse-150, 30 passed, parasitics 3 of 3; own checks not all run or passed (the workload simulation timed out beside the trials, clk spread 0.215 ns); not the release
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `signoff.rst`_
+   * - W4
+     - 3933c29
+     - views of F15 against release 1.5's: outline, 429 pins and obstructions equal; SDC numbers within 0.44 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release.rst`_
 
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst

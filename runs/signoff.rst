@@ -761,3 +761,59 @@ extra_rules = true`` (the target's sed line, with ``diff`` showing that one line
 Each of the nine marker databases of the run (front, back, wells and extra0 to extra5) holds no
 item. No rule of the 862 marks a shape of the block, so there is nothing in the block's own shapes
 to fix, and nothing is listed. Still not checked: the inside of the kit's SRAMs and metal density.
+
+Release 1.6: the repaired RTL at 150 MHz
+----------------------------------------
+
+Run R16 laid out the repaired RTL (commit 2ec7582) with release 1.5's flow settings in the work tree,
+to GDS in 31 minutes: 10,890 registers at synthesis (10,776 in 1.5), flow setup +0.128 ns and hold
++0.051 ns after the ECO stage, cell area 1,403,195 um\ :sup:`2`. Run V5, ``signoff run
+signoff/sse-150.toml -j 4 --only size,structure,equiv,crossings,slack,rtl`` on R16 (21 minutes),
+passed every item: crossings 23 of 23 with the new copies of the resets, rtl 7 of 7 (1,234 of
+35,556 compare points on random cycles, ``u_detect.limit`` as before), setup +0.122 ns, hold
++0.065 ns. Run N13 ran the netlist simulations on R16's final netlist (``make scan-sim-built
+xcheck-built mbist-sim-built``): scan through chains of 1,366 and 1,365 flops, the reset X check and
+MBIST with ``DONE`` read 2,738 cycles after the ``START`` update, with and without a faulty macro.
+
+Run F13 is ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` on a clean checkout of commit
+78ce4cf beside the locked limits, 107 minutes. Its final DEF and GDS equal R16's byte for byte. It
+failed on one check:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 247 s
+   PASS  crossings    23 of 23 items passed, 400 s
+   PASS  drc          3 of 3 items passed, 1605 s
+   PASS  lvs          13 of 13 items passed, 1606 s
+   PASS  routing      5 of 5 items passed, 1608 s
+   PASS  gatesim      24 of 24 items passed, 1683 s
+   FAIL  parasitics   0 of 3 items passed, 1768 s
+         fail slow_1p08V_125C: 1 of 84779 loaded nets have no or partial parasitics (unrouted or
+         open?): tie_low_1606_net
+   PASS  slack        99 of 99 items passed, 1777 s
+   PASS  mutants      2 of 2 items passed, 1989 s
+   PASS  faults       12 of 12 items passed, 702 s
+   figures: bench_estimate_cycles=1536 bench_mbist_cycles=2745 synth_cells=69514
+            cell_area_um2=1.4032e+06 wire_length_um=4.1784e+06 power_mw=95.99 period_ns=6.6666
+            setup_slack_ns=0.12151 hold_slack_ns=0.065428
+   SIGNOFF FAIL sse-150 (not signed off): 29 passed; failed: parasitics
+
+``tie_low_1606_net`` is the tie-low net of spare cluster 082, from ``tie_low_1606`` to eight spare
+inputs. In sign-off's extraction the tie's output reaches only the via on its pin (one resistor,
+21.1 ohm), and the other eight pins form a tree of their own, while the routing check finds no open,
+LVS passes and the flow's own extraction joins all nine pins. The DEF gives the via at the end of
+an M2 segment that starts at the tree's junction, as for many other nets. The cause inside the
+extraction was not found. The layout was changed instead: the ECO stage now moves the cells that
+``ECO_MOVES`` names by whole sites and routes their nets again, and ``tie_low_1606`` moves two sites
+to the west into free row space. Trial X14 ran the ECO and final stages with the move on F13's
+routed layout: the timing is unchanged (flow setup +0.128, hold +0.051 ns) and ``signoff run
+--only parasitics`` on its DEF passed 3 of 3 items in 14 minutes. The other checks of F13 stand as
+a measure of the layout before the move.
+
+Run F14 is the same command on a clean checkout of commit 5be86e1, with F13's stages copied into its
+build folder, so that only the ECO stage and those after it ran again (110 minutes). It ended
+``SIGNOFF PASS sse-150: 30 passed``, parasitics 3 of 3 with the tie moved. Its own checks did not all
+pass: the clock report failed on F13's tree (0.215 ns), and the workload's netlist simulation hit
+its 300 s limit while the clock trials below ran on the same machine, so the workload's drop was
+not measured. F14 is not the release, because the clock tree changed after it (runs/closing.rst,
+The clock tree of release 1.6).

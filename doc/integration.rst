@@ -9,14 +9,47 @@ document (vantaa-sse interface), and the floorplan, clocking and power grid in t
 plan (vantaa-sse implementation plan).
 
 Every figure below names the run that measured it (Runs). The block comes in two speed grades of
-the same function, outline and pins: release 1.5 at 150 MHz and release 1.4 at 137.5 MHz. The next
-section says what a chip top takes for the faster grade and which figures change; the sections after
-it describe release 1.4, which is release 1.3's layout with one change made in metal only, so the
+the same outline and pins: release 1.6 at 150 MHz and release 1.4 at 137.5 MHz. Release 1.6 repairs
+five faults of the RTL that releases 1.4 and 1.5 share, and replaces release 1.5. The next two
+sections say what a chip top takes for 1.6 and for the 150 MHz grade and which figures change; the
+sections after them describe release 1.4, which is release 1.3's layout with one change made in metal only, so the
 figures of release 1.3 below stand for 1.4 except where 1.4 is named. The pins of both grades,
 signal and supply, are those of release 1.1 to the database unit (the final layouts of runs F4
 and L3 compared; F6 and F8 are built by the same floorplan, pin and grid scripts as F4; 1.5's
 abstract compared with 1.4's in run W2); the signal pins were first read from runs R3 and E3 and the
 supply pins from run G1.
+
+Release 1.6: the repaired 150 MHz grade
+---------------------------------------
+
+Release 1.6 runs at the same 150 MHz as release 1.5, with five faults of the RTL repaired (the
+README, Release 1.6). Four of them change what firmware and the tester see:
+
+- A write of ``AVG_LOG2`` while the engine runs applies from the next block. At most one spectrum
+  mixes the two lengths, and every averaged value holds only blocks of the current average.
+- ``TABLES_INVALID`` stays set through an MBIST run and is cleared only by writes of both entry 255
+  words after it, even when a table write was in flight at the start.
+- After a start or ``rst_n``, ``MBIST_STATUS`` reads the last result whole or ``DONE`` 0. ``DONE`` now
+  rises about five ``tck`` cycles after the march ends, so poll it as before. The bench reads it
+  2,745 ``clk`` cycles after the start at 150 MHz (``bench_mbist_cycles``, F13).
+- Each domain's copy of another domain's reset takes two more cycles of its own clock. The
+  ``pclk`` side refuses accesses with ``apb_pslverr`` from two ``pclk`` cycles after ``rst_n`` falls
+  and serves them again four ``pclk`` cycles after ``rst_n`` rises (vantaa-sse interface, Resets).
+
+The fifth, the report queue at four lanes, does not reach the delivered block, which has two lanes.
+Registers, addresses, ``ID`` (0x5353_0101) and ``IDCODE`` are those of 1.5, so firmware cannot tell the
+two apart by a register; keep the grade and release of each die in the chip's own records.
+
+1.6 is a new layout in 1.5's outline, with the pins in the same places and order. Take every view
+again: the LEF's outline, its 429 pins and its obstructions equal 1.5's, and only
+the pins' antenna figures differ (run W4). The Liberty files keep the 427 signal pins and their arcs
+with new numbers, the SDC of each mode keeps its commands with numbers moved by at most 0.44 ns, and
+the GDS, netlists, SPEF and scan files are new. The chains hold 1,366 registers (seven) and 1,365
+(one), with the one lockup latch.
+
+The port budgets in ns are unchanged. At the slow corner without derates the ``clk`` insertion at
+the registers is 1.578 / 1.660 / 1.742 ns (min / mean / max, 10841 registers) (run F13), and the spread at the registers is 0.164 ns (0.131 ns in 1.5). The sign-off
+workload draws 92.8 mW (93.5 mW in 1.5) at the typical corner, and the own drop check gives at 1.25 times the workload, the heavier load, ``VDD`` 0.80%, ``VSS`` 0.79% and under MBIST ``VDD`` 0.67%, ``VSS`` 0.65% (run F13).
 
 Release 1.5: the 150 MHz grade
 ------------------------------

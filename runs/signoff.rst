@@ -817,3 +817,26 @@ pass: the clock report failed on F13's tree (0.215 ns), and the workload's netli
 its 300 s limit while the clock trials below ran on the same machine, so the workload's drop was
 not measured. F14 is not the release, because the clock tree changed after it (runs/closing.rst,
 The clock tree of release 1.6).
+
+Run F15: release 1.6's record
+-----------------------------
+
+Run F15 is ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` on a clean checkout of commit
+3933c29 beside the locked limits, with trial T32's stages in its build folder (their inputs equal
+the commit's), 97 minutes with status 0:
+
+.. code-block:: text
+
+   PASS  parasitics, slack, drc, lvs, routing, gatesim, mutants, rtl, crossings, faults (12 of 12), goals
+   figures: bench_estimate_cycles=1536 bench_mbist_cycles=2745 synth_cells=69514
+            cell_area_um2=1.4028e+06 power_mw=92.85 setup_slack_ns=0.13717 hold_slack_ns=0.070963
+   SIGNOFF PASS sse-150: 30 passed; not applicable: frozen, rebuilt, levels, record
+   netlist_sim: all passed (scan, reset X check, MBIST, faulty macro, DET_ONLY, workload)
+   VDD: workload drop 9.62 mV (0.80%) at 1.25 times its load; MBIST 7.99 mV (0.67%)
+   VSS: workload drop 9.53 mV (0.79%) at 1.25 times its load; MBIST 7.76 mV (0.65%)
+   hold_share: 1.54% of the cell area: pass
+   clock_report: PASS  clk spread at the registers 0.164 ns at the slow corner, limit 0.180 ns
+   capture_bus: pass; spares: PASS, 1582 spares in 113 clusters; check_floorplan: PASS
+   equiv: PASS; check_views: PASS
+
+No release run of 1.6 from an empty build folder was made.

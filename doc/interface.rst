@@ -236,8 +236,12 @@ back. After an idle bus, ``apb_pready`` rises at most 3 ``clk`` and 3 ``pclk`` c
 phase ends for a register access or a write of a ``TAPER`` low word, and at most 7 ``clk`` and 3
 ``pclk`` cycles for any other table access. An access that starts as soon as the previous one ends can
 wait up to 3 ``clk`` cycles and 1 ``pclk`` cycle more, while the previous handshake returns to idle.
-With ``clk`` at 150 MHz this gives at most 3 wait states for a register and 5 for a table access after
-an idle bus, and 4 and 6 behind a previous access.
+An access whose setup phase starts on the first ``pclk`` edge after ``preset_n`` rises can wait 1
+``pclk`` cycle more, while the APB interface leaves reset. With ``clk`` slower than twice ``pclk``, an
+access that starts on the first or second edge can also wait up to 1 ``clk`` cycle more, while the
+``clk`` side's copy of ``preset_n`` rises. With ``clk`` at 150 MHz this gives at most 3 wait states
+for a register and 5 for a table access after an idle bus, and 4 and 6 behind a previous access or
+on that first edge.
 
 APB accesses need ``clk`` at least 1.5 times as fast as ``pclk`` (75 MHz with ``pclk`` at 50 MHz). With
 a slower ``clk``, an access made just after ``rst_n`` rises can raise its request before the ``clk`` side
@@ -471,5 +475,6 @@ Resets
      - MBIST in progress (from the first cycle in which ``MBIST_BUSY`` reads 1) runs to its end; its
        result stays readable
 
-An access in the first cycle after a reset ends is served normally, except that the ``pclk`` side
-answers ``apb_pslverr`` until its copy of ``rst_n`` is high, four ``pclk`` cycles after ``rst_n`` rises.
+An access in the first cycle after a reset ends is served normally, except that after ``preset_n`` it
+can wait longer (see APB), and the ``pclk`` side answers ``apb_pslverr`` until its copy of ``rst_n`` is
+high, four ``pclk`` cycles after ``rst_n`` rises.

@@ -793,3 +793,66 @@ against 1,355 and 1,354 in 1.5, with the same one lockup latch. The SDC of each 
 commands, and its numbers move by at most 0.44 ns with the new clock insertion (0.33 ns on F13's
 tree). The GDS streams were not compared mask by mask: 1.6 is a new layout, so its base layers
 differ from 1.5's as a whole.
+
+Run L12: release 1.6
+--------------------
+
+Run L12 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` on a clean checkout of commit
+7c97cd9 beside the locked limits, with an empty build folder, started at 08:46 and ended after 104
+minutes with status 0. It built the layout from the sources (synthesis to the final layout in 24
+minutes); its final DEF, GDS and netlist and its LEF equal F15's byte for byte. The commit differs
+from F15's sources in documents only.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  bench        17 of 17 items passed, 208 s
+   PASS  equiv        6 of 6 items passed, 167 s
+   PASS  crossings    23 of 23 items passed, 335 s
+   PASS  parasitics   3 of 3 items passed, 892 s
+   PASS  electrical   46 of 46 items passed, 894 s
+   PASS  slack        99 of 99 items passed, 903 s
+   PASS  corners      21 of 21 items passed, 903 s
+   PASS  power        5 of 5 items passed, 1709 s
+   PASS  gatesim      24 of 24 items passed, 1712 s
+   PASS  drc          3 of 3 items passed, 1737 s
+   PASS  ir           2 of 2 items passed, 2233 s
+   PASS  mutants      2 of 2 items passed, 2281 s
+   PASS  lvs          13 of 13 items passed, 2296 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 1000 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_estimate_cycles=1536 bench_mbist_cycles=2745 synth_cells=69514
+            cell_area_um2=1.4028e+06 wire_length_um=4.234e+06 power_mw=92.85 period_ns=6.6666
+            setup_slack_ns=0.13717 hold_slack_ns=0.070963
+   SIGNOFF PASS sse-150: 31 passed; not applicable: frozen, rebuilt, levels
+
+The checks not shown (design, size, structure, grid, coverage, antenna, placement, macros, routing,
+exceptions, constrained, clocks, sdc, rtl) passed every item. The goals: setup +0.137 ns (at least
++0.05), hold +0.071 ns (at least 0), power 92.85 mW (at most 107.5), cell area 1,402,762
+um\ :sup:`2` (at most 1,409,600), the die area and the bench's 1,536 cycles. The figures equal F15's
+record. Every own check passed on the same layout:
+
+.. code-block:: text
+
+   netlist_sim: all passed       (scan shift, reset X check, MBIST, MBIST with a faulty macro,
+                                  DET_ONLY; then the workload)
+   VDD: worst drop 7.99 mV (0.67%) at 1.25 times the MBIST load, limit 24.0 mV (2% of 1.2 V): pass
+   VSS: worst drop 7.76 mV (0.65%) at 1.25 times the MBIST load, limit 24.0 mV (2% of 1.2 V): pass
+   VDD: workload drop 9.62 mV (0.80%) at 1.25 times its load, not judged
+   VSS: workload drop 9.53 mV (0.79%) at 1.25 times its load, not judged
+   ir_mbist: pass
+   hold_share: 1.54% of the cell area, limit under 10%: pass
+   clock_report: PASS  clk spread at the registers 0.164 ns at the slow corner, limit 0.180 ns
+   capture_bus: pass, 129 bits through exactly two register stages
+   spares: PASS, 1582 spares in 113 clusters
+   check_floorplan: PASS
+   equiv: PASS
+   check_views: PASS
+
+The workload's drop (0.80% and 0.79%) meets the release's 1.0% goal, read from the figures: as in
+L11, the own check judges only the 2% limit on the MBIST load. What is signed off is the layout of
+that run: the GDS, the final netlist and the hand-off views of ``build/sse/views``
+(Integration guide, Release 1.6: the repaired 150 MHz grade). It does not cover what the sign-off run leaves out: metal
+density, the inside of the kit's SRAMs, the kit's extra DRC rules (not run on 1.6), the stricter
+antenna deck, dynamic drop and the timing of a chip top with the views.

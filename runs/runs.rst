@@ -1511,6 +1511,16 @@ measure that figure. The commit is the one whose sources the run read.
      - 
      - 
      - `release.rst`_
+   * - L12
+     - 7c97cd9
+     - release run of release 1.6 from an empty build folder, 104 min: SIGNOFF PASS sse-150, 31 passed (record 17 of 17); every own check passes; final DEF, GDS, netlist and LEF equal F15's
+     - +0.137 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - 
+     - 0 (590 rules)
+     - 1,402,762
+     - `release.rst`_
 
 .. _bench_mutants.rst: bench_mutants.rst
 .. _synthesis.rst: synthesis.rst

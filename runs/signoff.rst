@@ -839,4 +839,4 @@ the commit's), 97 minutes with status 0:
    capture_bus: pass; spares: PASS, 1582 spares in 113 clusters; check_floorplan: PASS
    equiv: PASS; check_views: PASS
 
-No release run of 1.6 from an empty build folder was made.
+Release run L12 built the same layout from an empty build folder (runs/release.rst, Run L12).
